@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh  Local Verilator builds and runs of the testbenches
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+usage="usage: tb/run_bench.sh top|lane [RUN ...], a run being plusargs without plus signs (\"test=packets seed=3\")"
+bench=${1:?$usage}
+shift
+
+core_period_ns=1.1111
+threads=4
+
+# ============================================================================
+# Sources
+# ============================================================================
+models="rtl/models/*.sv tests/models/icg_model.sv"
+case $bench in
+  top)
+    top=jd_top_tb
+    sources="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv $models tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
+    default_runs="workload mixed sf4_sf8 user_counts llr_flow fe_reset core_reset packets backpressure pairing"
+    ;;
+  lane)
+    top=jd_lane_tb
+    sources="rtl/common/*.sv rtl/lane/*.sv $models tb/jd_lane_tb.sv tb/jd_stream_check.sv"
+    default_runs="sf16 sf8 sf4 idle stalls"
+    ;;
+  *)
+    echo "$usage"
+    exit 2
+    ;;
+esac
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  read -r -a runs <<< "$default_runs"
+fi
+
+# ============================================================================
+# Build
+# ============================================================================
+work=build/tb/$bench
+mkdir -p "$work"
+
+# shellcheck disable=SC2086
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+       -j $threads --top-module $top -Mdir "$work/obj" $sources > "$work/build.log" 2>&1; then
+  grep -m 5 "%Error" "$work/build.log"
+  echo "BUILD FAIL: see $work/build.log"
+  exit 1
+fi
+
+# ============================================================================
+# Runs
+# ============================================================================
+status=0
+total=0
+printf "%-36s %-6s %8s  %s\n" "run" "result" "seconds" "first failure"
+for run in "${runs[@]}"; do
+  plusargs=""
+  for word in $run; do
+    plusargs="$plusargs +$word"
+  done
+  log="$work/$(echo "$run" | tr ' =' ',_').log"
+
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$work/obj/V$top" $plusargs +period_ns=$core_period_ns > "$log" 2>&1
+  code=$?
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
+  total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { print total + seconds }')
+
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  failure=$(grep -m 1 "BENCH FAIL\|%Error\|Assertion failed" "$log")
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$failure" ]; then
+    result=PASS
+  else
+    result=FAIL
+    status=1
+    [ -z "$failure" ] && failure="exit $code, last line: $last"
+  fi
+  printf "%-36s %-6s %8.2f  %s\n" "$run" "$result" "$seconds" "$failure"
+  grep "^FIGURE" "$log"
+done
+printf "%-36s %-6s %8.2f\n" "total" "" "$total"
+
+exit $status
