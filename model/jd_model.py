@@ -527,3 +527,316 @@ def lane_pass(residual, user, old_soft=None, apriori=None, first=False, zero_apr
     return PassResult(matched, scaled, addback, output, used, branch, candidate,
                       path_metric, decision, difference, best_state, symbol,
                       reliability, posterior, extrinsic, soft, change, correction)
+
+
+def correlation_pairs(spreading):
+    """Pairs of chip and covering symbol in a field (sum of n_c)."""
+    length = spreading + 15
+    return sum(min(length, FIELD_CHIPS - k * spreading)
+               for k in range(FIELD_CHIPS // spreading))
+
+
+# ============================================================================
+# User placement
+# ============================================================================
+
+LANES      = 4
+LANE_USERS = 4
+LANE_WORDS = 128
+
+
+@dataclass
+class Placement:
+    lane: int
+    position: int
+    base: int
+    soft_base: int
+
+
+def place_users(users):
+    """Assign users to lanes in configuration order; None when one finds no lane."""
+    count = [0] * LANES
+    words = [0] * LANES
+    soft = [0] * LANES
+    result = []
+    for user in users:
+        fits = [lane for lane in range(LANES)
+                if count[lane] < LANE_USERS and words[lane] + user.footprint <= LANE_WORDS]
+        if not fits:
+            return None
+        lane = min(fits, key=lambda candidate: (count[candidate], candidate))
+        result.append(Placement(lane, count[lane], words[lane], soft[lane]))
+        count[lane] += 1
+        words[lane] += user.footprint
+        soft[lane] += 2 * user.words
+    return result
+
+
+# ============================================================================
+# Configuration parser
+# ============================================================================
+
+@dataclass
+class Configuration:
+    slot: int
+    iterations: int
+    users: list
+    placement: list
+
+    @property
+    def groups(self):
+        return max((place.position + 1 for place in self.placement), default=0)
+
+
+def config_header(slot, users, iterations, length, reserved=0, kind=KIND_CONFIG):
+    return (kind << 56) | (slot << 48) | (users << 40) | (iterations << 32) | (length << 16) | reserved
+
+
+def config_packet(slot, users, iterations):
+    """Words of a good configuration packet, as (last, data)."""
+    body = [word for user in users for word in user.block()]
+    words = [config_header(slot, len(users), iterations, len(body))] + body
+    return [(index == len(words) - 1, word) for index, word in enumerate(words)]
+
+
+def decode_configuration(words):
+    """A Configuration from one packet's words, or None for a bad packet."""
+    header = words[0]
+    kind = header >> 56
+    slot = (header >> 48) & 0xFF
+    count = (header >> 40) & 0xFF
+    iterations = (header >> 32) & 0xFF
+    length = (header >> 16) & 0xFFFF
+    if kind != KIND_CONFIG or header & 0xFFFF or count > 16 or not 1 <= iterations <= 3:
+        return None
+    users = []
+    index = 1
+    for _ in range(count):
+        if index >= len(words):
+            return None
+        descriptor = words[index]
+        if descriptor & 3 == 3 or descriptor & ~0xF3:
+            return None
+        size = 1 + 16 // SPREADING[descriptor & 3] * (1 + 2 * (SPREADING[descriptor & 3] + 15))
+        if index + size > len(words):
+            return None
+        users.append(UserConfig.from_block(words[index:index + size]))
+        index += size
+    if index - 1 != length or len(words) != length + 1:
+        return None
+    placement = place_users(users)
+    if placement is None:
+        return None
+    return Configuration(slot, iterations, users, placement)
+
+
+def parse_configurations(entries):
+    """Good configurations of a sig_ stream in arrival order.
+
+    entries are (last, data) words; other entries (gaps) are skipped. A
+    packet is collected through its last word and then judged whole, which
+    matches a parser that drops a bad packet through its last.
+    """
+    result = []
+    packet = []
+    for entry in entries:
+        if entry[0] == "gap":
+            continue
+        last, data = entry
+        packet.append(data)
+        if last:
+            configuration = decode_configuration(packet)
+            if configuration is not None:
+                result.append(configuration)
+            packet = []
+    return result
+
+
+# ============================================================================
+# Chip stream framing
+# ============================================================================
+
+def beat_chip(tdata):
+    """Eight 8+8 bit samples of a chip_tdata beat as [8][2]."""
+    return chip_unpack(tdata, 8)
+
+
+def parse_slots(entries, fe_reset_beat=None):
+    """Complete slots of a chip_ stream as (slot number, chips [736][8][2]).
+
+    entries are (tlast, tuser, tdata) beats; gaps are skipped. A slot is
+    kept when it starts with tuser[8] and tlast comes with chip 735. An fe
+    reset after beat fe_reset_beat discards the slot being filled, and the
+    receiver then drops beats until the next start.
+    """
+    result = []
+    number = None
+    chips = []
+    beat = -1
+    for entry in entries:
+        if entry[0] == "gap":
+            continue
+        beat += 1
+        tlast, tuser, tdata = entry
+        if tuser >> 8 & 1:
+            number = tuser & 0xFF
+            chips = []
+        if number is not None:
+            chips.append(beat_chip(tdata))
+            if tlast or len(chips) == SLOT_CHIPS:
+                if tlast and len(chips) == SLOT_CHIPS:
+                    result.append((number, np.array(chips, dtype=np.int64)))
+                number = None
+        if beat == fe_reset_beat:
+            number = None
+    return result
+
+
+def pair_slots(slots, configurations):
+    """Pair slots and configurations by number; the older of a mismatch goes.
+
+    Returns (pairs, discarded slot numbers, discarded configuration numbers).
+    """
+    pairs = []
+    lost_slots = []
+    lost_configurations = []
+    slot_index = 0
+    config_index = 0
+    while slot_index < len(slots) and config_index < len(configurations):
+        number, chips = slots[slot_index]
+        configuration = configurations[config_index]
+        if number == configuration.slot:
+            pairs.append((configuration, chips))
+            slot_index += 1
+            config_index += 1
+        elif 1 <= (number - configuration.slot) % 256 <= 127:
+            lost_configurations.append(configuration.slot)
+            config_index += 1
+        else:
+            lost_slots.append(number)
+            slot_index += 1
+    return pairs, lost_slots, lost_configurations
+
+
+# ============================================================================
+# Slot detection
+# ============================================================================
+
+@dataclass
+class LaneRecord:
+    lane: int
+    user: int
+    placement: Placement
+    result: PassResult
+    apriori: np.ndarray
+    missing: bool
+
+
+@dataclass
+class PassRecord:
+    slot: int
+    iteration: int
+    group: int
+    field: int
+    lanes: list
+    residual: np.ndarray
+
+
+def extrinsic_header(slot, user, field_index, iteration, words, missing):
+    return ((KIND_EXTRINSIC << 56) | (slot << 48) | (user << 40) | (field_index << 32)
+            | (iteration << 24) | (words << 16) | (int(missing) << 8))
+
+
+def apriori_header(slot, user, field_index, iteration, words):
+    return ((KIND_APRIORI << 56) | (slot << 48) | (user << 40) | (field_index << 32)
+            | (iteration << 24) | (words << 16))
+
+
+def detect_slot(configuration, chips, timeouts=frozenset()):
+    """Detect one paired slot in pass order.
+
+    chips are the slot's 8+8 bit samples [736][8][2]. timeouts holds the
+    (user, field, iteration) whose a priori packet never arrives, so that
+    pass runs with zero a priori and apriori_missing. Every other a priori
+    LLR is the stand-in's Le >>> 1 of the iteration before.
+
+    Returns (llr_out words as (last, data), list of PassRecord).
+    """
+    residual = np.asarray(chips, dtype=np.int64).copy()
+    soft = {}
+    extrinsic = {}
+    words = []
+    records = []
+    for iteration in range(1, configuration.iterations + 1):
+        for group in range(configuration.groups):
+            for field_index in range(2):
+                chips_of_field = slice(field_index * FIELD_CHIPS, (field_index + 1) * FIELD_CHIPS)
+                broadcast = residual[chips_of_field].copy()
+                total = np.zeros_like(broadcast)
+                lanes = sorted((place.lane, user) for user, place in enumerate(configuration.placement)
+                               if place.position == group)
+                record = PassRecord(configuration.slot, iteration, group, field_index, [], broadcast)
+                for lane, user in lanes:
+                    config = configuration.users[user]
+                    missing = iteration > 1 and (user, field_index, iteration) in timeouts
+                    if iteration == 1 or missing:
+                        apriori = np.zeros((config.symbols, 2), dtype=np.int64)
+                    else:
+                        apriori = extrinsic[(user, field_index, iteration - 1)] >> 1
+                    result = lane_pass(broadcast, config, soft.get((user, field_index)), apriori,
+                                       first=iteration == 1, zero_apriori=missing)
+                    soft[(user, field_index)] = result.soft
+                    extrinsic[(user, field_index, iteration)] = result.extrinsic
+                    total += result.correction
+                    header = extrinsic_header(configuration.slot, user, field_index, iteration,
+                                              config.words, missing)
+                    packet = [header] + result.extrinsic_words()
+                    words += [(index == len(packet) - 1, word) for index, word in enumerate(packet)]
+                    record.lanes.append(LaneRecord(lane, user, configuration.placement[user],
+                                                   result, apriori, missing))
+                residual[chips_of_field] = saturate(broadcast - total, 10)
+                records.append(record)
+    return words, records
+
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+@dataclass
+class SegmentResult:
+    words: list
+    passes: list
+    detected: list
+    lost_slots: list
+    lost_configurations: list
+    configurations: list = field(default_factory=list)
+
+    @property
+    def packets(self):
+        return sum(1 for last, _ in self.words if last)
+
+
+def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
+    """Expected llr_out words of one segment, from reset to its end.
+
+    chip_entries  (tlast, tuser, tdata) beats, or ("gap", cycles)
+    sig_entries   (last, data) words, or ("gap", cycles)
+    faults        (code, user, field, iteration) of the decoder stand-in;
+                  only code 1 changes the output
+    fe_reset_beat accepted beat index after which fe_rst_n is asserted
+    """
+    timeouts = frozenset((user, field_index, iteration)
+                         for code, user, field_index, iteration in faults if code == 1)
+    slots = parse_slots(chip_entries, fe_reset_beat)
+    configurations = parse_configurations(sig_entries)
+    pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
+    words = []
+    passes = []
+    detected = []
+    for configuration, chips in pairs:
+        slot_words, records = detect_slot(configuration, chips, timeouts)
+        words += slot_words
+        passes += records
+        detected.append(configuration)
+    return SegmentResult(words, passes, detected, lost_slots, lost_configurations, configurations)

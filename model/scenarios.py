@@ -1,0 +1,313 @@
+# ============================================================================
+# scenarios.py  Top-level and lane runs of the generated test cases
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from jd_model import (FIELD_CHIPS, SLOT_CHIPS, SPREADING_CODE, Placement, chip_word,
+                      config_header, config_packet, lane_pass, llr_words, saturate)
+from signals import random_slot
+
+NONE  = 0xFFFFFFFF
+NOISE = 12.0
+
+
+# ============================================================================
+# Top-level runs
+# ============================================================================
+
+@dataclass
+class Segment:
+    chip: list = field(default_factory=list)
+    sig: list = field(default_factory=list)
+
+
+@dataclass
+class TopRun:
+    name: str
+    segments: list
+    faults: list = field(default_factory=list)
+    latency: int = 2000
+    fe_reset: int = NONE
+    core_reset: int = NONE
+    seed: int = 0
+    stall_after: int = NONE
+    stall_length: int = 0
+    figure: int = 0
+    passes: int = 0
+    first: int = 0
+    count: int = 0
+
+    def params(self):
+        return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
+                self.stall_length, self.figure, self.passes, self.first, self.count]
+
+
+def slot_beats(number, chips, count=SLOT_CHIPS):
+    """Beats of one slot; tlast comes with the last beat sent."""
+    return [(index == count - 1, number | (0x100 if index == 0 else 0), chip_word(chips[index], 8))
+            for index in range(count)]
+
+
+def add_slot(rng, segment, number, spreadings, iterations, send_chips=True, send_config=True):
+    """Draw users and chips of one slot and append them to the segment."""
+    users, _, chips = random_slot(rng, spreadings, NOISE)
+    if send_chips:
+        segment.chip += slot_beats(number, chips)
+    if send_config:
+        segment.sig += config_packet(number, users, iterations)
+    return users, chips
+
+
+def packet(words):
+    return [(index == len(words) - 1, word) for index, word in enumerate(words)]
+
+
+def bad_packet(rng, name, number):
+    """A configuration packet for the slot that the parser must drop."""
+    users, _, _ = random_slot(rng, [16, 16], NOISE)
+    good = config_packet(number, users, 1)
+    header = good[0][1]
+    body = [data for _, data in good[1:]]
+    if name == "short":
+        return packet([header] + body[:100])
+    if name == "long":
+        return packet([header] + body + [0])
+    if name == "kind":
+        return packet([header ^ (0x01 << 56)] + body)
+    if name == "reserved":
+        return packet([header | 0x0008] + body)
+    if name == "spreading":
+        body[64] |= 3
+        return packet([header] + body)
+    if name == "descriptor":
+        body[0] |= 0x100
+        return packet([header] + body)
+    crowd, _, _ = random_slot(rng, [4] * 4, NOISE)
+    crowd_words = [word for user in crowd + crowd[:1] for word in user.block()]
+    return packet([config_header(number, 5, 1, len(crowd_words))] + crowd_words)
+
+
+def run_workload():
+    rng = np.random.default_rng(101)
+    segment = Segment()
+    for number in range(3):
+        add_slot(rng, segment, number, [16] * 16, 3)
+    return TopRun("workload", [segment], latency=6000, figure=1, passes=24, first=1, count=2)
+
+
+def run_mixed():
+    rng = np.random.default_rng(102)
+    segment = Segment()
+    add_slot(rng, segment, 0, [4] + [16] * 12, 3)
+    return TopRun("mixed", [segment], latency=6000, figure=2, passes=1, first=0, count=1)
+
+
+def run_sf4_sf8():
+    rng = np.random.default_rng(103)
+    segment = Segment()
+    add_slot(rng, segment, 7, [4, 8, 4, 8], 3)
+    return TopRun("sf4_sf8", [segment])
+
+
+def run_user_counts():
+    rng = np.random.default_rng(104)
+    segment = Segment()
+    add_slot(rng, segment, 20, [16] * 13, 2)
+    segment.chip.append(("gap", 500))
+    add_slot(rng, segment, 21, [8], 2)
+    segment.chip.append(("gap", 500))
+    add_slot(rng, segment, 22, [], 1)
+    return TopRun("user_counts", [segment])
+
+
+def run_llr_flow():
+    rng = np.random.default_rng(105)
+    segment = Segment()
+    add_slot(rng, segment, 3, [4] * 4, 3)
+    return TopRun("llr_flow", [segment], latency=12000, stall_after=5, stall_length=20000)
+
+
+def run_fe_reset():
+    rng = np.random.default_rng(106)
+    segment = Segment()
+    for number in range(3):
+        add_slot(rng, segment, number, [16] * 4, 2)
+    return TopRun("fe_reset", [segment], fe_reset=SLOT_CHIPS + 300)
+
+
+def run_core_reset():
+    rng = np.random.default_rng(107)
+    first = Segment()
+    add_slot(rng, first, 0, [16] * 4, 2)
+    add_slot(rng, first, 1, [16] * 4, 2)
+    second = Segment()
+    add_slot(rng, second, 0, [8, 16, 16], 2)
+    add_slot(rng, second, 1, [16] * 5, 1)
+    return TopRun("core_reset", [first, second], core_reset=3)
+
+
+def run_packets():
+    rng = np.random.default_rng(108)
+    segment = Segment()
+    order = [["short"], ["long"], ["kind"], ["spreading"], ["reserved", "descriptor", "no_lane"]]
+    for number, names in enumerate(order):
+        for name in names:
+            segment.sig += bad_packet(rng, name, number)
+        if number < 4:
+            add_slot(rng, segment, number, [16, 16], 1)
+        else:
+            add_slot(rng, segment, number, [16] * 8, 3)
+    faults = [(1, 2, 0, 2), (2, 3, 1, 2), (3, 4, 0, 3), (4, 5, 1, 2),
+              (5, 6, 0, 2), (6, 7, 1, 3), (1, 6, 1, 3)]
+    return TopRun("packets", [segment], faults=faults)
+
+
+def run_backpressure():
+    rng = np.random.default_rng(109)
+    segment = Segment()
+    for number in (40, 41):
+        add_slot(rng, segment, number, [16] * 16, 2)
+    return TopRun("backpressure", [segment], seed=0x5EED1)
+
+
+def run_pairing():
+    rng = np.random.default_rng(110)
+    segment = Segment()
+    add_slot(rng, segment, 0, [16] * 4, 1)
+    add_slot(rng, segment, 1, [16] * 4, 1, send_config=False)
+    add_slot(rng, segment, 2, [16] * 4, 1)
+    users, chips = add_slot(rng, segment, 3, [16] * 4, 1, send_chips=False)
+    segment.chip += slot_beats(3, chips, count=700)
+    segment.sig.append(("gap", 2000))
+    add_slot(rng, segment, 4, [16] * 4, 1)
+    return TopRun("pairing", [segment])
+
+
+TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,
+            run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing]
+
+
+# ============================================================================
+# Lane runs
+# ============================================================================
+
+@dataclass
+class LaneJob:
+    active: int
+    buffer: int = 0
+    sig_base: int = 0
+    soft_base: int = 0
+    sf: int = 0
+    shift: int = 0
+    field: int = 0
+    first: int = 0
+    zero_apriori: int = 0
+
+    def word(self):
+        return ((self.active << 24) | (self.buffer << 23) | (self.sig_base << 16)
+                | (self.soft_base << 9) | (self.sf << 7) | (self.shift << 3)
+                | (self.field << 2) | (self.first << 1) | self.zero_apriori)
+
+
+@dataclass
+class LanePass:
+    job: LaneJob
+    apriori: list = field(default_factory=list)
+    residual: list = field(default_factory=list)
+    correction: list = field(default_factory=list)
+    extrinsic: list = field(default_factory=list)
+
+
+@dataclass
+class LaneRun:
+    name: str
+    signature: list
+    passes: list
+    seed: int = 0
+
+
+def lane_signature_writes(users, placement, buffer):
+    """SRAM writes (bank, address, data) of every user's footprint."""
+    writes = []
+    for user, place in zip(users, placement):
+        base = 128 * buffer + place.base
+        for p in range(user.phases):
+            writes.append((0, base + p, user.correlation_word(p)))
+        for p in range(user.phases):
+            for j in range(user.length):
+                low, high = user.signature_words(p, j)
+                address = base + user.phases + p * user.length + j
+                writes.append((0, address, low))
+                writes.append((1, address, high))
+    return writes
+
+
+def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(), seed=0):
+    """Passes of users that all sit in one lane, other lanes absent.
+
+    idle holds the numbers of active passes before which an idle job is
+    issued (the count of active passes means after the last), zero holds
+    (user, field, iteration) that run with job_zero_apriori. The residual
+    carries only this lane's corrections.
+    """
+    users, _, chips = random_slot(rng, spreadings, NOISE)
+    placement = lane_placement(users)
+    residual = np.asarray(chips, dtype=np.int64).copy()
+    soft = {}
+    extrinsic = {}
+    passes = []
+    active = 0
+    for iteration in range(1, iterations + 1):
+        for index, (user, place) in enumerate(zip(users, placement)):
+            for field_index in range(2):
+                if active in idle:
+                    passes.append(LanePass(LaneJob(0)))
+                active += 1
+                missing = (index, field_index, iteration) in zero
+                job = LaneJob(1, buffer, place.base, place.soft_base, SPREADING_CODE[user.spreading],
+                              user.shift, field_index, int(iteration == 1), int(missing))
+                step = LanePass(job)
+                apriori = None
+                if iteration > 1:
+                    apriori = extrinsic[(index, field_index, iteration - 1)] >> 1
+                    start = place.soft_base + field_index * user.words
+                    step.apriori = [(start + w, word) for w, word in enumerate(llr_words(apriori))]
+                chips_of_field = slice(field_index * FIELD_CHIPS, (field_index + 1) * FIELD_CHIPS)
+                broadcast = residual[chips_of_field].copy()
+                result = lane_pass(broadcast, user, soft.get((index, field_index)), apriori,
+                                   first=iteration == 1, zero_apriori=missing)
+                soft[(index, field_index)] = result.soft
+                extrinsic[(index, field_index, iteration)] = result.extrinsic
+                residual[chips_of_field] = saturate(broadcast - result.correction, 10)
+                step.residual = [chip_word(chip, 10) for chip in broadcast]
+                step.correction = result.correction_words()
+                step.extrinsic = result.extrinsic_words()
+                passes.append(step)
+    if active in idle:
+        passes.append(LanePass(LaneJob(0)))
+    return LaneRun(name, lane_signature_writes(users, placement, buffer), passes, seed)
+
+
+def lane_placement(users):
+    """Positions, base words and soft bases of users that share one lane."""
+    result = []
+    base = 0
+    soft = 0
+    for position, user in enumerate(users):
+        result.append(Placement(0, position, base, soft))
+        base += user.footprint
+        soft += 2 * user.words
+    return result
+
+
+def lane_runs():
+    return [
+        lane_sequence("sf16", np.random.default_rng(201), [16] * 4, 3),
+        lane_sequence("sf8", np.random.default_rng(202), [8, 8], 3, buffer=1, zero={(1, 0, 3)}),
+        lane_sequence("sf4", np.random.default_rng(203), [4], 3, buffer=1),
+        lane_sequence("idle", np.random.default_rng(204), [16, 8], 2, idle={0, 2, 5, 8}),
+        lane_sequence("stalls", np.random.default_rng(205), [16] * 4, 3, seed=0x57A11),
+    ]

@@ -1,0 +1,266 @@
+# ============================================================================
+# test_model.py  Tests of the detector reference model
+# ============================================================================
+
+import os
+import sys
+import time
+import traceback as trace
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from jd_model import (KIND_EXTRINSIC, STATES, Configuration, UserConfig, add_compare_select,
+                      config_packet, correlation_pairs, detect_slot, lane_pass,
+                      metric_greater, metric_max_index, pair_slots, parse_configurations,
+                      place_users, top_segment)
+from scenarios import bad_packet, slot_beats
+from signals import random_slot
+
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+def blank_user(spreading):
+    phases = 16 // spreading
+    return UserConfig(spreading, 0, np.zeros((phases, 8, spreading + 15, 2), dtype=np.int64),
+                      np.zeros(phases, dtype=np.int64), np.zeros((phases, 2), dtype=np.int64),
+                      np.zeros((phases, 2), dtype=np.int64))
+
+
+def bit_errors(records, symbols):
+    """Symbol bit errors of each iteration over all users and fields."""
+    errors = {}
+    for record in records:
+        for lane in record.lanes:
+            sent = symbols[lane.user][record.field]
+            wrong = lane.result.symbol ^ sent
+            count = int(np.sum(wrong & 1) + np.sum(wrong >> 1))
+            errors[record.iteration] = errors.get(record.iteration, 0) + count
+    return errors
+
+
+def noiseless_errors(spreadings, seed):
+    rng = np.random.default_rng(seed)
+    users, symbols, chips = random_slot(rng, spreadings)
+    configuration = Configuration(0, 3, users, place_users(users))
+    _, records = detect_slot(configuration, chips)
+    return bit_errors(records, symbols)
+
+
+def candidates_step(values):
+    """Metrics and branches that give every state the candidates values[w]."""
+    metric = np.zeros(STATES, dtype=np.int64)
+    branch = np.zeros((4, STATES), dtype=np.int64)
+    for previous in range(STATES):
+        branch[:, previous] = values[previous & 3]
+    return metric, branch
+
+
+# ============================================================================
+# Noiseless detection
+# ============================================================================
+
+def test_noiseless_sf16():
+    errors = noiseless_errors([16] * 16, 1)
+    assert errors[3] == 0, errors
+
+
+def test_noiseless_sf8():
+    errors = noiseless_errors([8] * 8, 2)
+    assert errors[3] == 0, errors
+
+
+def test_noiseless_sf4():
+    errors = noiseless_errors([4] * 4, 3)
+    assert errors[3] == 0, errors
+
+
+def test_noiseless_streams():
+    rng = np.random.default_rng(4)
+    users, symbols, chips = random_slot(rng, [4] + [16] * 12)
+    result = top_segment(slot_beats(9, chips), config_packet(9, users, 3))
+    assert bit_errors(result.passes, symbols)[3] == 0
+    assert result.packets == 3 * 2 * len(users)
+    headers = [data for index, (_, data) in enumerate(result.words)
+               if index == 0 or result.words[index - 1][0]]
+    assert all(header >> 56 == KIND_EXTRINSIC and (header >> 48) & 0xFF == 9 for header in headers)
+
+
+# ============================================================================
+# Add-compare-select
+# ============================================================================
+
+def test_differences_use_each_bit_rival():
+    metric, branch = candidates_step([800, 816, 840, 880])
+    _, new_metric, decision, difference = add_compare_select(metric, branch)
+    assert list(decision) == [3] * STATES
+    assert list(new_metric) == [880] * STATES
+    assert difference[0].tolist() == [5, 8]
+
+
+def test_tie_takes_smallest_candidate():
+    metric, branch = candidates_step([900, 900, 860, 820])
+    _, _, decision, difference = add_compare_select(metric, branch)
+    assert decision[0] == 0
+    assert difference[0].tolist() == [0, 5]
+
+
+def test_difference_limit():
+    metric, branch = candidates_step([0, 100, 200, 2000])
+    _, _, _, difference = add_compare_select(metric, branch)
+    assert difference[0].tolist() == [63, 63]
+
+
+# ============================================================================
+# Modulo path metrics
+# ============================================================================
+
+def test_metric_comparison_wraps():
+    assert metric_greater(5, 65530)
+    assert not metric_greater(65530, 5)
+    assert not metric_greater(7, 7)
+    assert metric_greater(40000, 10000)
+    assert metric_max_index([65530, 3, 65520, 10]) == 3
+
+
+def test_candidates_across_wrap():
+    metric, branch = candidates_step([65530, 3, 65520, 10])
+    _, new_metric, decision, difference = add_compare_select(metric, branch)
+    assert decision[0] == 3 and new_metric[0] == 10
+    assert difference[0].tolist() == [2, 0]
+
+
+def test_detection_across_wrap():
+    rng = np.random.default_rng(5)
+    users, symbols, chips = random_slot(rng, [4])
+    sent = symbols[0][0]
+    apriori = 63 * np.stack([1 - 2 * (sent & 1), 1 - 2 * (sent >> 1)], axis=-1)
+    result = lane_pass(chips[:368], users[0], apriori=apriori)
+    best = result.path_metric[np.arange(len(sent)), result.best_state]
+    assert np.any(np.diff(best) < 0), "best metric never wraps"
+    assert np.array_equal(result.symbol, sent)
+    assert np.all(result.reliability == 63)
+
+
+# ============================================================================
+# Placement and packets
+# ============================================================================
+
+def lane_counts(placement):
+    return [sum(place.lane == lane for place in placement) for lane in range(4)]
+
+
+def test_placement_full_load():
+    placement = place_users([blank_user(16)] * 16)
+    assert lane_counts(placement) == [4, 4, 4, 4]
+    assert [place.base for place in placement if place.lane == 0] == [0, 32, 64, 96]
+
+
+def test_placement_mixed():
+    placement = place_users([blank_user(4)] + [blank_user(16)] * 12)
+    assert lane_counts(placement) == [2, 4, 4, 3]
+    assert max(place.position for place in placement) + 1 == 4
+    assert (placement[4].lane, placement[4].base, placement[4].soft_base) == (0, 80, 46)
+
+
+def test_placement_no_lane():
+    assert place_users([blank_user(4)] * 5) is None
+
+
+def test_configuration_round_trip():
+    rng = np.random.default_rng(6)
+    users, _, _ = random_slot(rng, [4, 8, 16])
+    parsed = parse_configurations(config_packet(12, users, 2))
+    assert len(parsed) == 1 and parsed[0].slot == 12 and parsed[0].iterations == 2
+    for sent, received in zip(users, parsed[0].users):
+        assert sent.block() == received.block()
+
+
+def test_bad_configurations_dropped():
+    rng = np.random.default_rng(7)
+    for name in ("short", "long", "kind", "reserved", "spreading", "descriptor", "no_lane"):
+        assert parse_configurations(bad_packet(rng, name, 3)) == [], name
+
+
+def test_pairing_discards_older():
+    configurations = [Configuration(number, 1, [], []) for number in (0, 2, 3, 4)]
+    slots = [(number, None) for number in (0, 1, 2, 4)]
+    pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
+    assert [config.slot for config, _ in pairs] == [0, 2, 4]
+    assert lost_slots == [1] and lost_configurations == [3]
+
+
+def test_pairing_wraps():
+    configurations = [Configuration(number, 1, [], []) for number in (254, 1)]
+    slots = [(number, None) for number in (255, 1)]
+    pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
+    assert [config.slot for config, _ in pairs] == [1]
+    assert lost_configurations == [254] and lost_slots == [255]
+
+
+def test_timeout_sets_apriori_missing():
+    rng = np.random.default_rng(8)
+    users, _, chips = random_slot(rng, [16] * 2)
+    beats = slot_beats(5, chips)
+    sig = config_packet(5, users, 2)
+    result = top_segment(beats, sig, faults=[(1, 1, 0, 2), (2, 0, 0, 2)])
+    flags = {(record.iteration, lane.user, record.field): lane.missing
+             for record in result.passes for lane in record.lanes}
+    assert flags[(2, 1, 0)] and sum(flags.values()) == 1
+    headers = [data for index, (_, data) in enumerate(result.words)
+               if index == 0 or result.words[index - 1][0]]
+    assert sum((header >> 8) & 1 for header in headers) == 1
+
+
+def test_fe_reset_discards_slot():
+    rng = np.random.default_rng(9)
+    beats = []
+    sig = []
+    for number in range(3):
+        users, _, chips = random_slot(rng, [16])
+        beats += slot_beats(number, chips)
+        sig += config_packet(number, users, 1)
+    result = top_segment(beats, sig, fe_reset_beat=736 + 300)
+    assert [config.slot for config in result.detected] == [0, 2]
+    assert result.lost_configurations == [1]
+
+
+# ============================================================================
+# Cycle figures
+# ============================================================================
+
+def test_correlation_pairs():
+    assert correlation_pairs(16) == 698
+    assert correlation_pairs(8) == 1036
+    assert correlation_pairs(4) == 1712
+
+
+# ============================================================================
+# Stand-alone runner
+# ============================================================================
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    passed = 0
+    failed = 0
+    start = time.time()
+    for name, function in tests:
+        try:
+            function()
+            passed += 1
+            print("PASS %s" % name)
+        except Exception:
+            failed += 1
+            print("FAIL %s" % name)
+            trace.print_exc()
+    print("%.1f s" % (time.time() - start))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
