@@ -85,13 +85,14 @@ def write_top(run, directory):
 
 def describe_top(run, results):
     for index, result in enumerate(results):
-        slots = ", ".join("%d (%d users, %d it)" % (config.slot, len(config.users), config.iterations)
-                          for config in result.detected)
+        slots = ", ".join("%d (%d users, %d it)"
+                          % (configuration.slot, len(configuration.users), configuration.iterations)
+                          for configuration in result.detected)
         print("  top %-12s segment %d  slots %s" % (run.name, index, slots or "none"))
         if result.lost_slots or result.lost_configurations:
             print("  %-16s lost slots %s, lost configurations %s"
                   % ("", result.lost_slots, result.lost_configurations))
-        users = sum(len(config.users) for config in result.detected)
+        users = sum(len(configuration.users) for configuration in result.detected)
         print("  %-16s users %d  passes %d  packets %d  words %d"
               % ("", users, len(result.passes), result.packets, len(result.words)))
 
@@ -102,30 +103,30 @@ def describe_top(run, results):
 
 def write_lane(run, directory):
     os.makedirs(directory, exist_ok=True)
-    sig = [entry(WORD, (bank << 72) | (address << 64) | data, 24)
-           for bank, address, data in run.signature]
-    apr = []
+    signature = [entry(WORD, (bank << 72) | (address << 64) | data, 24)
+                 for bank, address, data in run.signature]
+    apriori = []
     job = []
-    res = []
-    cor = []
-    ext = []
+    residual = []
+    correction = []
+    extrinsic = []
     for step in run.passes:
-        apr += [entry(WORD, (address << 64) | data, 24) for address, data in step.apriori]
-        apr.append(entry(SEGMENT, 0, 24))
+        apriori += [entry(WORD, (address << 64) | data, 24) for address, data in step.apriori]
+        apriori.append(entry(SEGMENT, 0, 24))
         job.append(entry(WORD, step.job.word(), 8))
-        res += [entry(WORD, data, 44) for data in step.residual]
-        res.append(entry(SEGMENT, 0, 44))
-        cor += [entry(WORD, data, 44) for data in step.correction]
-        cor.append(entry(SEGMENT, 0, 44))
-        ext += [entry(WORD, (int(index == len(step.extrinsic) - 1) << 64) | data, 20)
-                for index, data in enumerate(step.extrinsic)]
-        ext.append(entry(SEGMENT, 0, 20))
-    write(os.path.join(directory, "sig.hex"), sig + [entry(END, 0, 24)])
-    write(os.path.join(directory, "apr.hex"), apr + [entry(END, 0, 24)])
+        residual += [entry(WORD, data, 44) for data in step.residual]
+        residual.append(entry(SEGMENT, 0, 44))
+        correction += [entry(WORD, data, 44) for data in step.correction]
+        correction.append(entry(SEGMENT, 0, 44))
+        extrinsic += [entry(WORD, (int(index == len(step.extrinsic) - 1) << 64) | data, 20)
+                      for index, data in enumerate(step.extrinsic)]
+        extrinsic.append(entry(SEGMENT, 0, 20))
+    write(os.path.join(directory, "sig.hex"), signature + [entry(END, 0, 24)])
+    write(os.path.join(directory, "apr.hex"), apriori + [entry(END, 0, 24)])
     write(os.path.join(directory, "job.hex"), job + [entry(END, 0, 8)])
-    write(os.path.join(directory, "res.hex"), res + [entry(END, 0, 44)])
-    write(os.path.join(directory, "cor.hex"), cor + [entry(END, 0, 44)])
-    write(os.path.join(directory, "ext.hex"), ext + [entry(END, 0, 20)])
+    write(os.path.join(directory, "res.hex"), residual + [entry(END, 0, 44)])
+    write(os.path.join(directory, "cor.hex"), correction + [entry(END, 0, 44)])
+    write(os.path.join(directory, "ext.hex"), extrinsic + [entry(END, 0, 20)])
     write(os.path.join(directory, "params.hex"), ["%08x" % run.seed, "f0000000"])
 
 

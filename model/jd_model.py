@@ -161,6 +161,20 @@ class UserConfig:
         return words
 
     @classmethod
+    def from_sram(cls, spreading, shift, low, high):
+        """Decode a footprint read from the two signature SRAMs.
+
+        low and high are the footprint's words of SRAM 0 and SRAM 1, from
+        the base word on (correlations, then phase p and offset j at
+        P + p L + j).
+        """
+        phases = 16 // spreading
+        words = [SPREADING_CODE[spreading] | (shift << 4)] + list(low[:phases])
+        for index in range(phases, phases + phases * (spreading + 15)):
+            words += [low[index], high[index]]
+        return cls.from_block(words)
+
+    @classmethod
     def from_block(cls, words):
         """Decode a user block (descriptor, correlations, signatures)."""
         spreading = SPREADING[words[0] & 3]
@@ -588,8 +602,8 @@ class Configuration:
         return max((place.position + 1 for place in self.placement), default=0)
 
 
-def config_header(slot, users, iterations, length, reserved=0, kind=KIND_CONFIG):
-    return (kind << 56) | (slot << 48) | (users << 40) | (iterations << 32) | (length << 16) | reserved
+def config_header(slot, users, iterations, length):
+    return (KIND_CONFIG << 56) | (slot << 48) | (users << 40) | (iterations << 32) | (length << 16)
 
 
 def config_packet(slot, users, iterations):
@@ -656,11 +670,6 @@ def parse_configurations(entries):
 # Chip stream framing
 # ============================================================================
 
-def beat_chip(tdata):
-    """Eight 8+8 bit samples of a chip_tdata beat as [8][2]."""
-    return chip_unpack(tdata, 8)
-
-
 def parse_slots(entries, fe_reset_beat=None):
     """Complete slots of a chip_ stream as (slot number, chips [736][8][2]).
 
@@ -682,7 +691,7 @@ def parse_slots(entries, fe_reset_beat=None):
             number = tuser & 0xFF
             chips = []
         if number is not None:
-            chips.append(beat_chip(tdata))
+            chips.append(chip_unpack(tdata, 8))
             if tlast or len(chips) == SLOT_CHIPS:
                 if tlast and len(chips) == SLOT_CHIPS:
                     result.append((number, np.array(chips, dtype=np.int64)))
@@ -747,11 +756,6 @@ def extrinsic_header(slot, user, field_index, iteration, words, missing):
             | (iteration << 24) | (words << 16) | (int(missing) << 8))
 
 
-def apriori_header(slot, user, field_index, iteration, words):
-    return ((KIND_APRIORI << 56) | (slot << 48) | (user << 40) | (field_index << 32)
-            | (iteration << 24) | (words << 16))
-
-
 def detect_slot(configuration, chips, timeouts=frozenset()):
     """Detect one paired slot in pass order.
 
@@ -777,19 +781,19 @@ def detect_slot(configuration, chips, timeouts=frozenset()):
                                if place.position == group)
                 record = PassRecord(configuration.slot, iteration, group, field_index, [], broadcast)
                 for lane, user in lanes:
-                    config = configuration.users[user]
+                    settings = configuration.users[user]
                     missing = iteration > 1 and (user, field_index, iteration) in timeouts
                     if iteration == 1 or missing:
-                        apriori = np.zeros((config.symbols, 2), dtype=np.int64)
+                        apriori = np.zeros((settings.symbols, 2), dtype=np.int64)
                     else:
                         apriori = extrinsic[(user, field_index, iteration - 1)] >> 1
-                    result = lane_pass(broadcast, config, soft.get((user, field_index)), apriori,
+                    result = lane_pass(broadcast, settings, soft.get((user, field_index)), apriori,
                                        first=iteration == 1, zero_apriori=missing)
                     soft[(user, field_index)] = result.soft
                     extrinsic[(user, field_index, iteration)] = result.extrinsic
                     total += result.correction
                     header = extrinsic_header(configuration.slot, user, field_index, iteration,
-                                              config.words, missing)
+                                              settings.words, missing)
                     packet = [header] + result.extrinsic_words()
                     words += [(index == len(packet) - 1, word) for index, word in enumerate(packet)]
                     record.lanes.append(LaneRecord(lane, user, configuration.placement[user],

@@ -22,7 +22,16 @@ def ovsf_code(spreading, index):
 
 
 def scrambling_code(rng):
-    return rng.choice([-1, 1], size=16).astype(np.int64)
+    """16 chips of +-1 whose 4-chip segments differ even in sign.
+
+    Every phase of an SF 4 or SF 8 user then has its own signature, so a
+    phase taken in error shows in the results.
+    """
+    while True:
+        code = rng.choice([-1, 1], size=16).astype(np.int64)
+        segments = {tuple(code[i:i + 4] * code[i]) for i in range(0, 16, 4)}
+        if len(segments) == 4:
+            return code
 
 
 def channel(rng, amplitude, taps=TAPS, delay_spread=DELAY_SPREAD):

@@ -12,10 +12,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from jd_model import (KIND_EXTRINSIC, STATES, Configuration, UserConfig, add_compare_select,
-                      config_packet, correlation_pairs, detect_slot, lane_pass,
+                      config_packet, correlation_pairs, detect_slot, lane_pass, llr_unpack, llr_words,
                       metric_greater, metric_max_index, pair_slots, parse_configurations,
-                      place_users, top_segment)
-from scenarios import bad_packet, slot_beats
+                      place_users, top_segment, traceback)
+from scenarios import bad_packet, lane_signature_writes, slot_beats
 from signals import random_slot
 
 
@@ -87,6 +87,78 @@ def test_noiseless_streams():
     headers = [data for index, (_, data) in enumerate(result.words)
                if index == 0 or result.words[index - 1][0]]
     assert all(header >> 56 == KIND_EXTRINSIC and (header >> 48) & 0xFF == 9 for header in headers)
+
+
+# ============================================================================
+# Chip engine
+# ============================================================================
+
+def test_chip_engine_against_definition():
+    rng = np.random.default_rng(10)
+    users, _, _ = random_slot(rng, [8])
+    user = users[0]
+    residual = rng.integers(-512, 512, size=(368, 8, 2))
+    old_soft = rng.integers(-31, 32, size=(user.symbols, 2))
+    result = lane_pass(residual, user, old_soft=old_soft, apriori=np.zeros((user.symbols, 2), int))
+    h = user.signature[..., 0] + 1j * user.signature[..., 1]
+    r = residual[..., 0] + 1j * residual[..., 1]
+    x = old_soft[:, 0] + 1j * old_soft[:, 1]
+    r1 = user.r1[:, 0] + 1j * user.r1[:, 1]
+    r2 = user.r2[:, 0] + 1j * user.r2[:, 1]
+    q = user.spreading
+    phases = user.phases
+    for k in range(user.symbols):
+        p = k % phases
+        m = sum(np.conj(h[p][a][j]) * r[k * q + j][a]
+                for a in range(8) for j in range(user.length) if k * q + j < 368)
+        near = lambda index: x[index] if 0 <= index < user.symbols else 0
+        a = (user.r0[p] * near(k) + r1[p] * near(k - 1) + r2[p] * near(k - 2)
+             + np.conj(r1[(k + 1) % phases]) * near(k + 1) + np.conj(r2[(k + 2) % phases]) * near(k + 2))
+        assert result.matched[k].tolist() == [m.real, m.imag]
+        assert result.addback[k].tolist() == [a.real, a.imag]
+    change = result.change[:, 0] + 1j * result.change[:, 1]
+    for c in range(0, 368, 7):
+        for a in range(8):
+            g = sum(h[k % phases][a][c - k * q] * change[k]
+                    for k in range(user.symbols) if 0 <= c - k * q < user.length)
+            expected = [min(511, max(-512, (int(g.real) + 16) >> 5)),
+                        min(511, max(-512, (int(g.imag) + 16) >> 5))]
+            assert result.correction[c][a].tolist() == expected
+
+
+# ============================================================================
+# Traceback
+# ============================================================================
+
+def directed_traceback(symbols):
+    """Survivor in state 0, every other state decides 1, falling differences."""
+    decision = np.ones((symbols, STATES), dtype=np.int64)
+    decision[:, 0] = 0
+    difference = np.zeros((symbols, STATES, 2), dtype=np.int64)
+    steps = np.arange(symbols)
+    difference[:, 0, 0] = np.maximum(0, 60 - steps)
+    difference[:, 0, 1] = np.maximum(0, 62 - steps)
+    final = np.array([1000] + [1000 - 16 * state for state in range(1, STATES)], dtype=np.int64)
+    return traceback(decision, difference, np.zeros(symbols, dtype=np.int64), final)
+
+
+def test_traceback_sf16():
+    symbol, reliability = directed_traceback(23)
+    assert not symbol.any()
+    for i in range(21):
+        last_merge = min(i + 9, 22)
+        assert reliability[i].tolist() == [min(58 - i, 60 - last_merge), 60 - i], i
+    assert reliability[22].tolist() == [8, 16]
+    assert reliability[21].tolist() == [2, 4]
+
+
+def test_traceback_blocks():
+    symbol, reliability = directed_traceback(46)
+    assert not symbol.any()
+    for i in range(44):
+        block_high = min(46, 16 * (i // 16) + 16) - 1
+        last_merge = min(i + 9, block_high + 10, 45)
+        assert reliability[i].tolist() == [min(58 - i, 60 - last_merge), 60 - i], i
 
 
 # ============================================================================
@@ -177,6 +249,18 @@ def test_configuration_round_trip():
     assert len(parsed) == 1 and parsed[0].slot == 12 and parsed[0].iterations == 2
     for sent, received in zip(users, parsed[0].users):
         assert sent.block() == received.block()
+    writes = lane_signature_writes(users[:1], [parsed[0].placement[0]], 0)
+    low = [data for bank, _, data in writes if bank == 0]
+    high = [0] * users[0].phases + [data for bank, _, data in writes if bank == 1]
+    stored = UserConfig.from_sram(4, users[0].shift, low, high)
+    assert stored.block() == users[0].block()
+
+
+def test_llr_words_round_trip():
+    llr = np.array([[-126, 5], [0, -1], [63, 127], [-128, 2], [9, -9]], dtype=np.int64)
+    words = llr_words(llr)
+    assert len(words) == 2 and words[1] >> 16 == 0
+    assert np.array_equal(llr_unpack(words, len(llr)), llr)
 
 
 def test_bad_configurations_dropped():
@@ -189,7 +273,7 @@ def test_pairing_discards_older():
     configurations = [Configuration(number, 1, [], []) for number in (0, 2, 3, 4)]
     slots = [(number, None) for number in (0, 1, 2, 4)]
     pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
-    assert [config.slot for config, _ in pairs] == [0, 2, 4]
+    assert [configuration.slot for configuration, _ in pairs] == [0, 2, 4]
     assert lost_slots == [1] and lost_configurations == [3]
 
 
@@ -197,7 +281,7 @@ def test_pairing_wraps():
     configurations = [Configuration(number, 1, [], []) for number in (254, 1)]
     slots = [(number, None) for number in (255, 1)]
     pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
-    assert [config.slot for config, _ in pairs] == [1]
+    assert [configuration.slot for configuration, _ in pairs] == [1]
     assert lost_configurations == [254] and lost_slots == [255]
 
 
