@@ -19,13 +19,11 @@ DEPTH         = 16
 UPDATE        = 8
 METRIC_MASK   = 0xFFFF
 METRIC_HALF   = 0x8000
-APRIORI_LIMIT = 16384
 
 SPREADING_CODE = {4: 0, 8: 1, 16: 2}
 SPREADING      = {0: 4, 1: 8, 2: 16}
 
 KIND_CONFIG    = 0xC5
-KIND_APRIORI   = 0xA5
 KIND_EXTRINSIC = 0xE5
 
 # QPSK symbol s = b0 + 2 b1, bit value 0 maps to +1
@@ -230,7 +228,7 @@ class PassResult:
     extrinsic      [N][2]       Le
     soft           [N][2]       new soft symbols
     change         [N][2]       d = new - old soft symbols
-    correction     [368][8][2]  cor[a][c] per chip and antenna
+    correction     [368][8][2]  cor[a][c], indexed by chip, then antenna
     """
     matched: np.ndarray
     scaled: np.ndarray
@@ -259,20 +257,30 @@ class PassResult:
         """The 368 cor_data words, antenna a in 20a+19:20a, I low."""
         return [chip_word(self.correction[c], 10) for c in range(FIELD_CHIPS)]
 
+    def soft_words(self):
+        """The W words of the soft range, 6+6 bits a symbol."""
+        return pack_symbols(self.soft, 6)
+
+    def change_words(self):
+        """The W words of the change range, 7+7 bits a symbol."""
+        return pack_symbols(self.change, 7)
+
+
+def pack_symbols(values, bits):
+    """Pack [N][2] values four symbols a word, I then Q of each slot."""
+    words = []
+    for w in range((len(values) + 3) // 4):
+        word = 0
+        for t in range(min(4, len(values) - 4 * w)):
+            word |= to_field(values[4 * w + t][0], bits) << (2 * bits * t)
+            word |= to_field(values[4 * w + t][1], bits) << (2 * bits * t + bits)
+        words.append(word)
+    return words
+
 
 def llr_words(llr):
     """Pack [N][2] LLRs four symbols a word (extrinsic and a priori layout)."""
-    count = len(llr)
-    words = []
-    for w in range((count + 3) // 4):
-        word = 0
-        for t in range(4):
-            k = 4 * w + t
-            if k < count:
-                word |= to_field(llr[k][0], 8) << (16 * t)
-                word |= to_field(llr[k][1], 8) << (16 * t + 8)
-        words.append(word)
-    return words
+    return pack_symbols(llr, 8)
 
 
 def llr_unpack(words, count):
@@ -477,8 +485,8 @@ def regenerate(change, user):
 def lane_pass(residual, user, old_soft=None, apriori=None, first=False, zero_apriori=False):
     """One pass of one lane over one field of one user.
 
-    residual      int64 [368][8][2], the field's residual chips r[c][a] as
-                  (I, Q), 10 bit signed
+    residual      int64 [368][8][2], the field's residual chips r[a][c]
+                  indexed by chip, then antenna, as (I, Q), 10 bit signed
     user          UserConfig (signatures, R0/R1/R2 of each phase, S, SF)
     old_soft      int64 [N][2], soft symbols of the previous iteration
                   (ignored when first)
