@@ -94,7 +94,8 @@ as one packet on ``llr_out_``. The decoder returns a priori LLRs for the
 same user and field on ``llr_in_`` for the next iteration. A pass of
 iteration 2 or 3 starts when the a priori LLRs of every active user for
 that field and iteration have arrived, or when the wait has lasted 16,384
-cycles. In the second case the missing users run with zero a priori LLRs
+cycles. The wait is counted from the first cycle in which every other
+start condition holds. In the second case the missing users run with zero a priori LLRs
 and the flag ``apriori_missing`` is set in their extrinsic packet header.
 A pass also starts only when every lane has sent the extrinsic packet of
 its previous pass, since each lane holds the extrinsic LLRs of one pass
@@ -162,7 +163,8 @@ over the antennas a = 0 to 7 and the chips j = 0 to L-1 with kQ + j < 368:
    mQ = Σ hI_p[a][j] rQ[a][kQ+j] - hQ_p[a][j] rI[a][kQ+j]
 
 The sums are exact (27 bits are enough). The residual is the one broadcast
-in this pass. The own soft symbols are then added back:
+in this pass. Chips of a signature that fall past chip 367 are left out, in
+the matched filter and in regeneration alike. The own soft symbols are then added back:
 
 .. code-block:: text
 
