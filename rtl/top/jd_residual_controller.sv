@@ -1,0 +1,237 @@
+// ============================================================================
+// jd_residual_controller.sv  Residual SRAMs, broadcast reads and corrections
+// ============================================================================
+
+module jd_residual_controller (
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+
+  // Fill writes from the packer
+  input  logic              fill_valid,
+  output logic              fill_ready,
+  input  logic [7:0]        fill_address,
+  input  logic [767:0]      fill_data,
+
+  // Pass control
+  input  logic              pass_start,
+  input  logic              pass_field,
+  input  logic              pass_half,
+  output logic              pass_written,
+
+  // Broadcast chips
+  output logic              chip_valid,
+  input  logic              chip_ready,
+  output logic [159:0]      chip_data,
+
+  // Summed corrections, 12+12 bits an antenna
+  input  logic              sum_valid,
+  output logic              sum_ready,
+  input  logic [191:0]      sum_data,
+
+  // Residual SRAMs, antenna a on index a
+  output logic              sram_enable,
+  output logic              sram_write,
+  output logic [7:0]        sram_address,
+  output logic [7:0][127:0] sram_write_data,
+  input  logic [7:0][127:0] sram_read_data
+);
+
+  typedef enum logic [1:0] {
+    MODE_IDLE      = 2'd0,
+    MODE_BROADCAST = 2'd1,
+    MODE_CORRECT   = 2'd2
+  } mode_t;
+
+  mode_t      mode;
+  logic       half;
+  logic       field;
+  logic [6:0] first_word;
+  logic [6:0] last_word;
+  logic [2:0] first_position;
+  logic [2:0] last_position;
+
+  // Field 0 is words 0 to 61, field 1 words 61 to 122, sharing word 61
+  assign first_word     = field ? 7'd61 : 7'd0;
+  assign last_word      = field ? 7'd122 : 7'd61;
+  assign first_position = field ? 3'd2 : 3'd0;
+  assign last_position  = field ? 3'd3 : 3'd1;
+
+  // ==========================================================================
+  // Word reader
+  // ==========================================================================
+  logic       read_issue;
+  logic [6:0] read_word;
+  logic       read_more;
+  logic [1:0] in_flight;
+  logic       landed;
+  logic [6:0] landed_word;
+  logic       flush;
+  logic       word_load;
+
+  assign read_more  = (mode != MODE_IDLE) & (read_word <= last_word);
+  assign read_issue = read_more & ~flush & ~in_flight[0] & ~in_flight[1] & ~landed;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      in_flight <= 2'b00;
+      landed    <= 1'b0;
+    end else begin
+      in_flight <= {in_flight[0], read_issue};
+      if (in_flight[1]) begin
+        landed <= 1'b1;
+      end else if (word_load) begin
+        landed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      landed_word <= read_word;
+    end
+  end
+
+  // ==========================================================================
+  // Word register
+  // ==========================================================================
+  logic [159:0] word_chip [6];
+  logic         word_valid;
+  logic [6:0]   word_address;
+  logic [2:0]   position;
+  logic [2:0]   position_last;
+  logic         chip_taken;
+  logic         sum_taken;
+  logic         word_end;
+  logic         word_free;
+  logic [159:0] current_chip;
+  logic [159:0] corrected_chip;
+
+  assign current_chip = word_chip[position];
+  assign chip_valid   = (mode == MODE_BROADCAST) & word_valid;
+  assign chip_data    = current_chip;
+  assign chip_taken   = chip_valid & chip_ready;
+  assign sum_ready    = (mode == MODE_CORRECT) & word_valid & ~flush;
+  assign sum_taken    = sum_valid & sum_ready;
+  assign word_end     = position == position_last;
+  assign word_free    = ~word_valid | (chip_taken & word_end) | flush;
+  assign word_load    = landed & word_free;
+
+  // Residual less the summed corrections
+  for (genvar antenna = 0; antenna < 8; antenna++) begin : g_correct
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic signed [9:0]  residual;
+      logic signed [11:0] total;
+      logic signed [12:0] difference;
+
+      assign residual   = current_chip[20*antenna+10*part +: 10];
+      assign total      = sum_data[24*antenna+12*part +: 12];
+      assign difference = 13'(residual) - 13'(total);
+      assign corrected_chip[20*antenna+10*part +: 10] =
+          (difference > 13'sd511)  ? 10'sd511 :
+          (difference < -13'sd512) ? -10'sd512 : difference[9:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      word_valid <= 1'b0;
+      flush      <= 1'b0;
+    end else if (pass_start) begin
+      word_valid <= 1'b0;
+      flush      <= 1'b0;
+    end else if (word_load) begin
+      word_valid <= 1'b1;
+      flush      <= 1'b0;
+    end else if (flush | (chip_taken & word_end)) begin
+      word_valid <= 1'b0;
+      flush      <= 1'b0;
+    end else if (sum_taken & word_end) begin
+      flush      <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (word_load) begin
+      word_address  <= landed_word;
+      position      <= (landed_word == first_word) ? first_position : 3'd0;
+      position_last <= (landed_word == last_word) ? last_position : 3'd5;
+    end else if (chip_taken | sum_taken) begin
+      position <= position + 3'd1;
+    end
+  end
+
+  // Word chips, antenna a of chip slot i in bits 20i+19 to 20i of SRAM a
+  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+    always_ff @(posedge core_clk) begin
+      if (word_load) begin
+        for (int antenna = 0; antenna < 8; antenna++) begin
+          word_chip[slot][20*antenna +: 20] <= sram_read_data[antenna][20*slot +: 20];
+        end
+      end else if (sum_taken & (position == 3'(slot))) begin
+        word_chip[slot] <= corrected_chip;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pass sequencing
+  // ==========================================================================
+  logic broadcast_done;
+  logic correct_done;
+
+  assign broadcast_done = chip_taken & word_end & (word_address == last_word);
+  assign correct_done   = flush & (word_address == last_word);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mode         <= MODE_IDLE;
+      half         <= 1'b0;
+      field        <= 1'b0;
+      read_word    <= 7'd0;
+      pass_written <= 1'b0;
+    end else if (pass_start) begin
+      mode         <= MODE_BROADCAST;
+      half         <= pass_half;
+      field        <= pass_field;
+      read_word    <= pass_field ? 7'd61 : 7'd0;
+      pass_written <= 1'b0;
+    end else begin
+      if (broadcast_done) begin
+        mode      <= MODE_CORRECT;
+        read_word <= first_word;
+      end else if (read_issue) begin
+        read_word <= read_word + 7'd1;
+      end
+      if (correct_done) begin
+        mode         <= MODE_IDLE;
+        pass_written <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Request arbitration: correction write, then read, then fill write
+  // ==========================================================================
+  assign fill_ready = ~flush & ~read_issue;
+
+  always_comb begin
+    sram_enable  = flush | read_issue | fill_valid;
+    sram_write   = flush | ~read_issue;
+    sram_address = flush      ? {half, word_address} :
+                   read_issue ? {half, read_word}    : fill_address;
+    for (int antenna = 0; antenna < 8; antenna++) begin
+      sram_write_data[antenna][127:120] = 8'h00;
+      for (int slot = 0; slot < 6; slot++) begin
+        if (flush) begin
+          sram_write_data[antenna][20*slot +: 20] = word_chip[slot][20*antenna +: 20];
+        end else begin
+          sram_write_data[antenna][20*slot +: 20] = {
+            {2{fill_data[128*slot+16*antenna+15]}}, fill_data[128*slot+16*antenna+8 +: 8],
+            {2{fill_data[128*slot+16*antenna+7]}},  fill_data[128*slot+16*antenna +: 8]
+          };
+        end
+      end
+    end
+  end
+
+endmodule
