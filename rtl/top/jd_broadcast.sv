@@ -108,20 +108,20 @@ module jd_broadcast (
   end
 
   for (genvar part = 0; part < 16; part++) begin : g_sum
-    logic signed [11:0] total;
+    logic signed [9:0]  term [4];
+    logic signed [10:0] pair_low;
+    logic signed [10:0] pair_high;
 
-    always_comb begin
-      total = 12'sd0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lane_active[lane]) begin
-          total = total + 12'(signed'(head[lane][10*part +: 10]));
-        end
-      end
+    for (genvar lane = 0; lane < 4; lane++) begin : g_term
+      assign term[lane] = head[lane][10*part +: 10] & {10{lane_active[lane]}};
     end
+
+    assign pair_low  = 11'(term[0]) + 11'(term[1]);
+    assign pair_high = 11'(term[2]) + 11'(term[3]);
 
     always_ff @(posedge core_clk) begin
       if (pop) begin
-        sum_data[12*part +: 12] <= total;
+        sum_data[12*part +: 12] <= 12'(pair_low) + 12'(pair_high);
       end
     end
   end

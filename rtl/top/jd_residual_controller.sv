@@ -92,29 +92,36 @@ module jd_residual_controller (
   end
 
   // ==========================================================================
-  // Word register
+  // Word register, turned a chip a step so that the chip in use is in slot 0
   // ==========================================================================
   logic [159:0] word_chip [6];
   logic         word_valid;
   logic [6:0]   word_address;
   logic [2:0]   position;
+  logic [2:0]   position_first;
   logic [2:0]   position_last;
+  logic         in_field;
   logic         chip_taken;
   logic         sum_taken;
-  logic         word_end;
+  logic         idle_turn;
+  logic         turn;
   logic         word_free;
-  logic [159:0] current_chip;
   logic [159:0] corrected_chip;
 
-  assign current_chip = word_chip[position];
-  assign chip_valid   = (mode == MODE_BROADCAST) & word_valid;
-  assign chip_data    = current_chip;
-  assign chip_taken   = chip_valid & chip_ready;
-  assign sum_ready    = (mode == MODE_CORRECT) & word_valid & ~flush;
-  assign sum_taken    = sum_valid & sum_ready;
-  assign word_end     = position == position_last;
-  assign word_free    = ~word_valid | (chip_taken & word_end) | flush;
-  assign word_load    = landed & word_free;
+  assign in_field   = (position >= position_first) & (position <= position_last);
+  assign chip_valid = (mode == MODE_BROADCAST) & word_valid & in_field;
+  assign chip_data  = word_chip[0];
+  assign chip_taken = chip_valid & chip_ready;
+  assign sum_ready  = (mode == MODE_CORRECT) & word_valid & in_field;
+  assign sum_taken  = sum_valid & sum_ready;
+  assign flush      = (mode == MODE_CORRECT) & word_valid & (position == 3'd6);
+  assign word_free  = ~word_valid | (chip_taken & (position == position_last)) | flush;
+  assign word_load  = landed & word_free;
+
+  // Chips of the other field turn by unchanged, so that a written word is whole
+  assign idle_turn = word_valid & ~in_field & (position != 3'd6)
+                     & ((mode == MODE_CORRECT) | (position < position_first));
+  assign turn      = chip_taken | sum_taken | idle_turn;
 
   // Residual less the summed corrections
   for (genvar antenna = 0; antenna < 8; antenna++) begin : g_correct
@@ -123,7 +130,7 @@ module jd_residual_controller (
       logic signed [11:0] total;
       logic signed [12:0] difference;
 
-      assign residual   = current_chip[20*antenna+10*part +: 10];
+      assign residual   = word_chip[0][20*antenna+10*part +: 10];
       assign total      = sum_data[24*antenna+12*part +: 12];
       assign difference = 13'(residual) - 13'(total);
       assign corrected_chip[20*antenna+10*part +: 10] =
@@ -135,27 +142,22 @@ module jd_residual_controller (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       word_valid <= 1'b0;
-      flush      <= 1'b0;
     end else if (pass_start) begin
       word_valid <= 1'b0;
-      flush      <= 1'b0;
     end else if (word_load) begin
       word_valid <= 1'b1;
-      flush      <= 1'b0;
-    end else if (flush | (chip_taken & word_end)) begin
+    end else if (word_free) begin
       word_valid <= 1'b0;
-      flush      <= 1'b0;
-    end else if (sum_taken & word_end) begin
-      flush      <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (word_load) begin
-      word_address  <= landed_word;
-      position      <= (landed_word == first_word) ? first_position : 3'd0;
-      position_last <= (landed_word == last_word) ? last_position : 3'd5;
-    end else if (chip_taken | sum_taken) begin
+      word_address   <= landed_word;
+      position       <= 3'd0;
+      position_first <= (landed_word == first_word) ? first_position : 3'd0;
+      position_last  <= (landed_word == last_word) ? last_position : 3'd5;
+    end else if (turn) begin
       position <= position + 3'd1;
     end
   end
@@ -167,8 +169,12 @@ module jd_residual_controller (
         for (int antenna = 0; antenna < 8; antenna++) begin
           word_chip[slot][20*antenna +: 20] <= sram_read_data[antenna][20*slot +: 20];
         end
-      end else if (sum_taken & (position == 3'(slot))) begin
-        word_chip[slot] <= corrected_chip;
+      end else if (turn) begin
+        if (slot < 5) begin
+          word_chip[slot] <= word_chip[(slot+1)%6];
+        end else begin
+          word_chip[slot] <= sum_taken ? corrected_chip : word_chip[0];
+        end
       end
     end
   end
@@ -179,7 +185,7 @@ module jd_residual_controller (
   logic broadcast_done;
   logic correct_done;
 
-  assign broadcast_done = chip_taken & word_end & (word_address == last_word);
+  assign broadcast_done = chip_taken & (position == position_last) & (word_address == last_word);
   assign correct_done   = flush & (word_address == last_word);
 
   always_ff @(posedge core_clk) begin
