@@ -1,0 +1,290 @@
+// ============================================================================
+// jd_addback.sv  Matched-filter scaling, soft-symbol add-back, core feed
+// ============================================================================
+
+module jd_addback (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               start,
+  input  logic [6:0]         pass_symbols,
+  input  logic [3:0]         pass_shift,
+  input  logic [1:0]         pass_phase_mask,
+  input  logic               pass_first,
+  input  logic               pass_zero_apriori,
+  // correlation words of the user, phase p in entry p
+  input  logic signed [8:0]  r0 [4],
+  input  logic signed [8:0]  r1_i [4],
+  input  logic signed [8:0]  r1_q [4],
+  input  logic signed [8:0]  r2_i [4],
+  input  logic signed [8:0]  r2_q [4],
+  // matched-filter accumulators
+  input  logic [6:0]         finished,
+  output logic [2:0]         accumulator_slot,
+  input  logic signed [26:0] accumulator_i,
+  input  logic signed [26:0] accumulator_q,
+  output logic [6:0]         consumed,
+  // old soft symbols and a priori words
+  output logic [6:0]         symbol,
+  input  logic [4:0]         soft_arrived,
+  input  logic [4:0]         apriori_arrived,
+  output logic [6:0]         soft_index,
+  input  logic signed [5:0]  soft_i,
+  input  logic signed [5:0]  soft_q,
+  input  logic [15:0]        apriori_pair,
+  // detector core
+  output logic               sym_valid,
+  input  logic               sym_ready,
+  output logic signed [10:0] sym_y_i,
+  output logic signed [10:0] sym_y_q,
+  output logic signed [8:0]  sym_r1_i,
+  output logic signed [8:0]  sym_r1_q,
+  output logic signed [8:0]  sym_r2_i,
+  output logic signed [8:0]  sym_r2_q,
+  output logic signed [7:0]  sym_apriori0,
+  output logic signed [7:0]  sym_apriori1
+);
+
+  // ==========================================================================
+  // Symbol sequence
+  // ==========================================================================
+
+  logic       busy;
+  logic [2:0] step;
+  logic [6:0] last_needed;
+  logic       soft_ready;
+  logic       apriori_ready;
+  logic       launch;
+  logic [1:0] phase;
+
+  assign phase       = symbol[1:0] & pass_phase_mask;
+  assign last_needed = symbol + 7'd2 > pass_symbols - 7'd1 ? pass_symbols - 7'd1 : symbol + 7'd2;
+
+  assign soft_ready    = pass_first || (5'(last_needed >> 2) < soft_arrived);
+  assign apriori_ready = pass_first || pass_zero_apriori || (5'(symbol >> 2) < apriori_arrived);
+
+  assign launch = !busy && symbol < pass_symbols && finished > symbol
+                  && soft_ready && apriori_ready && !sym_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      busy     <= 1'b0;
+      step     <= '0;
+      symbol   <= '0;
+      consumed <= '0;
+    end
+    else if (launch) begin
+      busy     <= 1'b1;
+      step     <= 3'd1;
+      consumed <= symbol + 1'b1;
+    end
+    else if (busy) begin
+      step <= step + 1'b1;
+      if (step == 3'd7) begin
+        busy   <= 1'b0;
+        symbol <= symbol + 1'b1;
+      end
+    end
+  end
+
+  assign accumulator_slot = symbol[2:0];
+
+  // ==========================================================================
+  // Symbol registers, loaded at launch
+  // ==========================================================================
+
+  logic               symbol_clock;
+  logic signed [26:0] matched_i;
+  logic signed [26:0] matched_q;
+  logic signed [8:0]  hold_r1_i;
+  logic signed [8:0]  hold_r1_q;
+  logic signed [8:0]  hold_r2_i;
+  logic signed [8:0]  hold_r2_q;
+  logic [15:0]        hold_apriori;
+
+  jd_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    matched_i    <= accumulator_i;
+    matched_q    <= accumulator_q;
+    hold_r1_i    <= r1_i[phase];
+    hold_r1_q    <= r1_q[phase];
+    hold_r2_i    <= r2_i[phase];
+    hold_r2_q    <= r2_q[phase];
+    hold_apriori <= pass_first || pass_zero_apriori ? 16'h0 : apriori_pair;
+  end
+
+  // ==========================================================================
+  // Add-back terms, one a cycle
+  // ==========================================================================
+
+  // Term t uses symbol k, k-1, k-2, k+1, k+2 with R0, R1, R2, conj R1, conj R2
+  logic [2:0]        term;
+  logic              term_valid;
+  logic [7:0]        term_index;
+  logic [1:0]        term_phase;
+  logic signed [8:0] coefficient_i;
+  logic signed [8:0] coefficient_q;
+  logic              conjugate;
+  logic              in_field;
+
+  assign term       = launch ? 3'd0 : step;
+  assign term_valid = launch || (busy && step <= 3'd4);
+
+  always_comb begin
+    term_index    = {1'b0, symbol};
+    term_phase    = phase;
+    coefficient_i = r0[phase];
+    coefficient_q = '0;
+    conjugate     = 1'b0;
+    case (term)
+      3'd1: begin
+        term_index    = {1'b0, symbol} - 8'd1;
+        coefficient_i = r1_i[phase];
+        coefficient_q = r1_q[phase];
+      end
+      3'd2: begin
+        term_index    = {1'b0, symbol} - 8'd2;
+        coefficient_i = r2_i[phase];
+        coefficient_q = r2_q[phase];
+      end
+      3'd3: begin
+        term_index    = {1'b0, symbol} + 8'd1;
+        term_phase    = (phase + 2'd1) & pass_phase_mask;
+        coefficient_i = r1_i[term_phase];
+        coefficient_q = r1_q[term_phase];
+        conjugate     = 1'b1;
+      end
+      3'd4: begin
+        term_index    = {1'b0, symbol} + 8'd2;
+        term_phase    = (phase + 2'd2) & pass_phase_mask;
+        coefficient_i = r2_i[term_phase];
+        coefficient_q = r2_q[term_phase];
+        conjugate     = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Symbols outside the field count as 0, and so does every symbol in iteration 1
+  assign soft_index = term_index[6:0];
+  assign in_field   = !term_index[7] && term_index[6:0] < pass_symbols && !pass_first;
+
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic signed [8:0]  operand_c_i;
+  logic signed [9:0]  operand_c_q;
+  logic signed [5:0]  operand_x_i;
+  logic signed [5:0]  operand_x_q;
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic signed [16:0] product_i;
+  logic signed [16:0] product_q;
+  logic signed [18:0] sum_i;
+  logic signed [18:0] sum_q;
+  logic               sum_done;
+  logic               term_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_done      <= 1'b0;
+    end
+    else begin
+      operand_valid <= term_valid;
+      product_valid <= operand_valid;
+      sum_done      <= product_valid & product_last;
+    end
+  end
+
+  jd_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (term_valid | operand_valid | product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clock)
+  );
+
+  // The conjugate is taken by negating the Q part of the coefficient
+  always_ff @(posedge term_clock) begin
+    operand_first <= term == 3'd0;
+    operand_last  <= term == 3'd4;
+    operand_c_i   <= coefficient_i;
+    operand_c_q   <= conjugate ? -10'(coefficient_q) : 10'(coefficient_q);
+    operand_x_i   <= in_field ? soft_i : '0;
+    operand_x_q   <= in_field ? soft_q : '0;
+    product_first <= operand_first;
+    product_last  <= operand_last;
+    product_i     <= 17'(operand_c_i) * 17'(operand_x_i) - 17'(operand_c_q) * 17'(operand_x_q);
+    product_q     <= 17'(operand_c_i) * 17'(operand_x_q) + 17'(operand_c_q) * 17'(operand_x_i);
+    if (product_valid) begin
+      sum_i <= (product_first ? 19'sd0 : sum_i) + 19'(product_i);
+      sum_q <= (product_first ? 19'sd0 : sum_q) + 19'(product_q);
+    end
+  end
+
+  // ==========================================================================
+  // Scaling and output
+  // ==========================================================================
+
+  function automatic logic signed [10:0] saturate_11(input logic signed [26:0] value);
+    if (value > 27'sd1023) begin
+      saturate_11 = 11'sd1023;
+    end
+    else if (value < -27'sd1024) begin
+      saturate_11 = -11'sd1024;
+    end
+    else begin
+      saturate_11 = value[10:0];
+    end
+  endfunction
+
+  logic signed [10:0] scaled_i;
+  logic signed [10:0] scaled_q;
+  logic               output_clock;
+
+  // z = sat11(m >>> S), y = sat11(z + (a >>> 5))
+  always_ff @(posedge term_clock) begin
+    scaled_i <= saturate_11(matched_i >>> pass_shift);
+    scaled_q <= saturate_11(matched_q >>> pass_shift);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      sym_valid <= 1'b0;
+    end
+    else if (sum_done) begin
+      sym_valid <= 1'b1;
+    end
+    else if (sym_ready) begin
+      sym_valid <= 1'b0;
+    end
+  end
+
+  jd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (sum_done),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    sym_y_i      <= saturate_11(27'(scaled_i) + 27'(sum_i >>> 5));
+    sym_y_q      <= saturate_11(27'(scaled_q) + 27'(sum_q >>> 5));
+    sym_r1_i     <= hold_r1_i;
+    sym_r1_q     <= hold_r1_q;
+    sym_r2_i     <= hold_r2_i;
+    sym_r2_q     <= hold_r2_q;
+    sym_apriori0 <= hold_apriori[7:0];
+    sym_apriori1 <= hold_apriori[15:8];
+  end
+
+endmodule
