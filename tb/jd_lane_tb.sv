@@ -432,82 +432,176 @@ module jd_lane_tb;
   end
 
   // ==========================================================================
-  // Stimulus
+  // Reset and signature source
   // ==========================================================================
-  logic [31:0] gap_random = 32'h1;
+  int   reset_count     = 0;
+  int   sig_index       = 0;
+  logic signatures_done = 1'b0;
 
-  task automatic random_gap();
-    if (random_seed != 32'h0) begin
-      gap_random = next_random(gap_random);
-      if (gap_random[1:0] == 2'd0)
-        repeat (int'(gap_random[4:2])) @(posedge core_clk);
+  // The first word is presented while the lane is still in reset
+  always @(posedge core_clk) begin : signature_source
+    if (reset_count < RESET_CYCLES) begin
+      reset_count = reset_count + 1;
+      rst_n <= reset_count == RESET_CYCLES;
     end
-  endtask
 
-  task automatic signature_write(input logic [95:0] entry);
-    sig_valid <= 1'b1;
-    sig_data  <= entry[63:0];
-    sig_addr  <= entry[71:64];
-    sig_bank  <= entry[72];
-    do
-      @(posedge core_clk);
-    while (!(sig_ready && rst_n));
-    last_progress_cycle = cycle;
-    sig_valid <= 1'b0;
-    sig_data  <= ~entry[63:0];
-  endtask
+    if (rst_n && sig_valid && sig_ready) begin
+      last_progress_cycle = cycle;
+      sig_index = sig_index + 1;
+    end
+    if (reset_count > RESET_CYCLES / 2 && sig_entries[sig_index][95:92] == 4'h0) begin
+      sig_valid <= 1'b1;
+      sig_data  <= sig_entries[sig_index][63:0];
+      sig_addr  <= sig_entries[sig_index][71:64];
+      sig_bank  <= sig_entries[sig_index][72];
+    end
+    else begin
+      sig_valid <= 1'b0;
+      sig_data  <= ~sig_data;
+    end
+    signatures_done = rst_n && sig_entries[sig_index][95:92] != 4'h0;
+  end
 
-  task automatic apriori_write(input logic [95:0] entry);
-    apr_valid <= 1'b1;
-    apr_addr  <= entry[70:64];
-    apr_data  <= entry[63:0];
-    do
-      @(posedge core_clk);
-    while (!apr_ready);
-    last_progress_cycle = cycle;
-    apr_valid <= 1'b0;
-    apr_data  <= ~entry[63:0];
-  endtask
+  // ==========================================================================
+  // Pass sequencer
+  // ==========================================================================
+  typedef enum int {
+    STEP_SIGNATURES,
+    STEP_APRIORI,
+    STEP_JOB,
+    STEP_WAIT,
+    STEP_QUIET
+  } step_t;
 
-  task automatic issue_job(input logic [31:0] entry);
-    job_valid        <= 1'b1;
-    job_active       <= entry[24];
-    job_buffer       <= entry[23];
-    job_sig_base     <= entry[22:16];
-    job_soft_base    <= entry[15:9];
-    job_sf           <= entry[8:7];
-    job_shift        <= entry[6:3];
-    job_field        <= entry[2];
-    job_first        <= entry[1];
-    job_zero_apriori <= entry[0];
-    do
-      @(posedge core_clk);
-    while (!job_ready);
+  step_t step        = STEP_SIGNATURES;
+  int    apr_index   = 0;
+  int    quiet_count = 0;
 
-    // Fields are captured with the handshake
-    job_valid        <= 1'b0;
-    job_active       <= ~entry[24];
-    job_buffer       <= ~entry[23];
-    job_sig_base     <= ~entry[22:16];
-    job_soft_base    <= ~entry[15:9];
-    job_sf           <= ~entry[8:7];
-    job_shift        <= ~entry[6:3];
-    job_field        <= ~entry[2];
-    job_first        <= ~entry[1];
-    job_zero_apriori <= ~entry[0];
-  endtask
+  always @(posedge core_clk) begin : sequencer
+    logic [31:0] job;
 
-  task automatic residual_beat(input logic [175:0] entry);
-    random_gap();
-    res_valid <= 1'b1;
-    res_data  <= entry[159:0];
-    do
-      @(posedge core_clk);
-    while (!res_ready);
-    last_progress_cycle = cycle;
-    res_valid <= 1'b0;
-    res_data  <= ~entry[159:0];
-  endtask
+    job = job_entries[pass_number];
+    case (step)
+      STEP_SIGNATURES: begin
+        if (signatures_done)
+          step = pass_count == 0 ? STEP_QUIET : STEP_APRIORI;
+      end
+
+      STEP_APRIORI: begin
+        if (apr_valid && apr_ready) begin
+          last_progress_cycle = cycle;
+          apr_index = apr_index + 1;
+        end
+        if (apr_entries[apr_index][95:92] == 4'h0) begin
+          apr_valid <= 1'b1;
+          apr_addr  <= apr_entries[apr_index][70:64];
+          apr_data  <= apr_entries[apr_index][63:0];
+        end
+        else begin
+          if (apr_entries[apr_index][95:92] == 4'h1)
+            apr_index = apr_index + 1;
+          apr_valid <= 1'b0;
+          apr_data  <= ~apr_data;
+          step = STEP_JOB;
+        end
+      end
+
+      // Fields are scrambled after the handshake, so a late capture shows
+      STEP_JOB: begin
+        if (job_valid && job_ready) begin
+          job_valid        <= 1'b0;
+          job_active       <= ~job[24];
+          job_buffer       <= ~job[23];
+          job_sig_base     <= ~job[22:16];
+          job_soft_base    <= ~job[15:9];
+          job_sf           <= ~job[8:7];
+          job_shift        <= ~job[6:3];
+          job_field        <= ~job[2];
+          job_first        <= ~job[1];
+          job_zero_apriori <= ~job[0];
+          step = STEP_WAIT;
+        end
+        else begin
+          job_valid        <= 1'b1;
+          job_active       <= job[24];
+          job_buffer       <= job[23];
+          job_sig_base     <= job[22:16];
+          job_soft_base    <= job[15:9];
+          job_sf           <= job[8:7];
+          job_shift        <= job[6:3];
+          job_field        <= job[2];
+          job_first        <= job[1];
+          job_zero_apriori <= job[0];
+        end
+      end
+
+      STEP_WAIT: begin
+        if (done_count > pass_number
+            && cor_pass == pass_number && cor_entries[cor_index][175:172] != 4'h0
+            && ext_pass == pass_number && ext_entries[ext_index][79:76] != 4'h0) begin
+          pass_number = pass_number + 1;
+          step = pass_number == pass_count ? STEP_QUIET : STEP_APRIORI;
+        end
+      end
+
+      STEP_QUIET: begin
+        quiet_count = quiet_count + 1;
+        if (cor_valid || ext_valid || job_done)
+          fail($sformatf("output after the last pass: cor_valid %b ext_valid %b job_done %b",
+                         cor_valid, ext_valid, job_done));
+        if (quiet_count == QUIET_CYCLES) begin
+          if (cor_entries[cor_index][175:172] != 4'hF || ext_entries[ext_index][79:76] != 4'hF)
+            fail("expected corrections or extrinsic words were not consumed");
+          finish_run();
+        end
+      end
+
+      default: step = STEP_SIGNATURES;
+    endcase
+  end
+
+  // ==========================================================================
+  // Residual source
+  // ==========================================================================
+  int          res_index  = 0;
+  int          res_pass   = 0;
+  int unsigned res_gap    = 0;
+  logic [31:0] res_random = 32'h1;
+
+  // Beats of a pass go out once its job has been accepted
+  always @(posedge core_clk) begin : residual_source
+    if (!rst_n)
+      res_random = random_seed == 32'h0 ? 32'h1 : random_seed ^ 32'h9e37_79b9;
+
+    if (rst_n && res_valid && res_ready) begin
+      last_progress_cycle = cycle;
+      res_index = res_index + 1;
+      if (random_seed != 32'h0) begin
+        res_random = next_random(res_random);
+        res_gap    = res_random[1:0] == 2'd0 ? int'(res_random[4:2]) : 0;
+      end
+    end
+    if (res_entries[res_index][175:172] == 4'h1 && accepted_count > res_pass + 1) begin
+      res_index = res_index + 1;
+      res_pass  = res_pass + 1;
+    end
+
+    if (res_valid && !res_ready) begin
+    end
+    else if (res_gap != 0) begin
+      res_gap = res_gap - 1;
+      res_valid <= 1'b0;
+      res_data  <= ~res_data;
+    end
+    else if (accepted_count > res_pass && res_entries[res_index][175:172] == 4'h0) begin
+      res_valid <= 1'b1;
+      res_data  <= res_entries[res_index][159:0];
+    end
+    else begin
+      res_valid <= 1'b0;
+      res_data  <= ~res_data;
+    end
+  end
 
   task automatic finish_run();
     $display("run %s: %0d passes, %0d job_done pulses, %0d cycles", run_name, pass_count, done_count, cycle);
@@ -518,70 +612,6 @@ module jd_lane_tb;
       $display("BENCH PASS");
     $finish;
   endtask
-
-  initial begin : stimulus
-    int sig_index;
-    int apr_index;
-    int res_index;
-
-    sig_index = 0;
-    apr_index = 0;
-    res_index = 0;
-
-    // Reset, with the first signature word already presented
-    repeat (RESET_CYCLES / 2) @(posedge core_clk);
-    if (sig_entries[0][95:92] == 4'h0) begin
-      sig_valid <= 1'b1;
-      sig_data  <= sig_entries[0][63:0];
-      sig_addr  <= sig_entries[0][71:64];
-      sig_bank  <= sig_entries[0][72];
-    end
-    repeat (RESET_CYCLES - RESET_CYCLES / 2) @(posedge core_clk);
-    rst_n <= 1'b1;
-
-    // Signatures
-    while (sig_entries[sig_index][95:92] == 4'h0) begin
-      signature_write(sig_entries[sig_index]);
-      sig_index++;
-    end
-
-    // Passes
-    for (int pass = 0; pass < pass_count; pass++) begin
-      while (apr_entries[apr_index][95:92] == 4'h0) begin
-        apriori_write(apr_entries[apr_index]);
-        apr_index++;
-      end
-      if (apr_entries[apr_index][95:92] == 4'h1)
-        apr_index++;
-
-      pass_number = pass;
-      issue_job(job_entries[pass]);
-
-      while (res_entries[res_index][175:172] == 4'h0) begin
-        residual_beat(res_entries[res_index]);
-        res_index++;
-      end
-      if (res_entries[res_index][175:172] == 4'h1)
-        res_index++;
-
-      while (done_count <= pass
-             || cor_entries[cor_index][175:172] == 4'h0
-             || ext_entries[ext_index][79:76] == 4'h0)
-        @(posedge core_clk);
-    end
-
-    // No output after the last pass
-    pass_number = pass_count;
-    repeat (QUIET_CYCLES) begin
-      @(posedge core_clk);
-      if (cor_valid || ext_valid || job_done)
-        fail($sformatf("output after the last pass: cor_valid %b ext_valid %b job_done %b",
-                       cor_valid, ext_valid, job_done));
-    end
-    if (cor_entries[cor_index][175:172] != 4'hF || ext_entries[ext_index][79:76] != 4'hF)
-      fail("expected corrections or extrinsic words were not consumed");
-    finish_run();
-  end
 
   // ==========================================================================
   // Watchdog

@@ -21,12 +21,12 @@ case $bench in
   top)
     top=jd_top_tb
     sources="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv $models tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
-    default_runs="workload mixed sf4_sf8 user_counts llr_flow fe_reset core_reset packets backpressure pairing"
+    default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing"
     ;;
   lane)
     top=jd_lane_tb
     sources="rtl/common/*.sv rtl/lane/*.sv $models tb/jd_lane_tb.sv tb/jd_stream_check.sv"
-    default_runs="sf16 sf8 sf4 idle stalls"
+    default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls"
     ;;
   *)
     echo "$usage"

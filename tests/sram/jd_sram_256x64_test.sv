@@ -11,6 +11,8 @@ module jd_sram_256x64_test;
   localparam int LATENCY = 6;
 
   logic               clk          = 1'b0;
+  logic               rst_n        = 1'b0;
+  logic               scan_en      = 1'b0;
   logic               chip_enable  = 1'b0;
   logic               write_enable = 1'b0;
   logic [ADDRESS-1:0] address      = '0;
@@ -22,6 +24,8 @@ module jd_sram_256x64_test;
 
   jd_sram_256x64 dut (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),
@@ -78,6 +82,9 @@ module jd_sram_256x64_test;
     ones      = '1;
     alternate = {(WIDTH/2){2'b01}};
     neighbour = {(WIDTH/8){8'hc3}};
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
 
     // Back-to-back writes
     overwrite("ones then zero", '0, ones, '0);

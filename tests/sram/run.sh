@@ -15,7 +15,7 @@ fi
 
 work=build/tb/sram
 mkdir -p "$work"
-command -v iverilog >/dev/null && command -v vvp >/dev/null || { echo "FAIL iverilog not found"; exit 1; }
+command -v verilator >/dev/null || { echo "FAIL verilator not found"; exit 1; }
 
 # Wrapper geometry and macro
 tests="256x128:fakeram_256x128 256x64:fakeram_256x64 64x256:fakeram7_64x256"
@@ -38,12 +38,14 @@ for test in $tests; do
   fi
 
   log=$work/$name.log
-  if ! iverilog -g2012 -s ${name}_test -o $work/$name.vvp tests/sram/${name}_test.sv "$wrapper" "$model" > "$log" 2>&1; then
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+         --top-module ${name}_test -Mdir $work/$name tests/sram/${name}_test.sv "$wrapper" "$model" \
+         rtl/common/jd_clock_gate.sv tests/models/icg_model.sv > "$log" 2>&1; then
     echo "FAIL $name: compile error, see $log"
     status=1
     continue
   fi
-  timeout 60 vvp -n $work/$name.vvp >> "$log" 2>&1
+  timeout 60 $work/$name/V${name}_test >> "$log" 2>&1
   if grep -q "^PASS $name\$" "$log"; then
     echo "PASS $name with $model"
   else
