@@ -12,7 +12,8 @@ module jd_top_tb;
   localparam int FE_RESET_CYCLES   = 20;
   localparam int READY_SETTLE      = 4;
   localparam int READY_RELEASE     = 4;
-  localparam int QUIET_CYCLES      = 3000;
+  localparam int APRIORI_WAIT      = 16_384;
+  localparam int QUIET_CYCLES      = APRIORI_WAIT + 4000;
   localparam int FAILURE_LIMIT     = 8;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
@@ -188,7 +189,7 @@ module jd_top_tb;
     figure_slots     = params[9];
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    stall_limit = 40_000 + decoder_latency;
+    stall_limit = 2 * APRIORI_WAIT + 8000 + decoder_latency;
 
     $display("run %s: %0d chip entries, %0d sig entries, %0d expected entries, seed %0d",
              run_name, chip_count, sig_count, expected_count, random_seed);
@@ -555,6 +556,7 @@ module jd_top_tb;
     $finish;
   endtask
 
+  // The quiet period outlasts the a priori wait, so a pass that waits for nothing shows
   always @(posedge core_clk) begin : completion
     logic sources_done;
 
