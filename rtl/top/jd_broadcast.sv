@@ -53,45 +53,36 @@ module jd_broadcast (
   end
 
   // ==========================================================================
-  // Join, two entries a lane so that the registered ready keeps full rate
+  // Join
   // ==========================================================================
-  logic [3:0]         lane_has;
-  logic [3:0][159:0]  head;
-  logic [3:0][159:0]  spare;
-  logic [3:0][1:0]    count;
-  logic               pop;
+  logic [3:0]        lane_full;
+  logic [3:0][159:0] held;
+  logic              pop;
 
-  assign pop = (|lane_active) & (&(lane_has | ~lane_active)) & (~sum_valid | sum_ready);
+  assign pop = (|lane_active) & (&(lane_full | ~lane_active)) & (~sum_valid | sum_ready);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_join
-    logic       push;
-    logic [1:0] count_next;
-    logic       cor_ready_q;
+    logic push;
+    logic full_next;
+    logic cor_ready_q;
 
-    assign lane_has[lane] = count[lane] != 2'd0;
-    assign push           = cor_valid[lane] & cor_ready_q;
-    assign count_next     = count[lane] + {1'b0, push} - {1'b0, pop & lane_active[lane]};
+    assign push            = cor_valid[lane] & cor_ready_q;
+    assign full_next       = (lane_full[lane] & ~(pop & lane_active[lane])) | push;
     assign cor_ready[lane] = cor_ready_q & core_rst_n;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        count[lane] <= 2'd0;
-        cor_ready_q <= 1'b0;
+        lane_full[lane] <= 1'b0;
+        cor_ready_q     <= 1'b0;
       end else begin
-        count[lane] <= count_next;
-        cor_ready_q <= count_next != 2'd2;
+        lane_full[lane] <= full_next;
+        cor_ready_q     <= ~full_next;
       end
     end
 
-    // Head moves up from the spare entry, or takes the new word directly
     always_ff @(posedge core_clk) begin
-      if (pop & lane_active[lane] & (count[lane] == 2'd2)) begin
-        head[lane] <= spare[lane];
-      end else if (push & ((count[lane] == 2'd0) | (pop & lane_active[lane]))) begin
-        head[lane] <= cor_data[lane];
-      end
-      if (push & (count[lane] == 2'd1) & ~(pop & lane_active[lane])) begin
-        spare[lane] <= cor_data[lane];
+      if (push) begin
+        held[lane] <= cor_data[lane];
       end
     end
   end
@@ -113,7 +104,7 @@ module jd_broadcast (
     logic signed [10:0] pair_high;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_term
-      assign term[lane] = head[lane][10*part +: 10] & {10{lane_active[lane]}};
+      assign term[lane] = held[lane][10*part +: 10] & {10{lane_active[lane]}};
     end
 
     assign pair_low  = 11'(term[0]) + 11'(term[1]);

@@ -268,6 +268,8 @@ module jd_llr_interface (
     apr_load    = 1'b0;
     if (word_valid) begin
       case (state)
+        // A header whose earlier pass is still writing back is held rather
+        // than dropped, since the decoder may answer a field 1 packet early.
         APR_HEADER: begin
           if (header_good & not_started & previous_finished) begin
             word_done   = 1'b1;

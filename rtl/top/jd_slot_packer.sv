@@ -60,6 +60,7 @@ module jd_slot_packer (
   logic word_done;
   logic fill_accept;
 
+  // A new slot waits for a free half
   assign any_free    = (half_state[0] == HALF_FREE) | (half_state[1] == HALF_FREE);
   assign free_half   = half_state[0] != HALF_FREE;
   assign target_half = filling ? filling_half : free_half;
