@@ -344,7 +344,7 @@ module jd_llr_interface (
   // ==========================================================================
   // Lane a priori register
   // ==========================================================================
-  logic       apr_final;
+  logic       apr_live;
   logic [3:0] apr_user;
   logic       apr_field;
   logic [4:0] apr_pass;
@@ -360,11 +360,21 @@ module jd_llr_interface (
     end
   end
 
+  // A last word still waiting when its pass starts or the slot ends sets no flag
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      apr_live <= 1'b0;
+    end else if (apr_load) begin
+      apr_live <= word_last & final_word;
+    end else if (~detecting | (apr_pass < passes_started)) begin
+      apr_live <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (apr_load) begin
       apr_data    <= word;
       apr_address <= packet_address + {2'b00, packet_index};
-      apr_final   <= word_last & final_word;
       apr_user    <= packet_user;
       apr_field   <= packet_field;
       apr_pass    <= packet_pass;
@@ -373,7 +383,7 @@ module jd_llr_interface (
 
   // The flag is set once the lane has taken the last word
   assign apr_accepted = |(apr_valid & apr_ready);
-  assign arrive_valid = apr_accepted & apr_final & detecting & (apr_pass >= passes_started);
+  assign arrive_valid = apr_accepted & apr_live & (apr_pass >= passes_started);
   assign arrive_user  = apr_user;
   assign arrive_field = apr_field;
 
