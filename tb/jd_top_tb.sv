@@ -11,6 +11,7 @@ module jd_top_tb;
   localparam int CORE_RESET_CYCLES = 20;
   localparam int FE_RESET_CYCLES   = 20;
   localparam int READY_SETTLE      = 4;
+  localparam int OUTPUT_SETTLE     = 8;
   localparam int READY_RELEASE     = 4;
   localparam int APRIORI_WAIT      = 16_384;
   localparam int QUIET_CYCLES      = APRIORI_WAIT + 4000;
@@ -472,7 +473,8 @@ module jd_top_tb;
     .violations (llr_out_violations)
   );
 
-  // Readies low in reset: the synchronizers allow a few edges after assertion
+  // Readies low in reset, after the synchronizer and its two flops. The output
+  // valid may pass the lane's reset register and an output register as well.
   int core_reset_edges   = 0;
   int core_release_edges = 1000;
 
@@ -491,6 +493,8 @@ module jd_top_tb;
         fail($sformatf("sig_ready high in or right after core reset, cycle %0d", core_cycle));
       if (llr_in_ready)
         fail($sformatf("llr_in_ready high in or right after core reset, cycle %0d", core_cycle));
+    end
+    if (core_reset_edges >= OUTPUT_SETTLE || (core_rst_n && core_release_edges <= READY_RELEASE)) begin
       if (llr_out_valid)
         fail($sformatf("llr_out_valid high in or right after core reset, cycle %0d", core_cycle));
     end
