@@ -50,7 +50,7 @@ module jd_addback (
   // ==========================================================================
 
   logic       busy;
-  logic [2:0] step;
+  logic [3:0] step;
   logic [6:0] last_needed;
   logic       soft_ready;
   logic       apriori_ready;
@@ -75,12 +75,12 @@ module jd_addback (
     end
     else if (launch) begin
       busy     <= 1'b1;
-      step     <= 3'd1;
+      step     <= 4'd1;
       consumed <= symbol + 1'b1;
     end
     else if (busy) begin
       step <= step + 1'b1;
-      if (step == 3'd7) begin
+      if (step == 4'd12) begin
         busy   <= 1'b0;
         symbol <= symbol + 1'b1;
       end
@@ -90,41 +90,13 @@ module jd_addback (
   assign accumulator_slot = symbol[2:0];
 
   // ==========================================================================
-  // Symbol registers, loaded at launch
-  // ==========================================================================
-
-  logic               symbol_clock;
-  logic signed [26:0] matched_i;
-  logic signed [26:0] matched_q;
-  logic signed [8:0]  hold_r1_i;
-  logic signed [8:0]  hold_r1_q;
-  logic signed [8:0]  hold_r2_i;
-  logic signed [8:0]  hold_r2_q;
-  logic [15:0]        hold_apriori;
-
-  jd_clock_gate u_symbol_gate (
-    .clk         (clk),
-    .enable      (launch),
-    .test_enable (scan_en),
-    .gated_clk   (symbol_clock)
-  );
-
-  always_ff @(posedge symbol_clock) begin
-    matched_i    <= accumulator_i;
-    matched_q    <= accumulator_q;
-    hold_r1_i    <= r1_i[phase];
-    hold_r1_q    <= r1_q[phase];
-    hold_r2_i    <= r2_i[phase];
-    hold_r2_q    <= r2_q[phase];
-    hold_apriori <= pass_first || pass_zero_apriori ? 16'h0 : apriori_pair;
-  end
-
-  // ==========================================================================
-  // Add-back terms, one a cycle
+  // Add-back terms, real part then imaginary part
   // ==========================================================================
 
   // Term t uses symbol k, k-1, k-2, k+1, k+2 with R0, R1, R2, conj R1, conj R2
+  logic [3:0]        slot_step;
   logic [2:0]        term;
+  logic              part;
   logic              term_valid;
   logic [7:0]        term_index;
   logic [1:0]        term_phase;
@@ -133,8 +105,10 @@ module jd_addback (
   logic              conjugate;
   logic              in_field;
 
-  assign term       = launch ? 3'd0 : step;
-  assign term_valid = launch || (busy && step <= 3'd4);
+  assign slot_step  = launch ? 4'd0 : step;
+  assign term       = slot_step[3:1];
+  assign part       = slot_step[0];
+  assign term_valid = launch || (busy && step <= 4'd9);
 
   always_comb begin
     term_index    = {1'b0, symbol};
@@ -178,16 +152,19 @@ module jd_addback (
 
   logic               operand_valid;
   logic               operand_first;
+  logic               operand_part;
   logic               operand_last;
   logic signed [8:0]  operand_c_i;
   logic signed [9:0]  operand_c_q;
-  logic signed [5:0]  operand_x_i;
-  logic signed [5:0]  operand_x_q;
+  logic signed [6:0]  operand_u;
+  logic signed [6:0]  operand_v;
   logic               product_valid;
   logic               product_first;
+  logic               product_part;
   logic               product_last;
-  logic signed [16:0] product_i;
-  logic signed [16:0] product_q;
+  logic signed [15:0] product_u;
+  logic signed [16:0] product_v;
+  logic signed [16:0] product;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;
   logic               sum_done;
@@ -213,21 +190,28 @@ module jd_addback (
     .gated_clk   (term_clock)
   );
 
-  // The conjugate is taken by negating the Q part of the coefficient
+  assign product_u = operand_c_i * operand_u;
+  assign product_v = operand_c_q * operand_v;
+
+  // With c' = (cI, +-cQ) for the conjugate, the real part is cI xI - c'Q xQ
+  // and the imaginary part cI xQ - c'Q (-xI)
   always_ff @(posedge term_clock) begin
     operand_first <= term == 3'd0;
-    operand_last  <= term == 3'd4;
+    operand_part  <= part;
+    operand_last  <= slot_step == 4'd9;
     operand_c_i   <= coefficient_i;
     operand_c_q   <= conjugate ? -10'(coefficient_q) : 10'(coefficient_q);
-    operand_x_i   <= in_field ? soft_i : '0;
-    operand_x_q   <= in_field ? soft_q : '0;
+    operand_u     <= !in_field ? '0 : part ? 7'(soft_q) : 7'(soft_i);
+    operand_v     <= !in_field ? '0 : part ? -7'(soft_i) : 7'(soft_q);
     product_first <= operand_first;
+    product_part  <= operand_part;
     product_last  <= operand_last;
-    product_i     <= 17'(operand_c_i) * 17'(operand_x_i) - 17'(operand_c_q) * 17'(operand_x_q);
-    product_q     <= 17'(operand_c_i) * 17'(operand_x_q) + 17'(operand_c_q) * 17'(operand_x_i);
-    if (product_valid) begin
-      sum_i <= (product_first ? 19'sd0 : sum_i) + 19'(product_i);
-      sum_q <= (product_first ? 19'sd0 : sum_q) + 19'(product_q);
+    product       <= 17'(product_u) - product_v;
+    if (product_valid && !product_part) begin
+      sum_i <= (product_first ? 19'sd0 : sum_i) + 19'(product);
+    end
+    if (product_valid && product_part) begin
+      sum_q <= (product_first ? 19'sd0 : sum_q) + 19'(product);
     end
   end
 
@@ -236,25 +220,31 @@ module jd_addback (
   // ==========================================================================
 
   function automatic logic signed [10:0] saturate_11(input logic signed [26:0] value);
-    if (value > 27'sd1023) begin
-      saturate_11 = 11'sd1023;
-    end
-    else if (value < -27'sd1024) begin
-      saturate_11 = -11'sd1024;
+    if (value[26:10] == {17{value[26]}}) begin
+      saturate_11 = value[10:0];
     end
     else begin
-      saturate_11 = value[10:0];
+      saturate_11 = value[26] ? 11'sh400 : 11'sh3FF;
     end
   endfunction
 
+  logic               scaled_clock;
   logic signed [10:0] scaled_i;
   logic signed [10:0] scaled_q;
   logic               output_clock;
+  logic [15:0]        apriori_used;
 
-  // z = sat11(m >>> S), y = sat11(z + (a >>> 5))
-  always_ff @(posedge term_clock) begin
-    scaled_i <= saturate_11(matched_i >>> pass_shift);
-    scaled_q <= saturate_11(matched_q >>> pass_shift);
+  jd_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clock)
+  );
+
+  // z = sat11(m >>> S), taken as the accumulator is released
+  always_ff @(posedge scaled_clock) begin
+    scaled_i <= saturate_11(accumulator_i >>> pass_shift);
+    scaled_q <= saturate_11(accumulator_q >>> pass_shift);
   end
 
   always_ff @(posedge clk) begin
@@ -276,15 +266,19 @@ module jd_addback (
     .gated_clk   (output_clock)
   );
 
+  // The a priori word of the symbol stays in its window until the symbol leaves
+  assign apriori_used = pass_first || pass_zero_apriori ? 16'h0 : apriori_pair;
+
+  // y = sat11(z + (a >>> 5))
   always_ff @(posedge output_clock) begin
     sym_y_i      <= saturate_11(27'(scaled_i) + 27'(sum_i >>> 5));
     sym_y_q      <= saturate_11(27'(scaled_q) + 27'(sum_q >>> 5));
-    sym_r1_i     <= hold_r1_i;
-    sym_r1_q     <= hold_r1_q;
-    sym_r2_i     <= hold_r2_i;
-    sym_r2_q     <= hold_r2_q;
-    sym_apriori0 <= hold_apriori[7:0];
-    sym_apriori1 <= hold_apriori[15:8];
+    sym_r1_i     <= r1_i[phase];
+    sym_r1_q     <= r1_q[phase];
+    sym_r2_i     <= r2_i[phase];
+    sym_r2_q     <= r2_q[phase];
+    sym_apriori0 <= apriori_used[7:0];
+    sym_apriori1 <= apriori_used[15:8];
   end
 
 endmodule

@@ -37,7 +37,8 @@ module jd_regenerator #(
   // ==========================================================================
 
   // The multipliers form conj(h d), so the Q part is subtracted. Antenna a
-  // takes multiplier a in the first half and a - M in the second.
+  // takes multiplier a in the first half and a - M in the second. Sums start
+  // at 16, the rounding offset of the correction.
   for (genvar antenna = 0; antenna < 8; antenna++) begin : g_antenna
     localparam int SOURCE = antenna < M ? antenna : antenna - M;
     localparam bit HALF   = antenna >= M;
@@ -55,8 +56,8 @@ module jd_regenerator #(
       .gated_clk   (antenna_clock)
     );
 
-    assign base_i = item_first_pair ? '0 : sum_i;
-    assign base_q = item_first_pair ? '0 : sum_q;
+    assign base_i = item_first_pair ? 19'sd16 : sum_i;
+    assign base_q = item_first_pair ? 19'sd16 : sum_q;
 
     always_ff @(posedge antenna_clock) begin
       sum_i <= base_i + product_i[SOURCE];
@@ -72,17 +73,11 @@ module jd_regenerator #(
   // ==========================================================================
 
   function automatic logic [9:0] round_chip(input logic signed [18:0] value);
-    logic signed [18:0] rounded;
-
-    rounded = (value + 19'sd16) >>> 5;
-    if (rounded > 19'sd511) begin
-      round_chip = 10'h1FF;
-    end
-    else if (rounded < -19'sd512) begin
-      round_chip = 10'h200;
+    if (value[18:14] == {5{value[18]}}) begin
+      round_chip = value[14:5];
     end
     else begin
-      round_chip = rounded[9:0];
+      round_chip = value[18] ? 10'h200 : 10'h1FF;
     end
   endfunction
 
