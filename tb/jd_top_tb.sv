@@ -98,8 +98,8 @@ module jd_top_tb;
   // ==========================================================================
   // Case files
   // ==========================================================================
-  string       run_name;
-  string       case_path;
+  string        run_name;
+  string        case_path;
   logic [31:0]  params           [0:15];
   logic [143:0] chip_entries     [0:ENTRIES-1];
   logic [79:0]  sig_entries      [0:ENTRIES-1];
