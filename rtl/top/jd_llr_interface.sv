@@ -236,10 +236,10 @@ module jd_llr_interface (
                        & (word[23:16] == {3'h0, header_words});
 
   // Pass index 2 (groups (iteration - 1) + group) + field
-  assign group_base     = (header_iteration[1:0] == 2'd3) ? {detect_groups, 1'b0} : {1'b0, detect_groups};
-  assign group_index    = group_base + {2'b00, lookup_group};
-  assign pass_index     = {group_index, header_field[0]};
-  assign previous_index = pass_index - {1'b0, detect_groups, 1'b0};
+  assign group_base        = (header_iteration[1:0] == 2'd3) ? {detect_groups, 1'b0} : {1'b0, detect_groups};
+  assign group_index       = group_base + {2'b00, lookup_group};
+  assign pass_index        = {group_index, header_field[0]};
+  assign previous_index    = pass_index - {1'b0, detect_groups, 1'b0};
   assign not_started       = pass_index >= passes_started;
   assign previous_finished = previous_index < passes_finished;
   assign previous_running  = (previous_index < passes_started) & ~previous_finished;
