@@ -386,11 +386,11 @@ module jd_chip_engine #(
     chip_delay <= chip_hold;
   end
 
-  // Regeneration multiplies by conj(d), so every antenna sees (dI, -dQ)
+  // With x = (dQ, dI), conj(h) x is (Im h d, Re h d), so no sign changes
   always_comb begin
     for (int antenna = 0; antenna < 8; antenna++) begin
-      change_sample[20*antenna +: 10]      = 10'($signed(item_b.change[6:0]));
-      change_sample[20*antenna + 10 +: 10] = -10'($signed(item_b.change[13:7]));
+      change_sample[20*antenna +: 10]      = 10'($signed(item_b.change[13:7]));
+      change_sample[20*antenna + 10 +: 10] = 10'($signed(item_b.change[6:0]));
     end
   end
 
@@ -408,7 +408,6 @@ module jd_chip_engine #(
   logic signed [9:0]  sample_q [8];
   logic signed [18:0] product_i [M];
   logic signed [18:0] product_q [M];
-  logic               product_clock;
 
   always_comb begin
     for (int antenna = 0; antenna < 8; antenna++) begin
@@ -419,6 +418,18 @@ module jd_chip_engine #(
     end
   end
 
+  // Regeneration sums a chip's pairs in the product registers, from the
+  // rounding offset 16. Below 8 multipliers, multiplier i also serves
+  // antenna M + i and swaps its sum with a second register each item; the
+  // multipliers without a second antenna hold through the second half.
+  logic               regenerate_item;
+  logic               product_clock;
+  logic               second_half_clock;
+  logic signed [18:0] other_i [M];
+  logic signed [18:0] other_q [M];
+
+  assign regenerate_item = item_c.valid && item_c.regenerate;
+
   jd_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (item_c.valid && !item_c.load),
@@ -426,38 +437,83 @@ module jd_chip_engine #(
     .gated_clk   (product_clock)
   );
 
+  jd_clock_gate u_second_half_gate (
+    .clk         (clk),
+    .enable      (item_c.valid && !item_c.load && !(item_c.regenerate && item_c.half)),
+    .test_enable (scan_en),
+    .gated_clk   (second_half_clock)
+  );
+
   // Below 8 multipliers a pair takes two items: antennas 0 to M-1, then M to 7
   for (genvar index = 0; index < M; index++) begin : g_multiplier
-    logic signed [7:0] operand_tap_i;
-    logic signed [7:0] operand_tap_q;
-    logic signed [9:0] operand_sample_i;
-    logic signed [9:0] operand_sample_q;
+    logic signed [7:0]  operand_tap_i;
+    logic signed [7:0]  operand_tap_q;
+    logic signed [9:0]  operand_sample_i;
+    logic signed [9:0]  operand_sample_q;
+    logic signed [18:0] feedback_i;
+    logic signed [18:0] feedback_q;
+    logic signed [18:0] addend_i;
+    logic signed [18:0] addend_q;
 
     if (M == 8) begin : g_full
       assign operand_tap_i    = tap_i[index];
       assign operand_tap_q    = tap_q[index];
       assign operand_sample_i = sample_i[index];
       assign operand_sample_q = sample_q[index];
+      assign feedback_i       = product_i[index];
+      assign feedback_q       = product_q[index];
+      assign other_i[index]   = '0;
+      assign other_q[index]   = '0;
     end
     else if (index < 8 - M) begin : g_shared
+      logic               swap_clock;
+      logic signed [18:0] swap_i;
+      logic signed [18:0] swap_q;
+
       assign operand_tap_i    = item_c.half ? tap_i[index + M] : tap_i[index];
       assign operand_tap_q    = item_c.half ? tap_q[index + M] : tap_q[index];
       assign operand_sample_i = item_c.half ? sample_i[index + M] : sample_i[index];
       assign operand_sample_q = item_c.half ? sample_q[index + M] : sample_q[index];
+
+      jd_clock_gate u_swap_gate (
+        .clk         (clk),
+        .enable      (regenerate_item),
+        .test_enable (scan_en),
+        .gated_clk   (swap_clock)
+      );
+
+      always_ff @(posedge swap_clock) begin
+        swap_i <= product_i[index];
+        swap_q <= product_q[index];
+      end
+
+      assign feedback_i     = swap_i;
+      assign feedback_q     = swap_q;
+      assign other_i[index] = swap_i;
+      assign other_q[index] = swap_q;
     end
     else begin : g_first_half
       assign operand_tap_i    = item_c.half ? '0 : tap_i[index];
       assign operand_tap_q    = item_c.half ? '0 : tap_q[index];
       assign operand_sample_i = sample_i[index];
       assign operand_sample_q = sample_q[index];
+      assign feedback_i       = product_i[index];
+      assign feedback_q       = product_q[index];
+      assign other_i[index]   = '0;
+      assign other_q[index]   = '0;
     end
 
+    assign addend_i = !regenerate_item ? 19'sd0 : item_c.first_pair ? 19'sd16 : feedback_i;
+    assign addend_q = !regenerate_item ? 19'sd0 : item_c.first_pair ? 19'sd16 : feedback_q;
+
     jd_complex_multiplier u_multiplier (
-      .clk       (product_clock),
+      .clk       (M < 8 && index >= 8 - M ? second_half_clock : product_clock),
       .tap_i     (operand_tap_i),
       .tap_q     (operand_tap_q),
       .sample_i  (operand_sample_i),
       .sample_q  (operand_sample_q),
+      .addend_i  (addend_i),
+      .addend_q  (addend_q),
       .product_i (product_i[index]),
       .product_q (product_q[index])
     );
@@ -526,17 +582,13 @@ module jd_chip_engine #(
   jd_regenerator #(
     .MULTIPLIERS (M)
   ) u_regenerator (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .item_valid      (item_d.valid && item_d.regenerate),
-    .item_half       (item_d.half),
-    .item_first_pair (item_d.first_pair),
-    .item_last       (item_d.last_item),
-    .product_i       (product_i),
-    .product_q       (product_q),
-    .cor_write       (cor_write),
-    .cor_word        (cor_word)
+    .item_last (item_d.valid && item_d.regenerate && item_d.last_item),
+    .product_i (product_i),
+    .product_q (product_q),
+    .other_i   (other_i),
+    .other_q   (other_q),
+    .cor_write (cor_write),
+    .cor_word  (cor_word)
   );
 
   // ==========================================================================

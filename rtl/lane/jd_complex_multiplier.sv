@@ -1,5 +1,5 @@
 // ============================================================================
-// jd_complex_multiplier.sv  Registered product conj(h) x of one antenna
+// jd_complex_multiplier.sv  Registered conj(h) x plus addend, one antenna
 // ============================================================================
 
 module jd_complex_multiplier (
@@ -8,6 +8,8 @@ module jd_complex_multiplier (
   input  logic signed [7:0]  tap_q,
   input  logic signed [9:0]  sample_i,
   input  logic signed [9:0]  sample_q,
+  input  logic signed [18:0] addend_i,
+  input  logic signed [18:0] addend_q,
   output logic signed [18:0] product_i,
   output logic signed [18:0] product_q
 );
@@ -94,9 +96,9 @@ module jd_complex_multiplier (
 
   always_ff @(posedge clk) begin
     product_i <= real_row[0] + real_row[1] + real_row[2] + real_row[3]
-               + real_row[4] + real_row[5] + real_row[6] + real_row[7] + real_tail;
+               + real_row[4] + real_row[5] + real_row[6] + real_row[7] + real_tail + addend_i;
     product_q <= imag_row[0] + imag_row[1] + imag_row[2] + imag_row[3]
-               + imag_row[4] + imag_row[5] + imag_row[6] + imag_row[7] + imag_tail;
+               + imag_row[4] + imag_row[5] + imag_row[6] + imag_row[7] + imag_tail + addend_q;
   end
 
 endmodule

@@ -134,20 +134,32 @@ module jd_lane #(
 
   assign cor_pop = cor_valid && cor_ready;
 
-  // At most two words are read ahead of the port
-  jd_skid_buffer #(
-    .WIDTH (65)
-  ) u_ext_port (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (ext_write),
-    .in_ready  (),
-    .in_data   (ext_word),
-    .out_valid (ext_valid),
-    .out_ready (ext_ready),
-    .out_data  ({ext_last, ext_data})
+  // One word is read ahead of the port
+  logic ext_clock;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ext_valid <= 1'b0;
+    end
+    else if (ext_write) begin
+      ext_valid <= 1'b1;
+    end
+    else if (ext_ready) begin
+      ext_valid <= 1'b0;
+    end
+  end
+
+  jd_clock_gate u_ext_gate (
+    .clk         (core_clk),
+    .enable      (ext_write),
+    .test_enable (scan_en),
+    .gated_clk   (ext_clock)
   );
+
+  always_ff @(posedge ext_clock) begin
+    ext_last <= ext_word[64];
+    ext_data <= ext_word[63:0];
+  end
 
   assign ext_pop = ext_valid && ext_ready;
 

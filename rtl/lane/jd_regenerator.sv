@@ -1,77 +1,22 @@
 // ============================================================================
-// jd_regenerator.sv  Soft-chip change accumulators and correction rounding
+// jd_regenerator.sv  Correction rounding and antenna order of a chip
 // ============================================================================
 
 module jd_regenerator #(
   parameter int MULTIPLIERS = 8
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                item_valid,
-  input  logic                item_half,
-  input  logic                item_first_pair,
-  input  logic                item_last,
-  input  logic signed [18:0]  product_i [MULTIPLIERS],
-  input  logic signed [18:0]  product_q [MULTIPLIERS],
-  output logic                cor_write,
-  output logic [159:0]        cor_word
+  input  logic               item_last,
+  input  logic signed [18:0] product_i [MULTIPLIERS],
+  input  logic signed [18:0] product_q [MULTIPLIERS],
+  input  logic signed [18:0] other_i [MULTIPLIERS],
+  input  logic signed [18:0] other_q [MULTIPLIERS],
+  output logic               cor_write,
+  output logic [159:0]       cor_word
 );
 
   localparam int M = MULTIPLIERS;
 
-  logic signed [18:0] change_i [8];
-  logic signed [18:0] change_q [8];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cor_write <= 1'b0;
-    end
-    else begin
-      cor_write <= item_valid & item_last;
-    end
-  end
-
-  // ==========================================================================
-  // Accumulators, one an antenna
-  // ==========================================================================
-
-  // The multipliers form conj(h d), so the Q part is subtracted. Antenna a
-  // takes multiplier a in the first half and a - M in the second. Sums start
-  // at 16, the rounding offset of the correction.
-  for (genvar antenna = 0; antenna < 8; antenna++) begin : g_antenna
-    localparam int SOURCE = antenna < M ? antenna : antenna - M;
-    localparam bit HALF   = antenna >= M;
-
-    logic               antenna_clock;
-    logic signed [18:0] base_i;
-    logic signed [18:0] base_q;
-    logic signed [18:0] sum_i;
-    logic signed [18:0] sum_q;
-
-    jd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (item_valid & (item_half == HALF)),
-      .test_enable (scan_en),
-      .gated_clk   (antenna_clock)
-    );
-
-    assign base_i = item_first_pair ? 19'sd16 : sum_i;
-    assign base_q = item_first_pair ? 19'sd16 : sum_q;
-
-    always_ff @(posedge antenna_clock) begin
-      sum_i <= base_i + product_i[SOURCE];
-      sum_q <= base_q - product_q[SOURCE];
-    end
-
-    assign change_i[antenna] = sum_i;
-    assign change_q[antenna] = sum_q;
-  end
-
-  // ==========================================================================
-  // Rounding, cor = sat10((g + 16) >>> 5)
-  // ==========================================================================
-
+  // cor = sat10(g >>> 5), the offset 16 being already in g
   function automatic logic [9:0] round_chip(input logic signed [18:0] value);
     if (value[18:14] == {5{value[18]}}) begin
       round_chip = value[14:5];
@@ -81,11 +26,28 @@ module jd_regenerator #(
     end
   endfunction
 
-  always_comb begin
-    for (int antenna = 0; antenna < 8; antenna++) begin
-      cor_word[20*antenna +: 10]      = round_chip(change_i[antenna]);
-      cor_word[20*antenna + 10 +: 10] = round_chip(change_q[antenna]);
+  assign cor_write = item_last;
+
+  // A multiplier's I sum holds Im g and its Q sum Re g
+  for (genvar antenna = 0; antenna < 8; antenna++) begin : g_antenna
+    logic signed [18:0] real_sum;
+    logic signed [18:0] imag_sum;
+
+    if (antenna >= M) begin : g_second
+      assign real_sum = product_q[antenna - M];
+      assign imag_sum = product_i[antenna - M];
     end
+    else if (antenna < 8 - M) begin : g_swapped
+      assign real_sum = other_q[antenna];
+      assign imag_sum = other_i[antenna];
+    end
+    else begin : g_direct
+      assign real_sum = product_q[antenna];
+      assign imag_sum = product_i[antenna];
+    end
+
+    assign cor_word[20*antenna +: 10]      = round_chip(real_sum);
+    assign cor_word[20*antenna + 10 +: 10] = round_chip(imag_sum);
   end
 
 endmodule

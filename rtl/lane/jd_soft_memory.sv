@@ -46,25 +46,25 @@ module jd_soft_memory (
 
   logic [4:0] ext_requested;
   logic [4:0] ext_sent;
-  logic [1:0] ext_outstanding;
+  logic       ext_outstanding;
   logic       ext_request;
   logic       ext_grant;
 
-  // Two words in flight or waiting at the port at most
-  assign ext_request = ext_busy && ext_requested < ext_words && ext_outstanding < 2'd2;
+  // One word in flight or waiting at the port
+  assign ext_request = ext_busy && ext_requested < ext_words && !ext_outstanding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ext_busy        <= 1'b0;
       ext_requested   <= '0;
       ext_sent        <= '0;
-      ext_outstanding <= '0;
+      ext_outstanding <= 1'b0;
     end
     else if (ext_start) begin
       ext_busy        <= 1'b1;
       ext_requested   <= '0;
       ext_sent        <= '0;
-      ext_outstanding <= '0;
+      ext_outstanding <= 1'b0;
     end
     else begin
       if (ext_grant) begin
@@ -76,7 +76,12 @@ module jd_soft_memory (
           ext_busy <= 1'b0;
         end
       end
-      ext_outstanding <= ext_outstanding + 2'(ext_grant) - 2'(ext_pop);
+      if (ext_grant) begin
+        ext_outstanding <= 1'b1;
+      end
+      else if (ext_pop) begin
+        ext_outstanding <= 1'b0;
+      end
     end
   end
 
