@@ -15,7 +15,6 @@ module jd_sram_256x128 (
   logic         write_enable_q;
   logic [7:0]   address_q;
   logic [127:0] write_data_q;
-  logic         read_done;
   logic [127:0] macro_data;
 
   // Input registers
@@ -24,7 +23,6 @@ module jd_sram_256x128 (
     write_enable_q <= write_enable;
     address_q      <= address;
     write_data_q   <= write_data;
-    read_done      <= chip_enable_q & ~write_enable_q;
   end
 
   fakeram_256x128 u_macro (
@@ -36,11 +34,9 @@ module jd_sram_256x128 (
     .ce_in   (chip_enable_q)
   );
 
-  // Read data register, loaded only after a read so that it holds the word
+  // Read data register
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module jd_async_fifo #(
   parameter int WIDTH = 138
 ) (
+  input  logic             scan_en,
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_valid,
@@ -65,11 +66,24 @@ module jd_async_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      memory[write_pointer[2:0]] <= write_data;
+  // Storage, one clock gate an entry
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_clock;
+
+    jd_clock_gate u_entry_gate (
+      .clk         (write_clk),
+      .enable      (write_accept & (write_pointer[2:0] == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_data;
     end
+
+    assign memory[entry] = stored;
   end
 
   // Ready gated by the reset as well, so that assertion shows at once

@@ -5,6 +5,7 @@
 module jd_broadcast (
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        lane_active,
 
   // Residual chips
@@ -45,11 +46,22 @@ module jd_broadcast (
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (chip_taken & lane_active[lane]) begin
-        res_data[lane] <= chip_data;
-      end
+    logic res_clock;
+
+    jd_clock_gate u_res_gate (
+      .clk         (core_clk),
+      .enable      (chip_taken & lane_active[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (res_clock)
+    );
+
+    logic [159:0] chip_held;
+
+    always_ff @(posedge res_clock) begin
+      chip_held <= chip_data;
     end
+
+    assign res_data[lane] = chip_held;
   end
 
   // ==========================================================================
@@ -80,11 +92,22 @@ module jd_broadcast (
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (push) begin
-        held[lane] <= cor_data[lane];
-      end
+    logic held_clock;
+
+    jd_clock_gate u_held_gate (
+      .clk         (core_clk),
+      .enable      (push),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    logic [159:0] correction;
+
+    always_ff @(posedge held_clock) begin
+      correction <= cor_data[lane];
     end
+
+    assign held[lane] = correction;
   end
 
   // Sum of the active lanes' corrections
@@ -98,6 +121,15 @@ module jd_broadcast (
     end
   end
 
+  logic sum_clock;
+
+  jd_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
   for (genvar part = 0; part < 16; part++) begin : g_sum
     logic signed [9:0]  term [4];
     logic signed [10:0] pair_low;
@@ -110,10 +142,8 @@ module jd_broadcast (
     assign pair_low  = 11'(term[0]) + 11'(term[1]);
     assign pair_high = 11'(term[2]) + 11'(term[3]);
 
-    always_ff @(posedge core_clk) begin
-      if (pop) begin
-        sum_data[12*part +: 12] <= 12'(pair_low) + 12'(pair_high);
-      end
+    always_ff @(posedge sum_clock) begin
+      sum_data[12*part +: 12] <= 12'(pair_low) + 12'(pair_high);
     end
   end
 

@@ -5,6 +5,7 @@
 module jd_config_parser (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   // Configuration stream
   input  logic            sig_valid,
@@ -101,11 +102,18 @@ module jd_config_parser (
   assign word_valid_next = (word_valid & ~word_done) | sig_taken;
   assign sig_ready       = sig_ready_q & core_rst_n;
 
-  always_ff @(posedge core_clk) begin
-    if (sig_taken) begin
-      word      <= sig_data;
-      word_last <= sig_last;
-    end
+  logic word_clock;
+
+  jd_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (sig_taken),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word      <= sig_data;
+    word_last <= sig_last;
   end
 
   // ==========================================================================
@@ -358,24 +366,62 @@ module jd_config_parser (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (route) begin
-      lane_sig_data    <= word;
-      lane_sig_address <= {fill_buffer, address};
-      lane_sig_bank    <= bank;
-    end
+  logic route_clock;
+
+  jd_clock_gate u_route_gate (
+    .clk         (core_clk),
+    .enable      (route),
+    .test_enable (scan_en),
+    .gated_clk   (route_clock)
+  );
+
+  always_ff @(posedge route_clock) begin
+    lane_sig_data    <= word;
+    lane_sig_address <= {fill_buffer, address};
+    lane_sig_bank    <= bank;
   end
 
   // ==========================================================================
   // Stored entries
   // ==========================================================================
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      for (genvar group = 0; group < 4; group++) begin : g_group
+        logic entry_clock;
+
+        jd_clock_gate u_entry_gate (
+          .clk         (core_clk),
+          .enable      (place & (fill_buffer == 1'(buffer)) & (lane_chosen == 2'(lane))
+                        & (place_count[lane] == 3'(group))),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+        );
+
+        logic [3:0] user_index;
+        logic [1:0] sf;
+        logic [3:0] shift;
+        logic [6:0] sig_base;
+        logic [6:0] soft_base;
+
+        always_ff @(posedge entry_clock) begin
+          user_index <= user[3:0];
+          sf         <= descriptor_sf;
+          shift      <= descriptor_shift;
+          sig_base   <= place_words[lane][6:0];
+          soft_base  <= place_soft[lane];
+        end
+
+        assign entry_user[buffer][lane][group]      = user_index;
+        assign entry_sf[buffer][lane][group]        = sf;
+        assign entry_shift[buffer][lane][group]     = shift;
+        assign entry_sig_base[buffer][lane][group]  = sig_base;
+        assign entry_soft_base[buffer][lane][group] = soft_base;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (place) begin
-      entry_user[fill_buffer][lane_chosen][place_count[lane_chosen][1:0]]      <= user[3:0];
-      entry_sf[fill_buffer][lane_chosen][place_count[lane_chosen][1:0]]        <= descriptor_sf;
-      entry_shift[fill_buffer][lane_chosen][place_count[lane_chosen][1:0]]     <= descriptor_shift;
-      entry_sig_base[fill_buffer][lane_chosen][place_count[lane_chosen][1:0]]  <= place_words[lane_chosen][6:0];
-      entry_soft_base[fill_buffer][lane_chosen][place_count[lane_chosen][1:0]] <= place_soft[lane_chosen];
       user_lane[fill_buffer][user[3:0]]  <= lane_chosen;
       user_group[fill_buffer][user[3:0]] <= place_count[lane_chosen][1:0];
     end

@@ -3,6 +3,8 @@
 // ============================================================================
 
 module jd_fe_receiver (
+  input  logic         scan_en,
+
   // Front-end side
   input  logic         fe_clk,
   input  logic         fe_side_rst_n,
@@ -34,6 +36,7 @@ module jd_fe_receiver (
   // Clock crossing
   // ==========================================================================
   jd_async_fifo #(.WIDTH(138)) u_fifo (
+    .scan_en     (scan_en),
     .write_clk   (fe_clk),
     .write_rst_n (fe_side_rst_n),
     .write_valid (chip_tvalid),
@@ -84,14 +87,21 @@ module jd_fe_receiver (
   end
 
   // Beat register
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      beat_data     <= fifo_data[127:0];
-      beat_slot     <= fifo_data[136:129];
-      beat_first    <= fifo_start;
-      beat_complete <= good;
-      beat_abort    <= ending & ~good;
-    end
+  logic beat_clock;
+
+  jd_clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data     <= fifo_data[127:0];
+    beat_slot     <= fifo_data[136:129];
+    beat_first    <= fifo_start;
+    beat_complete <= good;
+    beat_abort    <= ending & ~good;
   end
 
 endmodule

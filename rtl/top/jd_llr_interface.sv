@@ -5,6 +5,7 @@
 module jd_llr_interface (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // Extrinsic stream to the decoder
   output logic             llr_out_valid,
@@ -156,25 +157,40 @@ module jd_llr_interface (
 
   assign ext_ready = ext_ready_q & {4{core_rst_n}};
 
-  always_ff @(posedge core_clk) begin
+  logic out_clock;
+  logic record_clock;
+
+  jd_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (header_load | word_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     if (header_load) begin
       llr_out_data <= header;
       llr_out_last <= 1'b0;
-    end else if (word_load) begin
+    end else begin
       llr_out_data <= ext_data[lane];
       llr_out_last <= ext_last[lane];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (record_load) begin
-      record_slot_q      <= detect_slot;
-      record_iteration_q <= record_iteration;
-      record_field_q     <= record_field;
-      record_user_q      <= record_user;
-      record_sf_q        <= record_sf;
-      record_missing_q   <= record_missing;
-    end
+  jd_clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_slot_q      <= detect_slot;
+    record_iteration_q <= record_iteration;
+    record_field_q     <= record_field;
+    record_user_q      <= record_user;
+    record_sf_q        <= record_sf;
+    record_missing_q   <= record_missing;
   end
 
   // ==========================================================================
@@ -200,11 +216,18 @@ module jd_llr_interface (
   assign word_valid_next = (word_valid & ~word_done) | llr_in_taken;
   assign llr_in_ready    = llr_in_ready_q & core_rst_n;
 
-  always_ff @(posedge core_clk) begin
-    if (llr_in_taken) begin
-      word      <= llr_in_data;
-      word_last <= llr_in_last;
-    end
+  logic word_clock;
+
+  jd_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (llr_in_taken),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word      <= llr_in_data;
+    word_last <= llr_in_last;
   end
 
   // Header check against the slot in detection
@@ -371,14 +394,21 @@ module jd_llr_interface (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (apr_load) begin
-      apr_data    <= word;
-      apr_address <= packet_address + {2'b00, packet_index};
-      apr_user    <= packet_user;
-      apr_field   <= packet_field;
-      apr_pass    <= packet_pass;
-    end
+  logic apr_clock;
+
+  jd_clock_gate u_apr_gate (
+    .clk         (core_clk),
+    .enable      (apr_load),
+    .test_enable (scan_en),
+    .gated_clk   (apr_clock)
+  );
+
+  always_ff @(posedge apr_clock) begin
+    apr_data    <= word;
+    apr_address <= packet_address + {2'b00, packet_index};
+    apr_user    <= packet_user;
+    apr_field   <= packet_field;
+    apr_pass    <= packet_pass;
   end
 
   // The flag is set once the lane has taken the last word

@@ -5,6 +5,7 @@
 module jd_residual_controller (
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
 
   // Fill writes from the packer
   input  logic              fill_valid,
@@ -59,28 +60,54 @@ module jd_residual_controller (
   // ==========================================================================
   // Word reader
   // ==========================================================================
+  // The read data register follows the macro, which returns the old word on
+  // every write, so no other request may run between a read and the load of
+  // its word. A fill write waits for that gap, and one that has waited too
+  // long goes first and the read is repeated.
+  localparam int FILL_PATIENCE = 15;
+
   logic       read_issue;
   logic [6:0] read_word;
   logic       read_more;
+  logic       read_pending;
   logic [1:0] in_flight;
   logic       landed;
   logic [6:0] landed_word;
   logic       flush;
   logic       word_load;
+  logic       fill_go;
+  logic       fill_overdue;
+  logic [3:0] fill_wait;
+  logic       cancel;
 
-  assign read_more  = (mode != MODE_IDLE) & (read_word <= last_word);
-  assign read_issue = read_more & ~flush & ~in_flight[0] & ~in_flight[1] & ~landed;
+  assign read_pending = in_flight[0] | in_flight[1] | landed;
+  assign fill_overdue = fill_wait == 4'(FILL_PATIENCE);
+  assign fill_go      = fill_valid & ~flush & (~read_pending | fill_overdue);
+  assign cancel       = fill_go & read_pending & ~word_load;
+  assign read_more    = (mode != MODE_IDLE) & (read_word <= last_word);
+  assign read_issue   = read_more & ~flush & ~read_pending & ~fill_go;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       in_flight <= 2'b00;
       landed    <= 1'b0;
+      fill_wait <= 4'd0;
     end else begin
-      in_flight <= {in_flight[0], read_issue};
-      if (in_flight[1]) begin
-        landed <= 1'b1;
-      end else if (word_load) begin
-        landed <= 1'b0;
+      if (cancel) begin
+        in_flight <= 2'b00;
+        landed    <= 1'b0;
+      end else begin
+        in_flight <= {in_flight[0], read_issue};
+        if (in_flight[1]) begin
+          landed <= 1'b1;
+        end else if (word_load) begin
+          landed <= 1'b0;
+        end
+      end
+      if (fill_go | ~fill_valid) begin
+        fill_wait <= 4'd0;
+      end else if (!fill_overdue) begin
+        fill_wait <= fill_wait + 4'd1;
       end
     end
   end
@@ -163,18 +190,25 @@ module jd_residual_controller (
   end
 
   // Word chips, antenna a of chip slot i in bits 20i+19 to 20i of SRAM a
+  logic word_clock;
+
+  jd_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_load | turn),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
   for (genvar slot = 0; slot < 6; slot++) begin : g_slot
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge word_clock) begin
       if (word_load) begin
         for (int antenna = 0; antenna < 8; antenna++) begin
           word_chip[slot][20*antenna +: 20] <= sram_read_data[antenna][20*slot +: 20];
         end
-      end else if (turn) begin
-        if (slot < 5) begin
-          word_chip[slot] <= word_chip[(slot+1)%6];
-        end else begin
-          word_chip[slot] <= sum_taken ? corrected_chip : word_chip[0];
-        end
+      end else if (slot < 5) begin
+        word_chip[slot] <= word_chip[(slot+1)%6];
+      end else begin
+        word_chip[slot] <= sum_taken ? corrected_chip : word_chip[0];
       end
     end
   end
@@ -205,6 +239,8 @@ module jd_residual_controller (
       if (broadcast_done) begin
         mode      <= MODE_CORRECT;
         read_word <= first_word;
+      end else if (cancel) begin
+        read_word <= landed_word;
       end else if (read_issue) begin
         read_word <= read_word + 7'd1;
       end
@@ -216,13 +252,13 @@ module jd_residual_controller (
   end
 
   // ==========================================================================
-  // Request arbitration: correction write, then read, then fill write
+  // Request arbitration: correction write, then fill write, then read
   // ==========================================================================
-  assign fill_ready = ~flush & ~read_issue;
+  assign fill_ready = fill_go;
 
   always_comb begin
-    sram_enable  = flush | read_issue | fill_valid;
-    sram_write   = flush | ~read_issue;
+    sram_enable  = flush | read_issue | fill_go;
+    sram_write   = ~read_issue;
     sram_address = flush      ? {half, word_address} :
                    read_issue ? {half, read_word}    : fill_address;
     for (int antenna = 0; antenna < 8; antenna++) begin

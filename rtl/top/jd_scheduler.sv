@@ -5,6 +5,7 @@
 module jd_scheduler (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   // Oldest complete slot
   input  logic            slot_valid,
@@ -192,15 +193,22 @@ module jd_scheduler (
   end
 
   // Slot in detection
-  always_ff @(posedge core_clk) begin
-    if (start_slot) begin
-      detect_slot       <= slot_number;
-      detect_users      <= config_users;
-      detect_iterations <= config_iterations;
-      detect_groups     <= config_groups;
-      job_buffer        <= config_buffer;
-      pass_half         <= slot_half;
-    end
+  logic slot_clock;
+
+  jd_clock_gate u_slot_gate (
+    .clk         (core_clk),
+    .enable      (start_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    detect_slot       <= slot_number;
+    detect_users      <= config_users;
+    detect_iterations <= config_iterations;
+    detect_groups     <= config_groups;
+    job_buffer        <= config_buffer;
+    pass_half         <= slot_half;
   end
 
   // ==========================================================================
@@ -258,21 +266,28 @@ module jd_scheduler (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      job_active       <= pass_active;
-      job_sig_base     <= pass_sig_base;
-      job_soft_base    <= pass_soft_base;
-      job_sf           <= pass_sf;
-      job_shift        <= pass_shift;
-      job_field        <= field;
-      job_first        <= iteration == 2'd1;
-      job_zero_apriori <= missing;
-      pass_field       <= field;
-      record_iteration <= iteration;
-      record_user      <= pass_user;
-      record_missing   <= missing;
-    end
+  logic job_clock;
+
+  jd_clock_gate u_job_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    job_active       <= pass_active;
+    job_sig_base     <= pass_sig_base;
+    job_soft_base    <= pass_soft_base;
+    job_sf           <= pass_sf;
+    job_shift        <= pass_shift;
+    job_field        <= field;
+    job_first        <= iteration == 2'd1;
+    job_zero_apriori <= missing;
+    pass_field       <= field;
+    record_iteration <= iteration;
+    record_user      <= pass_user;
+    record_missing   <= missing;
   end
 
   assign pass_start  = start_q;

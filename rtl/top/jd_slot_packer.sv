@@ -6,6 +6,7 @@ module jd_slot_packer (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         packer_rst_n,
+  input  logic         scan_en,
 
   // Framed beats
   input  logic         beat_valid,
@@ -101,11 +102,30 @@ module jd_slot_packer (
     end
   end
 
-  // Packing register
-  always_ff @(posedge core_clk) begin
-    if (take & ~beat_abort & (beat_first | filling)) begin
-      chips[beat_first ? 3'd0 : position] <= beat_data;
+  // Packing register, one clock gate a chip
+  logic       chip_write;
+  logic [2:0] chip_slot;
+
+  assign chip_write = take & ~beat_abort & (beat_first | filling);
+  assign chip_slot  = beat_first ? 3'd0 : position;
+
+  for (genvar slot = 0; slot < 6; slot++) begin : g_chip
+    logic chip_clock;
+
+    jd_clock_gate u_chip_gate (
+      .clk         (core_clk),
+      .enable      (chip_write & (chip_slot == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (chip_clock)
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge chip_clock) begin
+      stored <= beat_data;
     end
+
+    assign chips[slot] = stored;
   end
 
   assign fill_address = {filling_half, word};

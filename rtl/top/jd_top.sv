@@ -148,6 +148,7 @@ module jd_top (
   logic         slot_release_half;
 
   jd_fe_receiver u_receiver (
+    .scan_en         (scan_en),
     .fe_clk          (fe_clk),
     .fe_side_rst_n   (fe_side_rst_n),
     .chip_tvalid     (chip_tvalid),
@@ -169,6 +170,7 @@ module jd_top (
   jd_slot_packer u_packer (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_core_n),
+    .scan_en           (scan_en),
     .packer_rst_n      (core_side_rst_n),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
@@ -212,6 +214,7 @@ module jd_top (
   jd_residual_controller u_residual_controller (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_core_n),
+    .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_address    (fill_address),
@@ -313,6 +316,7 @@ module jd_top (
   jd_broadcast u_broadcast (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_core_n),
+    .scan_en     (scan_en),
     .lane_active (lane_active),
     .chip_valid  (chip_valid),
     .chip_ready  (chip_ready),
@@ -358,6 +362,7 @@ module jd_top (
   jd_config_parser u_config_parser (
     .core_clk              (core_clk),
     .core_rst_n            (core_rst_core_n),
+    .scan_en               (scan_en),
     .sig_valid             (sig_valid),
     .sig_ready             (sig_ready),
     .sig_data              (sig_data),
@@ -416,6 +421,7 @@ module jd_top (
   jd_scheduler u_scheduler (
     .core_clk              (core_clk),
     .core_rst_n            (core_rst_core_n),
+    .scan_en               (scan_en),
     .slot_valid            (slot_valid),
     .slot_half             (slot_half),
     .slot_number           (slot_number),
@@ -483,6 +489,7 @@ module jd_top (
   jd_llr_interface u_llr_interface (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_core_n),
+    .scan_en           (scan_en),
     .llr_out_valid     (llr_out_valid),
     .llr_out_ready     (llr_out_ready),
     .llr_out_data      (llr_out_data),
