@@ -178,8 +178,9 @@ Bits     Field       Value
 15:0     reserved    0
 =======  ==========  ==================================================
 
-A packet is taken when every field matches a pass that is still to come,
-and the pass of the same user and field in the iteration before has
+A packet is taken when every field matches a pass that is still to come.
+While the pass of the same user and field in the iteration before is still
+running, the header is held with ``llr_in_ready`` low until that pass has
 finished. Any other packet, or one whose ``last`` does not come with word
 W, is dropped through its ``last``. Its words may already have reached the
 lane, but the pass uses them only if a later packet for the same pass is
@@ -243,10 +244,10 @@ read                            and is overwritten 64 steps later, after its
 soft-symbol SRAM                The chip engine's reads win, then the mapper's
                                 writes, then reads for ``ext_``, then writes
                                 from ``apr_``. Each waits, and none is lost.
-a priori write and a pass       A packet for a user and field is taken only
-                                when no pass of that user and field is
-                                running, so the words that a pass reads never
-                                change during it.
+a priori write and a pass       A packet for a user and field waits, with
+                                ``llr_in_ready`` low, while a pass of that user
+                                and field is running, so the words that a pass
+                                reads never change during it.
 extrinsic range                 A lane takes a new pass only when the previous
                                 pass's packet has been sent, so extrinsic LLRs
                                 are never overwritten before they leave.

@@ -496,7 +496,8 @@ Reset             Effect
                   the ``sig_`` and ``llr_in_`` parsers expect a header.
 ================  ============================================================
 
-``chip_tready`` stays low until both domains are out of reset and the FIFO
+``chip_tready`` stays low until both domains are out of reset, 15 cycles
+have passed on each side so that both pointers are settled, and the FIFO
 has room. After any reset the receiver drops beats until a beat that
 starts a slot (``chip_tuser[8]``). No port accepts a transfer while the
 logic behind it is in reset.

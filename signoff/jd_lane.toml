@@ -1,0 +1,35 @@
+# ============================================================================
+# jd_lane.toml  Sign-off configuration of the detector lane
+# ============================================================================
+include = "signoff/jd_lane.limits.toml"
+design  = "designs/jd_lane.json"
+
+[files]
+synth = "build/jd_lane/synth/netlist.v"
+odb   = "build/jd_lane/final/final.odb"
+gds   = "build/jd_lane/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/jd_lane.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jd_lane.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Memories with the project's overwrite models
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
