@@ -1,0 +1,189 @@
+# ============================================================================
+# Makefile  Implementation flow and test targets
+# ============================================================================
+
+NUM_THREADS ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       := build
+OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
+YOSYS       := yosys -q
+PYTHON      := python3
+
+QT_QPA_PLATFORM := offscreen
+export FLOW_HOME NUM_THREADS QT_QPA_PLATFORM
+
+.PHONY: all flow lane top test clean-flow FORCE
+all: flow
+
+# ============================================================================
+# Sources
+# ============================================================================
+# RTL lists come from each level's design description. STUB=DIR takes stand-in
+# RTL of the same ports and SRAMs from DIR instead.
+design_files = $(filter-out rtl/models/%,$(wildcard $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)))
+
+ifdef STUB
+RTL_jd_lane := $(STUB)/jd_lane.sv $(STUB)/jd_sram_256x64.sv $(STUB)/jd_sram_64x256.sv
+RTL_jd_top  := $(RTL_jd_lane) $(STUB)/jd_sram_256x128.sv $(STUB)/jd_top.sv
+else
+RTL_jd_lane := $(call design_files,jd_lane)
+RTL_jd_top  := $(call design_files,jd_top)
+endif
+
+SRAMS            := fakeram_256x64 fakeram7_64x256 fakeram_256x128
+BLACKBOX_jd_lane := $(SRAMS)
+BLACKBOX_jd_top  := $(SRAMS) jd_lane
+SDC_jd_lane      := constraints/jd_lane.sdc
+SDC_jd_top       := constraints/jd_top.sdc
+PERIOD           := 1111
+COMMON           := flow/common.tcl flow/checks.tcl
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# ============================================================================
+# Stages of one level
+# ============================================================================
+# $(1) level, $(2) level's extra inputs for every OpenROAD stage
+stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(VIEWS_$(1))"
+
+define level_stages
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/synth/inputs.sha256: $$(RTL_$(1)) flow/synth.tcl flow/common.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth/inputs.sha256
+	cd $$(@D) && DESIGN=$(1) OUT_DIR=. BLACKBOXES="$$(BLACKBOX_$(1))" CLOCK_PERIOD=$$(PERIOD) \
+	    RTL_FILES="$$(abspath $$(RTL_$(1)))" $$(YOSYS) -l synth.log -c $$(abspath flow/synth.tcl) > /dev/null
+
+$$($(1)_DIR)/scan/inputs.sha256: $$($(1)_DIR)/synth/netlist.v flow/scan_swap.tcl $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_DIR)/scan/$(1).odb: $$($(1)_DIR)/scan/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1)) NETLIST=../synth/netlist.v \
+	    $$(OPENROAD) $$(abspath flow/scan_swap.tcl) > scan.log 2>&1 || { tail -20 scan.log; false; }
+
+$$($(1)_DIR)/floorplan/inputs.sha256: $$($(1)_DIR)/scan/$(1).odb flow/floorplan_$(1).tcl flow/settings_$(1).tcl $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_DIR)/floorplan/$(1).odb: $$($(1)_DIR)/floorplan/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../scan/$(1).odb \
+	    $$(OPENROAD) $$(abspath flow/floorplan_$(1).tcl) > floorplan.log 2>&1 || { tail -20 floorplan.log; false; }
+
+$$($(1)_DIR)/pdn/inputs.sha256: $$($(1)_DIR)/floorplan/$(1).odb flow/pdn_$(1).tcl $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_DIR)/pdn/$(1).odb: $$($(1)_DIR)/pdn/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../floorplan/$(1).odb \
+	    $$(OPENROAD) $$(abspath flow/pdn_$(1).tcl) > pdn.log 2>&1 || { tail -20 pdn.log; false; }
+
+$$($(1)_DIR)/place_global/inputs.sha256: $$($(1)_DIR)/pdn/$(1).odb flow/place_global.tcl flow/scan_stitch.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_DIR)/place_global/$(1).odb: $$($(1)_DIR)/place_global/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../pdn/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(OPENROAD) $$(abspath flow/place_global.tcl) > place_global.log 2>&1 || { tail -20 place_global.log; false; }
+
+$$($(1)_DIR)/place_detail/inputs.sha256: $$($(1)_DIR)/place_global/$(1).odb flow/place_detail.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_DIR)/place_detail/$(1).odb: $$($(1)_DIR)/place_detail/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../place_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(OPENROAD) $$(abspath flow/place_detail.tcl) > place_detail.log 2>&1 || { tail -20 place_detail.log; false; }
+
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
+$(1)-synth:        $$($(1)_DIR)/synth/netlist.v
+$(1)-scan:         $$($(1)_DIR)/scan/$(1).odb
+$(1)-floorplan:    $$($(1)_DIR)/floorplan/$(1).odb
+$(1)-pdn:          $$($(1)_DIR)/pdn/$(1).odb
+$(1)-place-global: $$($(1)_DIR)/place_global/$(1).odb
+$(1)-place:        $$($(1)_DIR)/place_detail/$(1).odb
+endef
+
+# ============================================================================
+# Lane
+# ============================================================================
+$(eval $(call level_stages,jd_lane,))
+
+LANE_VIEWS := $(BUILD)/jd_lane/views/jd_lane.lef $(BUILD)/jd_lane/views/jd_lane_slow.lib \
+              $(BUILD)/jd_lane/views/jd_lane_fast.lib
+
+# Each corner's view is written in a session of its own.
+$(BUILD)/jd_lane/views/inputs.sha256: $(BUILD)/jd_lane/place_detail/jd_lane.odb flow/views.tcl \
+	    $(SDC_jd_lane) $(COMMON) FORCE
+	$(stamp)
+$(LANE_VIEWS) &: $(BUILD)/jd_lane/views/inputs.sha256
+	cd $(@D) && for corner in slow fast; do \
+	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_detail/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) CORNER=$$corner \
+	    $(OPENROAD) $(abspath flow/views.tcl) > views_$$corner.log 2>&1 || { tail -20 views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: jd_lane-views
+jd_lane-views: $(LANE_VIEWS)
+lane: jd_lane-place jd_lane-views
+
+# ============================================================================
+# Top
+# ============================================================================
+VIEWS_jd_top := $(abspath $(LANE_VIEWS))
+$(eval $(call level_stages,jd_top,$(LANE_VIEWS)))
+top: jd_top-place
+
+flow: lane top
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(BUILD)/jd_lane/place_global/jd_lane.odb
+	cd $(BUILD)/jd_lane/place_global && DESIGN=jd_lane SETTINGS=$(abspath flow/settings_jd_lane.tcl) \
+	    DB=jd_lane.odb $(OPENROAD) $(abspath scripts/check_floorplan.tcl)
+
+# A copy of the settings with the east-face pins moved west must fail.
+check-floorplan-fault: $(BUILD)/jd_lane/place_global/jd_lane.odb
+	mkdir -p $(BUILD)/jd_lane/fault
+	sed 's/^    right:\* /    left:* /' flow/settings_jd_lane.tcl > $(BUILD)/jd_lane/fault/settings_jd_lane.tcl
+	cd $(BUILD)/jd_lane/place_global && ! DESIGN=jd_lane SETTINGS=$(abspath $(BUILD)/jd_lane/fault/settings_jd_lane.tcl) \
+	    DB=jd_lane.odb $(OPENROAD) $(abspath scripts/check_floorplan.tcl) > ../fault/check_floorplan.log 2>&1
+	grep -q "pin side" $(BUILD)/jd_lane/fault/check_floorplan.log
+
+# ============================================================================
+# Flow check faults
+# ============================================================================
+# Each planted fault must stop its check: a name that matches nothing, an
+# unconstrained endpoint, an illegal macro and an open supply pin.
+FLOW_FAULTS := unmatched unconstrained macro supply
+
+.PHONY: check-flow-faults
+check-flow-faults: $(BUILD)/jd_lane/place_global/jd_lane.odb
+	mkdir -p $(BUILD)/jd_lane/fault
+	cd $(BUILD)/jd_lane/fault && for fault in $(FLOW_FAULTS); do \
+	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_global/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) FAULT=$$fault \
+	    $(OPENROAD) $(abspath flow/faults.tcl) > $$fault.log 2>&1 || { tail -5 $$fault.log; exit 1; }; \
+	    grep "^FAULT" $$fault.log; \
+	done
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+.PHONY: early-lane early-top
+early-lane: $(BUILD)/jd_lane/place_global/jd_lane.odb
+	signoff run signoff/jd_lane.toml --early $<
+
+early-top: $(BUILD)/jd_top/synth/netlist.v
+	signoff run signoff/jd_top.toml --early $<
+
+# ============================================================================
+# Tests
+# ============================================================================
+test: jd_lane-place-global check-floorplan check-floorplan-fault check-flow-faults early-lane early-top
+
+clean-flow:
+	rm -rf $(BUILD)/jd_lane $(BUILD)/jd_top
+
+FORCE:

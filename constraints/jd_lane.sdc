@@ -1,0 +1,92 @@
+# ============================================================================
+# jd_lane.sdc  Detector lane constraints, func and shift modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# func and shift are the sign-off modes. The flow runs flow mode, which is func
+# with scan_en and test_mode left free so that shift paths get hold repair, and
+# model mode, which is func without input drivers for the timing views.
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::sdc_mode]} {
+    set mode $::sdc_mode
+}
+set shift [expr {$mode eq "shift"}]
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+set core_period [expr {$shift ? 10000.0 : 1111.1}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold  5  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+set test_ports [get_ports {scan_en test_mode}]
+if {$mode eq "func"} {
+    # Functional mode: scan shift and test mode are off
+    set_case_analysis 0 $test_ports
+} elseif {$shift} {
+    # Shift mode: scan_en and test_mode are held high by the tester
+    set_case_analysis 1 $test_ports
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and limits
+# ----------------------------------------------------------------------------
+if {$mode ne "model"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+set_max_transition 120 [current_design]
+set_max_transition 60  -clock_path [all_clocks]
+set_max_fanout     32  [current_design]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# ----------------------------------------------------------------------------
+# Lane ports on core_clk
+# ----------------------------------------------------------------------------
+if {[info commands at_mean_arrival] eq ""} { source /opt/signoff/sdc.tcl }
+set core [at_mean_arrival core_clk]
+
+# Every data port is registered on both sides of the boundary, so each side
+# gets 60% of the period and the top's wires the rest.
+set boundary [expr {0.6 * $core_period}]
+set data_in  [get_ports {res_valid res_data* cor_ready sig_valid sig_data* sig_addr* sig_bank
+                         job_valid job_active job_buffer job_*_base* job_sf* job_shift* job_field
+                         job_first job_zero_apriori ext_ready apr_valid apr_addr* apr_data*}]
+set data_out [get_ports {res_ready cor_valid cor_data* sig_ready job_ready job_done
+                         ext_valid ext_data* ext_last apr_ready}]
+set_input_delay  {*}$core -max $boundary $data_in
+set_input_delay  {*}$core -min 0         $data_in
+set_output_delay {*}$core -max $boundary $data_out
+set_output_delay {*}$core -min 0         $data_out
+
+# rst_n leaves a register beside the lane, so most of the period is left for
+# the reset tree inside.
+set_input_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports rst_n]
+set_input_delay {*}$core -min 0                           [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$core -max $boundary [get_ports scan_in*]
+set_input_delay  {*}$core -min 0         [get_ports scan_in*]
+set_output_delay {*}$core -max $boundary [get_ports scan_out*]
+set_output_delay {*}$core -min 0         [get_ports scan_out*]
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -max [expr {0.3 * $core_period}] $test_ports
+    set_input_delay {*}$core -min 0                           $test_ports
+}

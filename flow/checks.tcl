@@ -1,0 +1,95 @@
+# ============================================================================
+# checks.tcl  Stage checks that stop the flow
+# ============================================================================
+
+# Warnings are read back from the timer's report, since OpenSTA only warns.
+proc captured {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} { error $message }
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+proc read_constraints {sdc {mode flow}} {
+    set ::sdc_mode $mode
+    set text [captured [list read_sdc $sdc]]
+    set unmatched [regexp -all -line {not found} $text]
+    if {$unmatched} { error "$sdc: $unmatched names match nothing" }
+}
+
+proc check_endpoints {} {
+    set text [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}]
+    if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
+        error "$count unconstrained endpoints"
+    }
+    if {[regexp {There are (\d+) register/latch pins with no clock} $text -> count]} {
+        error "$count register pins with no clock"
+    }
+    if {[regexp {There are (\d+) combinational loops} $text -> count]} {
+        error "$count combinational loops"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each macro is fixed, inside the core, on the manufacturing grid and apart
+# from every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} { lappend faults "$name is off the manufacturing grid" }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {[llength $faults]} { error "illegal macros:\n  [join $faults "\n  "]" }
+    puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# Every supply pin is on a supply net, and each net passes the grid check.
+proc check_supplies {} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins unconnected: [lrange $faults 0 9]"
+    }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+    puts "supplies: connected"
+}

@@ -1,0 +1,107 @@
+# ============================================================================
+# floorplan_jd_top.tcl  Top outline, lane column, residual banks, keep-out
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/settings_$design.tcl
+set out_dir $::env(OUT_DIR)
+
+load_design $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+lassign $die_size die_width die_height
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} { string compare -length -1 [$a getName] [$b getName] }}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Lane column along the west side
+# ----------------------------------------------------------------------------
+# u_lane0 stands north. The middle channel carries chip_ and sig_ from the
+# west pins to the hub, the outer channels share what is left.
+set lanes [instances_of jd_lane]
+if {[llength $lanes] != 4} { error "expected four lanes, found [llength $lanes]" }
+set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
+set lane_width  [expr {[[[lindex $lanes 0] getMaster] getWidth] / double($dbu)}]
+set side_channel [expr {($core_y1 - $core_y0 - 4 * $lane_height - $middle_channel) / 2}]
+if {$side_channel < 0 || $side_channel > 12} { error "lane channel of $side_channel um" }
+set lane_x [expr {$core_x0 + $west_corridor}]
+set lane_y [list \
+    [expr {$core_y1 - $lane_height}] \
+    [expr {$core_y1 - 2 * $lane_height - $side_channel}] \
+    [expr {$core_y0 + $lane_height + $side_channel}] \
+    $core_y0]
+foreach inst $lanes y $lane_y {
+    place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0
+}
+puts [format "lanes %.2f x %.2f um, channels %.2f and %.2f um" \
+    $lane_width $lane_height $side_channel $middle_channel]
+
+# ----------------------------------------------------------------------------
+# Residual banks in the hub
+# ----------------------------------------------------------------------------
+# Antennas 0 to 3 north, 4 to 7 south, flush with the east core edge. Pins
+# face west to the hub logic, with a tap-wide gap behind each macro.
+set residuals [instances_of fakeram_256x128]
+if {[llength $residuals] != 8} { error "expected eight residual SRAMs, found [llength $residuals]" }
+set sram_width  [expr {[[[lindex $residuals 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $residuals 0] getMaster] getHeight] / double($dbu)}]
+set bank_x [expr {$core_x1 - 4 * $sram_width - 3 * $bank_gap}]
+foreach inst $residuals {
+    regexp {u_residual(\d)} [$inst getName] -> antenna
+    set column [expr {$antenna % 4}]
+    set x [expr {$bank_x + $column * ($sram_width + $bank_gap)}]
+    set y [expr {$antenna < 4 ? $core_y1 - $sram_height : $core_y0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out for the thermal sensor and process monitor
+# ----------------------------------------------------------------------------
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# ----------------------------------------------------------------------------
+# Room for hold buffers at the SRAM pins
+# ----------------------------------------------------------------------------
+foreach inst $residuals {
+    set box [$inst getBBox]
+    set band [odb::dbBlockage_create $block [expr {[$box xMin] - int($pin_band * $dbu)}] [$box yMin] \
+        [$box xMin] [$box yMax]]
+    $band setMaxDensity 50
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_macros
+write_db $out_dir/$design.odb

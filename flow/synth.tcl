@@ -1,0 +1,74 @@
+# ============================================================================
+# synth.tcl  Yosys synthesis at the slow corner
+# ============================================================================
+
+yosys -import
+source [file dirname [info script]]/common.tcl
+
+set out_dir $::env(OUT_DIR)
+set slow_libs [concat [cell_libs slow] $sram_libs]
+
+# ----------------------------------------------------------------------------
+# Libraries as black boxes
+# ----------------------------------------------------------------------------
+foreach lib $slow_libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+set slang_args [list -D SYNTHESIS --ignore-assertions --compat=vcs --top $design]
+foreach block $::env(BLACKBOXES) { lappend slang_args --blackboxed-module $block }
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+# No full-adder map: the stock FAx1 and HAxp5 cells are slow at this clock.
+synth -flatten -top $design -noabc -run :fine
+synth -top $design -noabc -run fine:
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Flops and latches
+# ----------------------------------------------------------------------------
+# Clock gates are instantiated in the RTL, each with scan_en as test enable.
+set dont_use_args {}
+foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
+techmap -map $platform_dir/yoSys/cells_latch_$vt_first.v
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_[dict get {L LVT R RVT SL SLVT} $vt_first]_SS_nldm_220123.lib {*}$dont_use_args
+opt
+setundef -zero
+
+# ----------------------------------------------------------------------------
+# Mapping for delay
+# ----------------------------------------------------------------------------
+set constraints $out_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $buffer_cell"
+puts $file "set_load 3.898"
+close $file
+
+set lib_args {}
+foreach lib $slow_libs { lappend lib_args -liberty $lib }
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+    -constr $constraints -D $::env(CLOCK_PERIOD)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_cell_hi H -locell {*}$tie_cell_lo L
+insbuf -buf {*}$buffer_cell A Y
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $out_dir/check.rpt check
+tee -o $out_dir/stat.rpt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/netlist.v
