@@ -288,6 +288,7 @@ module jd_chip_engine #(
     logic       regenerate;
     logic       first_item;
     logic       first_pair;
+    logic       last_pair;
     logic       last_item;
     logic       half;
     logic       init;
@@ -302,6 +303,7 @@ module jd_chip_engine #(
   item_t item_b;
   item_t item_c;
   item_t item_d;
+  item_t item_e;
   logic [55:0] window_word [4];
   logic [55:0] change_word;
   logic [1:0]  change_slot;
@@ -316,6 +318,7 @@ module jd_chip_engine #(
     issue_item.regenerate = state == ENGINE_REGENERATE;
     issue_item.first_item = !chip_open;
     issue_item.first_pair = pair_symbol == low_symbol;
+    issue_item.last_pair  = last_pair;
     issue_item.last_item  = last_pair && last_half;
     issue_item.half       = pair_half;
     issue_item.init       = pair_offset == 5'd0 && !pair_half;
@@ -331,12 +334,14 @@ module jd_chip_engine #(
       item_b <= '0;
       item_c <= '0;
       item_d <= '0;
+      item_e <= '0;
     end
     else begin
       item_a <= issue_item;
       item_b <= item_a;
       item_c <= item_b;
       item_d <= item_c;
+      item_e <= item_d;
     end
   end
 
@@ -408,6 +413,8 @@ module jd_chip_engine #(
   logic signed [9:0]  sample_q [8];
   logic signed [18:0] product_i [M];
   logic signed [18:0] product_q [M];
+  logic signed [18:0] total_i [M];
+  logic signed [18:0] total_q [M];
 
   always_comb begin
     for (int antenna = 0; antenna < 8; antenna++) begin
@@ -418,104 +425,95 @@ module jd_chip_engine #(
     end
   end
 
-  // Regeneration sums a chip's pairs in the product registers, from the
-  // rounding offset 16. Below 8 multipliers, multiplier i also serves
-  // antenna M + i and swaps its sum with a second register each item; the
-  // multipliers without a second antenna hold through the second half.
-  logic               regenerate_item;
-  logic               product_clock;
-  logic               second_half_clock;
-  logic signed [18:0] other_i [M];
-  logic signed [18:0] other_q [M];
+  // Regeneration sums a chip's pairs in the multipliers, from the rounding
+  // offset 16. With 8 multipliers an antenna comes every item, so its sum is
+  // fed back in carry-save form. Below 8 it comes every second item, and the
+  // product two items back is fed back.
+  logic partial_clock;
+  logic product_clock;
 
-  assign regenerate_item = item_c.valid && item_c.regenerate;
+  jd_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (item_c.valid && !item_c.load),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
 
   jd_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (item_c.valid && !item_c.load),
+    .enable      (item_d.valid && !item_d.load),
     .test_enable (scan_en),
     .gated_clk   (product_clock)
   );
 
-  jd_clock_gate u_second_half_gate (
-    .clk         (clk),
-    .enable      (item_c.valid && !item_c.load && !(item_c.regenerate && item_c.half)),
-    .test_enable (scan_en),
-    .gated_clk   (second_half_clock)
-  );
-
   // Below 8 multipliers a pair takes two items: antennas 0 to M-1, then M to 7
   for (genvar index = 0; index < M; index++) begin : g_multiplier
-    logic signed [7:0]  operand_tap_i;
-    logic signed [7:0]  operand_tap_q;
-    logic signed [9:0]  operand_sample_i;
-    logic signed [9:0]  operand_sample_q;
-    logic signed [18:0] feedback_i;
-    logic signed [18:0] feedback_q;
-    logic signed [18:0] addend_i;
-    logic signed [18:0] addend_q;
+    logic signed [7:0] operand_tap_i;
+    logic signed [7:0] operand_tap_q;
+    logic signed [9:0] operand_sample_i;
+    logic signed [9:0] operand_sample_q;
+    logic [18:0]       partial_i_sum;
+    logic [18:0]       partial_i_carry;
+    logic [18:0]       partial_q_sum;
+    logic [18:0]       partial_q_carry;
+    logic [18:0]       feedback_i_sum;
+    logic [18:0]       feedback_i_carry;
+    logic [18:0]       feedback_q_sum;
+    logic [18:0]       feedback_q_carry;
+    logic              accumulate;
+    logic              restart;
 
     if (M == 8) begin : g_full
       assign operand_tap_i    = tap_i[index];
       assign operand_tap_q    = tap_q[index];
       assign operand_sample_i = sample_i[index];
       assign operand_sample_q = sample_q[index];
-      assign feedback_i       = product_i[index];
-      assign feedback_q       = product_q[index];
-      assign other_i[index]   = '0;
-      assign other_q[index]   = '0;
+      assign feedback_i_sum   = partial_i_sum;
+      assign feedback_i_carry = partial_i_carry;
+      assign feedback_q_sum   = partial_q_sum;
+      assign feedback_q_carry = partial_q_carry;
     end
-    else if (index < 8 - M) begin : g_shared
-      logic               swap_clock;
-      logic signed [18:0] swap_i;
-      logic signed [18:0] swap_q;
-
-      assign operand_tap_i    = item_c.half ? tap_i[index + M] : tap_i[index];
-      assign operand_tap_q    = item_c.half ? tap_q[index + M] : tap_q[index];
-      assign operand_sample_i = item_c.half ? sample_i[index + M] : sample_i[index];
-      assign operand_sample_q = item_c.half ? sample_q[index + M] : sample_q[index];
-
-      jd_clock_gate u_swap_gate (
-        .clk         (clk),
-        .enable      (regenerate_item),
-        .test_enable (scan_en),
-        .gated_clk   (swap_clock)
-      );
-
-      always_ff @(posedge swap_clock) begin
-        swap_i <= product_i[index];
-        swap_q <= product_q[index];
+    else begin : g_half
+      if (index < 8 - M) begin : g_shared
+        assign operand_tap_i    = item_c.half ? tap_i[index + M] : tap_i[index];
+        assign operand_tap_q    = item_c.half ? tap_q[index + M] : tap_q[index];
+        assign operand_sample_i = item_c.half ? sample_i[index + M] : sample_i[index];
+        assign operand_sample_q = item_c.half ? sample_q[index + M] : sample_q[index];
       end
-
-      assign feedback_i     = swap_i;
-      assign feedback_q     = swap_q;
-      assign other_i[index] = swap_i;
-      assign other_q[index] = swap_q;
-    end
-    else begin : g_first_half
-      assign operand_tap_i    = item_c.half ? '0 : tap_i[index];
-      assign operand_tap_q    = item_c.half ? '0 : tap_q[index];
-      assign operand_sample_i = sample_i[index];
-      assign operand_sample_q = sample_q[index];
-      assign feedback_i       = product_i[index];
-      assign feedback_q       = product_q[index];
-      assign other_i[index]   = '0;
-      assign other_q[index]   = '0;
+      else begin : g_single
+        assign operand_tap_i    = item_c.half ? '0 : tap_i[index];
+        assign operand_tap_q    = item_c.half ? '0 : tap_q[index];
+        assign operand_sample_i = sample_i[index];
+        assign operand_sample_q = sample_q[index];
+      end
+      assign feedback_i_sum   = product_i[index];
+      assign feedback_i_carry = '0;
+      assign feedback_q_sum   = product_q[index];
+      assign feedback_q_carry = '0;
     end
 
-    assign addend_i = !regenerate_item ? 19'sd0 : item_c.first_pair ? 19'sd16 : feedback_i;
-    assign addend_q = !regenerate_item ? 19'sd0 : item_c.first_pair ? 19'sd16 : feedback_q;
+    assign accumulate = item_c.valid && item_c.regenerate && !item_c.first_pair;
+    assign restart    = item_c.valid && item_c.regenerate && item_c.first_pair;
 
     jd_complex_multiplier u_multiplier (
-      .clk       (M < 8 && index >= 8 - M ? second_half_clock : product_clock),
-      .tap_i     (operand_tap_i),
-      .tap_q     (operand_tap_q),
-      .sample_i  (operand_sample_i),
-      .sample_q  (operand_sample_q),
-      .addend_i  (addend_i),
-      .addend_q  (addend_q),
-      .product_i (product_i[index]),
-      .product_q (product_q[index])
+      .partial_clk     (partial_clock),
+      .product_clk     (product_clock),
+      .tap_i           (operand_tap_i),
+      .tap_q           (operand_tap_q),
+      .sample_i        (operand_sample_i),
+      .sample_q        (operand_sample_q),
+      .addend_i_sum    (accumulate ? feedback_i_sum : restart ? 19'd16 : 19'd0),
+      .addend_i_carry  (accumulate ? feedback_i_carry : 19'd0),
+      .addend_q_sum    (accumulate ? feedback_q_sum : restart ? 19'd16 : 19'd0),
+      .addend_q_carry  (accumulate ? feedback_q_carry : 19'd0),
+      .partial_i_sum   (partial_i_sum),
+      .partial_i_carry (partial_i_carry),
+      .partial_q_sum   (partial_q_sum),
+      .partial_q_carry (partial_q_carry),
+      .total_i         (total_i[index]),
+      .total_q         (total_q[index]),
+      .product_i       (product_i[index]),
+      .product_q       (product_q[index])
     );
   end
 
@@ -567,10 +565,10 @@ module jd_chip_engine #(
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (correlate_start),
-    .item_valid  (item_d.valid && !item_d.load && !item_d.regenerate),
-    .item_symbol (item_d.symbol),
-    .item_init   (item_d.init),
-    .item_finish (item_d.finish),
+    .item_valid  (item_e.valid && !item_e.load && !item_e.regenerate),
+    .item_symbol (item_e.symbol),
+    .item_init   (item_e.init),
+    .item_finish (item_e.finish),
     .product_i   (product_i),
     .product_q   (product_q),
     .read_slot   (accumulator_slot),
@@ -582,13 +580,13 @@ module jd_chip_engine #(
   jd_regenerator #(
     .MULTIPLIERS (M)
   ) u_regenerator (
-    .item_last (item_d.valid && item_d.regenerate && item_d.last_item),
-    .product_i (product_i),
-    .product_q (product_q),
-    .other_i   (other_i),
-    .other_q   (other_q),
-    .cor_write (cor_write),
-    .cor_word  (cor_word)
+    .item_last   (item_d.valid && item_d.regenerate && item_d.last_item),
+    .total_i     (total_i),
+    .total_q     (total_q),
+    .product_i   (product_i),
+    .product_q   (product_q),
+    .cor_write   (cor_write),
+    .cor_word    (cor_word)
   );
 
   // ==========================================================================
@@ -611,7 +609,7 @@ module jd_chip_engine #(
   assign oldest_symbol = fetch_change ? low_symbol
                        : addback_symbol < 7'd2 ? 7'd0 : addback_symbol - 7'd2;
   assign window_limit  = 5'(oldest_symbol >> 2) + 5'd3;
-  assign apriori_limit = 5'(addback_symbol >> 2) + 5'd1;
+  assign apriori_limit = 5'(addback_symbol >> 2);
 
   assign want_window  = fetch_enable && (fetch_change || !pass_first)
                         && window_requested < pass_words && window_requested <= window_limit;
@@ -668,8 +666,6 @@ module jd_chip_engine #(
     end
   end
 
-  logic [63:0] apriori_word [2];
-
   for (genvar entry = 0; entry < 4; entry++) begin : g_window
     logic        window_clock;
     logic [55:0] word;
@@ -688,22 +684,19 @@ module jd_chip_engine #(
     assign window_word[entry] = word;
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_apriori
-    logic        apriori_clock;
-    logic [63:0] word;
+  // The a priori word of the current symbol only
+  logic        apriori_clock;
+  logic [63:0] apriori_word;
 
-    jd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (soft_read_valid && soft_read_tag == 2'd1 && apriori_arrived[0] == 1'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (apriori_clock)
-    );
+  jd_clock_gate u_apriori_gate (
+    .clk         (clk),
+    .enable      (soft_read_valid && soft_read_tag == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (apriori_clock)
+  );
 
-    always_ff @(posedge apriori_clock) begin
-      word <= soft_read_data;
-    end
-
-    assign apriori_word[entry] = word;
+  always_ff @(posedge apriori_clock) begin
+    apriori_word <= soft_read_data;
   end
 
   // ==========================================================================
@@ -713,11 +706,9 @@ module jd_chip_engine #(
   logic [6:0]        soft_index;
   logic [55:0]       soft_word;
   logic [1:0]        soft_slot;
-  logic [63:0]       apriori_entry;
 
   assign soft_word     = window_word[soft_index[3:2]];
   assign soft_slot     = soft_index[1:0];
-  assign apriori_entry = apriori_word[addback_symbol[2]];
 
   jd_addback u_addback (
     .clk               (clk),
@@ -745,7 +736,7 @@ module jd_chip_engine #(
     .soft_index        (soft_index),
     .soft_i            (soft_word[12*soft_slot +: 6]),
     .soft_q            (soft_word[12*soft_slot + 6 +: 6]),
-    .apriori_pair      (apriori_entry[16*addback_symbol[1:0] +: 16]),
+    .apriori_pair      (apriori_word[16*addback_symbol[1:0] +: 16]),
     .sym_valid         (sym_valid),
     .sym_ready         (sym_ready),
     .sym_y_i           (sym_y_i),

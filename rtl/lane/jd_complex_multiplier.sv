@@ -1,15 +1,24 @@
 // ============================================================================
-// jd_complex_multiplier.sv  Registered conj(h) x plus addend, one antenna
+// jd_complex_multiplier.sv  Two-stage conj(h) x plus addend, one antenna
 // ============================================================================
 
 module jd_complex_multiplier (
-  input  logic               clk,
+  input  logic               partial_clk,
+  input  logic               product_clk,
   input  logic signed [7:0]  tap_i,
   input  logic signed [7:0]  tap_q,
   input  logic signed [9:0]  sample_i,
   input  logic signed [9:0]  sample_q,
-  input  logic signed [18:0] addend_i,
-  input  logic signed [18:0] addend_q,
+  input  logic [18:0]        addend_i_sum,
+  input  logic [18:0]        addend_i_carry,
+  input  logic [18:0]        addend_q_sum,
+  input  logic [18:0]        addend_q_carry,
+  output logic [18:0]        partial_i_sum,
+  output logic [18:0]        partial_i_carry,
+  output logic [18:0]        partial_q_sum,
+  output logic [18:0]        partial_q_carry,
+  output logic signed [18:0] total_i,
+  output logic signed [18:0] total_q,
   output logic signed [18:0] product_i,
   output logic signed [18:0] product_q
 );
@@ -66,10 +75,8 @@ module jd_complex_multiplier (
 
   // The Q product of the imaginary part is subtracted, so its digits are negated
   logic [3:0]  negative_q_sub;
-  logic [18:0] real_row [8];
-  logic [18:0] imag_row [8];
-  logic [18:0] real_tail;
-  logic [18:0] imag_tail;
+  logic [18:0] real_row [11];
+  logic [18:0] imag_row [11];
 
   assign negative_q_sub = ~negative_q;
 
@@ -86,19 +93,64 @@ module jd_complex_multiplier (
         imag_row[digit + 4][2*digit-2] = negative_q_sub[digit-1];
       end
     end
-    real_tail = ROW_BIAS + (19'({negative_i[3] & negative_q[3], negative_i[3] ^ negative_q[3]}) << 6);
-    imag_tail = ROW_BIAS + (19'({negative_i[3] & negative_q_sub[3], negative_i[3] ^ negative_q_sub[3]}) << 6);
+    real_row[8]  = ROW_BIAS + (19'({negative_i[3] & negative_q[3], negative_i[3] ^ negative_q[3]}) << 6);
+    imag_row[8]  = ROW_BIAS + (19'({negative_i[3] & negative_q_sub[3], negative_i[3] ^ negative_q_sub[3]}) << 6);
+    real_row[9]  = addend_i_sum;
+    real_row[10] = addend_i_carry;
+    imag_row[9]  = addend_q_sum;
+    imag_row[10] = addend_q_carry;
   end
 
   // ==========================================================================
-  // Product register
+  // Carry-save reduction, eleven rows to two
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    product_i <= real_row[0] + real_row[1] + real_row[2] + real_row[3]
-               + real_row[4] + real_row[5] + real_row[6] + real_row[7] + real_tail + addend_i;
-    product_q <= imag_row[0] + imag_row[1] + imag_row[2] + imag_row[3]
-               + imag_row[4] + imag_row[5] + imag_row[6] + imag_row[7] + imag_tail + addend_q;
+  function automatic logic [37:0] compress(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    logic [18:0] sum;
+    logic [18:0] carry;
+
+    sum       = a ^ b ^ c;
+    carry     = ((a & b) | (a & c) | (b & c)) << 1;
+    compress  = {carry, sum};
+  endfunction
+
+  function automatic logic [37:0] reduce(input logic [18:0] row [11]);
+    logic [18:0] level1 [8];
+    logic [18:0] level2 [6];
+    logic [18:0] level3 [4];
+    logic [18:0] level4 [3];
+
+    {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+    {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+    {level1[5], level1[4]} = compress(row[6], row[7], row[8]);
+    level1[6] = row[9];
+    level1[7] = row[10];
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    reduce = compress(level4[0], level4[1], level4[2]);
+  endfunction
+
+  // ==========================================================================
+  // Carry-save register, then the product register
+  // ==========================================================================
+
+  always_ff @(posedge partial_clk) begin
+    {partial_i_carry, partial_i_sum} <= reduce(real_row);
+    {partial_q_carry, partial_q_sum} <= reduce(imag_row);
+  end
+
+  assign total_i = partial_i_sum + partial_i_carry;
+  assign total_q = partial_q_sum + partial_q_carry;
+
+  always_ff @(posedge product_clk) begin
+    product_i <= total_i;
+    product_q <= total_q;
   end
 
 endmodule

@@ -89,7 +89,8 @@ module jd_lane #(
     .out_data  (chip_data)
   );
 
-  jd_skid_buffer #(
+  // Signature and a priori words need no more than a word every two cycles
+  jd_port_register #(
     .WIDTH (73)
   ) u_sig_port (
     .clk       (core_clk),
@@ -103,7 +104,7 @@ module jd_lane #(
     .out_data  (tap_entry)
   );
 
-  jd_skid_buffer #(
+  jd_port_register #(
     .WIDTH (71)
   ) u_apr_port (
     .clk       (core_clk),

@@ -6,10 +6,10 @@ module jd_regenerator #(
   parameter int MULTIPLIERS = 8
 ) (
   input  logic               item_last,
+  input  logic signed [18:0] total_i [MULTIPLIERS],
+  input  logic signed [18:0] total_q [MULTIPLIERS],
   input  logic signed [18:0] product_i [MULTIPLIERS],
   input  logic signed [18:0] product_q [MULTIPLIERS],
-  input  logic signed [18:0] other_i [MULTIPLIERS],
-  input  logic signed [18:0] other_q [MULTIPLIERS],
   output logic               cor_write,
   output logic [159:0]       cor_word
 );
@@ -26,6 +26,8 @@ module jd_regenerator #(
     end
   endfunction
 
+  // The correction is taken as the last item's sums are formed, so below 8
+  // multipliers the first-half antennas are already in the product registers
   assign cor_write = item_last;
 
   // A multiplier's I sum holds Im g and its Q sum Re g
@@ -33,15 +35,15 @@ module jd_regenerator #(
     logic signed [18:0] real_sum;
     logic signed [18:0] imag_sum;
 
-    if (antenna >= M) begin : g_second
-      assign real_sum = product_q[antenna - M];
-      assign imag_sum = product_i[antenna - M];
+    if (M == 8) begin : g_full
+      assign real_sum = total_q[antenna];
+      assign imag_sum = total_i[antenna];
     end
-    else if (antenna < 8 - M) begin : g_swapped
-      assign real_sum = other_q[antenna];
-      assign imag_sum = other_i[antenna];
+    else if (antenna >= M) begin : g_second
+      assign real_sum = total_q[antenna - M];
+      assign imag_sum = total_i[antenna - M];
     end
-    else begin : g_direct
+    else begin : g_first
       assign real_sum = product_q[antenna];
       assign imag_sum = product_i[antenna];
     end
