@@ -35,8 +35,7 @@ module jd_traceback (
     LOAD,
     WAIT,
     READ,
-    DRAIN,
-    OUTPUT
+    DRAIN
   } phase_t;
 
   phase_t     phase;
@@ -130,17 +129,26 @@ module jd_traceback (
   // Block sequence
   // ==========================================================================
 
+  // A block is read while the previous one is still leaving. Positions come
+  // back in descending order, so a read is issued only when the entry it
+  // will write has already been passed to the output.
   logic [6:0] read_step;
-  logic [6:0] next_position;
+  logic [6:0] read_position;
+  logic       read_allowed;
+  logic       output_busy;
+  logic [6:0] output_position;
+  logic [6:0] output_high;
+  logic       output_final;
   logic       load_output;
 
-  assign start_block    = phase == WAIT && best_ready;
-  assign read_request   = phase == READ && !write_busy;
-  assign read_address   = read_step[5:0];
-  assign reads_done     = read_request && read_step == block_stop;
-  assign drained        = phase == DRAIN && pipeline_empty && (!block_final || final_valid);
-  assign load_output    = phase == OUTPUT && (!out_valid || out_ready);
-  assign output_done    = load_output && next_position == block_high;
+  assign start_block  = phase == WAIT && best_ready;
+  assign read_allowed = !output_busy || read_position > block_high || read_position[3:0] < output_position[3:0];
+  assign read_request = phase == READ && !write_busy && read_allowed;
+  assign read_address = read_step[5:0];
+  assign reads_done   = read_request && read_step == block_stop;
+  assign drained      = phase == DRAIN && pipeline_empty && !output_busy && (!block_final || final_valid);
+  assign load_output  = output_busy && (!out_valid || out_ready);
+  assign output_done  = load_output && output_position == output_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,11 +177,6 @@ module jd_traceback (
         end
         DRAIN: begin
           if (drained) begin
-            phase <= OUTPUT;
-          end
-        end
-        OUTPUT: begin
-          if (output_done) begin
             phase <= block_last ? IDLE : LOAD;
             block <= block + 3'd1;
           end
@@ -188,14 +191,31 @@ module jd_traceback (
   always_ff @(posedge clk) begin
     if (start_block) begin
       read_step     <= block_end;
-      next_position <= block_low;
-    end else begin
-      if (read_request) begin
-        read_step <= read_step - 7'd1;
-      end
-      if (load_output) begin
-        next_position <= next_position + 7'd1;
-      end
+      read_position <= block_end - 7'd2;
+    end else if (read_request) begin
+      read_step     <= read_step - 7'd1;
+      read_position <= read_position - 7'd1;
+    end
+  end
+
+  // Output of a drained block
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      output_busy <= 1'b0;
+    end else if (drained) begin
+      output_busy <= 1'b1;
+    end else if (output_done) begin
+      output_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drained) begin
+      output_position <= block_low;
+      output_high     <= block_high;
+      output_final    <= block_final;
+    end else if (load_output) begin
+      output_position <= output_position + 7'd1;
     end
   end
 
@@ -410,18 +430,18 @@ module jd_traceback (
   assign last_step_less_one = last_step - 7'd1;
 
   always_comb begin
-    next_entry = entry[next_position[3:0]];
-    if (block_final && next_position == last_step) begin
+    next_entry = entry[output_position[3:0]];
+    if (output_final && output_position == last_step) begin
       next_entry = {final_reliability[3*6 +: 6], final_reliability[2*6 +: 6], final_state[3:2]};
     end
-    if (block_final && next_position == last_step_less_one) begin
+    if (output_final && output_position == last_step_less_one) begin
       next_entry = {final_reliability[1*6 +: 6], final_reliability[0*6 +: 6], final_state[1:0]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_output) begin
-      out_position     <= next_position;
+      out_position     <= output_position;
       out_symbol       <= next_entry[1:0];
       out_reliability0 <= next_entry[7:2];
       out_reliability1 <= next_entry[13:8];
