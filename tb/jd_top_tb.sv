@@ -13,8 +13,9 @@ module jd_top_tb;
   localparam int READY_SETTLE      = 4;
   localparam int OUTPUT_SETTLE     = 8;
   localparam int READY_RELEASE     = 4;
+  localparam int CHIP_RELEASE      = 15;
   localparam int APRIORI_WAIT      = 16_384;
-  localparam int QUIET_CYCLES      = APRIORI_WAIT + 4000;
+  localparam int QUIET_CYCLES      = 4000;
   localparam int FAILURE_LIMIT     = 8;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
@@ -502,6 +503,7 @@ module jd_top_tb;
       last_progress_cycle = core_cycle;
   end
 
+  // The FIFO pointers settle for 15 cycles after release before chip_tready rises
   int chip_reset_edges   = 0;
   int chip_release_edges = 1000;
 
@@ -515,7 +517,7 @@ module jd_top_tb;
       if (chip_release_edges < 1000)
         chip_release_edges = chip_release_edges + 1;
     end
-    if (chip_reset_edges >= READY_SETTLE || (fe_rst_n && core_rst_n && chip_release_edges <= READY_RELEASE)) begin
+    if (chip_reset_edges >= READY_SETTLE || (fe_rst_n && core_rst_n && chip_release_edges <= CHIP_RELEASE)) begin
       if (chip_tready)
         fail($sformatf("chip_tready high in or right after reset, beat %0d", chip_accepted));
     end
@@ -560,7 +562,8 @@ module jd_top_tb;
     $finish;
   endtask
 
-  // The quiet period outlasts the a priori wait, so a pass that waits for nothing shows
+  // The quiet period covers one SF 4 pass. An extra pass that first waits out the
+  // a priori limit shows in the runs with several slots, ahead of the next slot's packets.
   always @(posedge core_clk) begin : completion
     logic sources_done;
 

@@ -46,8 +46,10 @@ work=build/tb/$bench
 mkdir -p "$work"
 
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
-       -j $threads --top-module $top -Mdir "$work/obj" $sources > "$work/build.log" 2>&1; then
+# Random initial values and -O1, as in sign-off
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
+       -j $threads -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+       --top-module $top -Mdir "$work/obj" $sources > "$work/build.log" 2>&1; then
   grep -m 5 "%Error" "$work/build.log"
   echo "BUILD FAIL: see $work/build.log"
   exit 1
@@ -68,7 +70,7 @@ for run in "${runs[@]}"; do
 
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$work/obj/V$top" $plusargs +period_ns=$core_period_ns > "$log" 2>&1
+  timeout 300 "$work/obj/V$top" +verilator+seed+1 $plusargs +period_ns=$core_period_ns > "$log" 2>&1
   code=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
   total=$(awk -v total="$total" -v seconds="$seconds" 'BEGIN { print total + seconds }')
