@@ -6,7 +6,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: tb/run_bench.sh top|lane [RUN ...], a run being plusargs without plus signs (\"test=packets seed=3\")"
+usage="usage: tb/run_bench.sh [--yosys] top|lane [RUN ...], a run being plusargs without plus signs (\"test=packets seed=3\")"
+
+# The design as Yosys reads it, which mutants and synthesis see
+yosys=0
+if [ "${1:-}" = "--yosys" ]; then
+  yosys=1
+  shift
+fi
 bench=${1:?$usage}
 shift
 
@@ -20,12 +27,16 @@ models="rtl/models/*.sv tests/models/icg_model.sv"
 case $bench in
   top)
     top=jd_top_tb
-    sources="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv $models tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
+    design=jd_top
+    rtl="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv"
+    testbench="tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
     default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing"
     ;;
   lane)
     top=jd_lane_tb
-    sources="rtl/common/*.sv rtl/lane/*.sv $models tb/jd_lane_tb.sv tb/jd_stream_check.sv"
+    design=jd_lane
+    rtl="rtl/common/*.sv rtl/lane/*.sv"
+    testbench="tb/jd_lane_tb.sv tb/jd_stream_check.sv"
     default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls"
     ;;
   *)
@@ -43,6 +54,18 @@ fi
 # Build
 # ============================================================================
 work=build/tb/$bench
+sources="$rtl $models $testbench"
+if [ $yosys -eq 1 ]; then
+  work=build/tb/${bench}_yosys
+  mkdir -p "$work"
+  # shellcheck disable=SC2086
+  if ! yosys -q -p "read_slang --top $design $rtl $models; hierarchy -top $design; proc; opt_clean;
+                    pmuxtree; bwmuxmap; write_verilog -noattr $work/$design.v" > "$work/yosys.log" 2>&1; then
+    echo "BUILD FAIL: see $work/yosys.log"
+    exit 1
+  fi
+  sources="$work/$design.v $testbench"
+fi
 mkdir -p "$work"
 
 # shellcheck disable=SC2086
