@@ -7,6 +7,7 @@
 module jd_decoder_standin (
   input  logic        core_clk,
   input  logic        clear,
+  input  logic        resume,
   input  logic [31:0] latency,
   input  logic [31:0] seed,
   input  logic        observe_valid,
@@ -28,6 +29,8 @@ module jd_decoder_standin (
   localparam logic [7:0] KIND_EXTRINSIC = 8'hE5;
   localparam logic [7:0] KIND_APRIORI   = 8'hA5;
   localparam logic [7:0] KIND_WRONG     = 8'h5A;
+
+  localparam logic [63:0] STRAY_WORD = 64'h0;
 
   // ==========================================================================
   // Fault list
@@ -240,7 +243,16 @@ module jd_decoder_standin (
         stored_valid[user][0] = 1'b0;
         stored_valid[user][1] = 1'b0;
       end
-      llr_in_valid <= 1'b0;
+
+      // A one-word packet of no kind meets the parser as the reset ends
+      if (resume) begin
+        push_word(STRAY_WORD, 1'b1, 0);
+        llr_in_valid <= 1'b1;
+        llr_in_data  <= STRAY_WORD;
+        llr_in_last  <= 1'b1;
+      end
+      else
+        llr_in_valid <= 1'b0;
     end
     else begin
 

@@ -447,6 +447,7 @@ module jd_top_tb;
   jd_decoder_standin u_decoder (
     .core_clk      (core_clk),
     .clear         (core_reset_cycles != 0),
+    .resume        (core_reset_cycles == 1),
     .latency       (decoder_latency),
     .seed          (random_seed),
     .observe_valid (core_rst_n && llr_out_valid && llr_out_ready),
