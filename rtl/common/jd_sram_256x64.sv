@@ -2,7 +2,9 @@
 // jd_sram_256x64.sv  Registered wrapper of the 256x64 single-port SRAM
 // ============================================================================
 
-module jd_sram_256x64 (
+module jd_sram_256x64 #(
+  parameter bit WRITE_REGISTER = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,7 +21,6 @@ module jd_sram_256x64 (
   logic [63:0] write_data_q;
   logic        read_done;
   logic [63:0] macro_data;
-  logic        write_clock;
   logic        read_clock;
 
   // Input registers
@@ -40,15 +41,23 @@ module jd_sram_256x64 (
     address_q <= address;
   end
 
-  jd_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (chip_enable & write_enable),
-    .test_enable (scan_en),
-    .gated_clk   (write_clock)
-  );
+  // Without the write register the caller holds the word a cycle longer
+  if (WRITE_REGISTER) begin : g_write_register
+    logic write_clock;
 
-  always_ff @(posedge write_clock) begin
-    write_data_q <= write_data;
+    jd_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (chip_enable & write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      write_data_q <= write_data;
+    end
+  end
+  else begin : g_write_direct
+    assign write_data_q = write_data;
   end
 
   fakeram_256x64 u_macro (

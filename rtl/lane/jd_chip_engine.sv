@@ -58,9 +58,11 @@ module jd_chip_engine #(
   input  logic               cor_pop
 );
 
-  localparam int M         = MULTIPLIERS;
-  localparam int LAST_CHIP = 367;
-  localparam int COR_SLOTS = 4;
+  localparam int         M            = MULTIPLIERS;
+  localparam int         LAST_CHIP    = 367;
+  localparam int         COR_SLOTS    = 4;
+  localparam logic [7:0] APRIORI_WORD = 8'd80;
+  localparam logic [7:0] CHANGE_WORD  = 8'd184;
 
   // ==========================================================================
   // Pass constants
@@ -249,14 +251,29 @@ module jd_chip_engine #(
   logic [7:0]  sram_address;
   logic [63:0] tap_word [2];
 
+  logic        write_pending;
+
   assign read_word    = pass_sig_base + (issue_load ? 7'(load_phase) : pair_row + 7'(pair_offset));
   assign sram_read    = issue_load || (issue_pair && !pair_half);
-  assign sig_write    = !sram_read && sig_valid;
-  assign sig_pop      = sig_write;
+  assign sig_write    = !sram_read && sig_valid && !write_pending;
   assign sram_address = sram_read ? {pass_buffer, read_word} : sig_addr;
 
+  // The port register holds the word until the macro has written it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end
+    else begin
+      write_pending <= sig_write;
+    end
+  end
+
+  assign sig_pop = write_pending;
+
   // Bank 0: antennas 0 to 3 and correlation words, bank 1: antennas 4 to 7
-  jd_sram_256x64 u_tap_sram0 (
+  jd_sram_256x64 #(
+    .WRITE_REGISTER (1'b0)
+  ) u_tap_sram0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -267,7 +284,9 @@ module jd_chip_engine #(
     .read_data    (tap_word[0])
   );
 
-  jd_sram_256x64 u_tap_sram1 (
+  jd_sram_256x64 #(
+    .WRITE_REGISTER (1'b0)
+  ) u_tap_sram1 (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -283,18 +302,18 @@ module jd_chip_engine #(
   // ==========================================================================
 
   typedef struct packed {
-    logic       valid;
-    logic       load;
-    logic       regenerate;
-    logic       first_item;
-    logic       first_pair;
-    logic       last_pair;
-    logic       last_item;
-    logic       half;
-    logic       init;
-    logic       finish;
-    logic [6:0] symbol;
-    logic [1:0] phase;
+    logic        valid;
+    logic        load;
+    logic        regenerate;
+    logic        first_item;
+    logic        first_pair;
+    logic        last_pair;
+    logic        last_item;
+    logic        half;
+    logic        init;
+    logic        finish;
+    logic [6:0]  symbol;
+    logic [1:0]  phase;
     logic [13:0] change;
   } item_t;
 
@@ -303,7 +322,6 @@ module jd_chip_engine #(
   item_t item_b;
   item_t item_c;
   item_t item_d;
-  item_t item_e;
   logic [55:0] window_word [4];
   logic [55:0] change_word;
   logic [1:0]  change_slot;
@@ -334,14 +352,12 @@ module jd_chip_engine #(
       item_b <= '0;
       item_c <= '0;
       item_d <= '0;
-      item_e <= '0;
     end
     else begin
       item_a <= issue_item;
       item_b <= item_a;
       item_c <= item_b;
       item_d <= item_c;
-      item_e <= item_d;
     end
   end
 
@@ -394,8 +410,8 @@ module jd_chip_engine #(
   // With x = (dQ, dI), conj(h) x is (Im h d, Re h d), so no sign changes
   always_comb begin
     for (int antenna = 0; antenna < 8; antenna++) begin
-      change_sample[20*antenna +: 10]      = 10'($signed(item_b.change[13:7]));
-      change_sample[20*antenna + 10 +: 10] = 10'($signed(item_b.change[6:0]));
+      change_sample[20*antenna +: 10]      = 10'(signed'(item_b.change[13:7]));
+      change_sample[20*antenna + 10 +: 10] = 10'(signed'(item_b.change[6:0]));
     end
   end
 
@@ -428,7 +444,7 @@ module jd_chip_engine #(
   // Regeneration sums a chip's pairs in the multipliers, from the rounding
   // offset 16. With 8 multipliers an antenna comes every item, so its sum is
   // fed back in carry-save form. Below 8 it comes every second item, and the
-  // product two items back is fed back.
+  // sum two items back is fed back from a product register.
   logic partial_clock;
   logic product_clock;
 
@@ -441,7 +457,7 @@ module jd_chip_engine #(
 
   jd_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (item_d.valid && !item_d.load),
+    .enable      (M < 8 && item_d.valid && item_d.regenerate),
     .test_enable (scan_en),
     .gated_clk   (product_clock)
   );
@@ -472,6 +488,8 @@ module jd_chip_engine #(
       assign feedback_i_carry = partial_i_carry;
       assign feedback_q_sum   = partial_q_sum;
       assign feedback_q_carry = partial_q_carry;
+      assign product_i[index] = '0;
+      assign product_q[index] = '0;
     end
     else begin : g_half
       if (index < 8 - M) begin : g_shared
@@ -486,6 +504,16 @@ module jd_chip_engine #(
         assign operand_sample_i = sample_i[index];
         assign operand_sample_q = sample_q[index];
       end
+      logic signed [18:0] sum_i;
+      logic signed [18:0] sum_q;
+
+      always_ff @(posedge product_clock) begin
+        sum_i <= total_i[index];
+        sum_q <= total_q[index];
+      end
+
+      assign product_i[index] = sum_i;
+      assign product_q[index] = sum_q;
       assign feedback_i_sum   = product_i[index];
       assign feedback_i_carry = '0;
       assign feedback_q_sum   = product_q[index];
@@ -496,8 +524,7 @@ module jd_chip_engine #(
     assign restart    = item_c.valid && item_c.regenerate && item_c.first_pair;
 
     jd_complex_multiplier u_multiplier (
-      .partial_clk     (partial_clock),
-      .product_clk     (product_clock),
+      .clk             (partial_clock),
       .tap_i           (operand_tap_i),
       .tap_q           (operand_tap_q),
       .sample_i        (operand_sample_i),
@@ -511,9 +538,7 @@ module jd_chip_engine #(
       .partial_q_sum   (partial_q_sum),
       .partial_q_carry (partial_q_carry),
       .total_i         (total_i[index]),
-      .total_q         (total_q[index]),
-      .product_i       (product_i[index]),
-      .product_q       (product_q[index])
+      .total_q         (total_q[index])
     );
   end
 
@@ -528,7 +553,7 @@ module jd_chip_engine #(
   logic signed [8:0] r2_q [4];
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
-    logic       phase_clock;
+    logic        phase_clock;
     logic [44:0] word;
 
     jd_clock_gate u_gate (
@@ -565,12 +590,12 @@ module jd_chip_engine #(
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (correlate_start),
-    .item_valid  (item_e.valid && !item_e.load && !item_e.regenerate),
-    .item_symbol (item_e.symbol),
-    .item_init   (item_e.init),
-    .item_finish (item_e.finish),
-    .product_i   (product_i),
-    .product_q   (product_q),
+    .item_valid  (item_d.valid && !item_d.load && !item_d.regenerate),
+    .item_symbol (item_d.symbol),
+    .item_init   (item_d.init),
+    .item_finish (item_d.finish),
+    .product_i   (total_i),
+    .product_q   (total_q),
     .read_slot   (accumulator_slot),
     .read_i      (accumulator_i),
     .read_q      (accumulator_q),
@@ -613,6 +638,7 @@ module jd_chip_engine #(
 
   assign want_window  = fetch_enable && (fetch_change || !pass_first)
                         && window_requested < pass_words && window_requested <= window_limit;
+
   // An a priori word taken at the port is written before any a priori read
   assign want_apriori = fetch_enable && !fetch_change && !pass_first && !pass_zero_apriori
                         && !apriori_pending
@@ -621,11 +647,11 @@ module jd_chip_engine #(
   always_comb begin
     soft_request = want_window || want_apriori;
     soft_tag     = 2'd0;
-    soft_address = fetch_change ? 8'd184 + 8'(window_requested)
+    soft_address = fetch_change ? CHANGE_WORD + 8'(window_requested)
                  : 8'(pass_soft_word) + 8'(window_requested);
     if (!want_window) begin
       soft_tag     = 2'd1;
-      soft_address = 8'd80 + 8'(pass_soft_word) + 8'(apriori_requested);
+      soft_address = APRIORI_WORD + 8'(pass_soft_word) + 8'(apriori_requested);
     end
   end
 
@@ -703,12 +729,12 @@ module jd_chip_engine #(
   // Add-back and core feed
   // ==========================================================================
 
-  logic [6:0]        soft_index;
-  logic [55:0]       soft_word;
-  logic [1:0]        soft_slot;
+  logic [6:0]  soft_index;
+  logic [55:0] soft_word;
+  logic [1:0]  soft_slot;
 
-  assign soft_word     = window_word[soft_index[3:2]];
-  assign soft_slot     = soft_index[1:0];
+  assign soft_word = window_word[soft_index[3:2]];
+  assign soft_slot = soft_index[1:0];
 
   jd_addback u_addback (
     .clk               (clk),

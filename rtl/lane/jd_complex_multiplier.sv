@@ -1,10 +1,9 @@
 // ============================================================================
-// jd_complex_multiplier.sv  Two-stage conj(h) x plus addend, one antenna
+// jd_complex_multiplier.sv  Carry-save conj(h) x plus addend, one antenna
 // ============================================================================
 
 module jd_complex_multiplier (
-  input  logic               partial_clk,
-  input  logic               product_clk,
+  input  logic               clk,
   input  logic signed [7:0]  tap_i,
   input  logic signed [7:0]  tap_q,
   input  logic signed [9:0]  sample_i,
@@ -18,9 +17,7 @@ module jd_complex_multiplier (
   output logic [18:0]        partial_q_sum,
   output logic [18:0]        partial_q_carry,
   output logic signed [18:0] total_i,
-  output logic signed [18:0] total_q,
-  output logic signed [18:0] product_i,
-  output logic signed [18:0] product_q
+  output logic signed [18:0] total_q
 );
 
   // ==========================================================================
@@ -137,20 +134,15 @@ module jd_complex_multiplier (
   endfunction
 
   // ==========================================================================
-  // Carry-save register, then the product register
+  // Carry-save register and final adder
   // ==========================================================================
 
-  always_ff @(posedge partial_clk) begin
+  always_ff @(posedge clk) begin
     {partial_i_carry, partial_i_sum} <= reduce(real_row);
     {partial_q_carry, partial_q_sum} <= reduce(imag_row);
   end
 
   assign total_i = partial_i_sum + partial_i_carry;
   assign total_q = partial_q_sum + partial_q_carry;
-
-  always_ff @(posedge product_clk) begin
-    product_i <= total_i;
-    product_q <= total_q;
-  end
 
 endmodule

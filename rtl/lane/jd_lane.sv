@@ -179,7 +179,6 @@ module jd_lane #(
   pass_state_t state;
   logic        accept;
   logic        job_clock;
-  logic        pass_active;
   logic        pass_buffer;
   logic [6:0]  pass_sig_base;
   logic [6:0]  pass_soft_base;
@@ -206,7 +205,6 @@ module jd_lane #(
   );
 
   always_ff @(posedge job_clock) begin
-    pass_active       <= job_active;
     pass_buffer       <= job_buffer;
     pass_sig_base     <= job_sig_base;
     pass_soft_base    <= job_soft_base;

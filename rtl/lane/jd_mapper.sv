@@ -39,13 +39,16 @@ module jd_mapper (
   typedef enum logic [2:0] {
     MAP_IDLE,
     MAP_FETCH,
-    MAP_RUN,
     MAP_STORE,
+    MAP_WAIT,
+    MAP_RUN,
     MAP_DONE
   } map_state_t;
 
   map_state_t state;
   logic [4:0] word;
+  logic [4:0] stored_word;
+  logic       store_pending;
   logic [1:0] store_index;
   logic       soft_wanted;
   logic       apriori_wanted;
@@ -53,25 +56,39 @@ module jd_mapper (
   logic       apriori_asked;
   logic       soft_here;
   logic       apriori_here;
+  logic       fetched;
+  logic       ask_soft;
+  logic       ask_apriori;
+  logic       asked;
   logic       accept;
   logic       word_end;
+  logic       last_word;
 
   assign soft_wanted    = !pass_first;
   assign apriori_wanted = !pass_first && !pass_zero_apriori;
+  assign fetched        = (soft_here || !soft_wanted) && (apriori_here || !apriori_wanted);
+  assign ask_soft       = soft_wanted && !soft_asked;
+  assign ask_apriori    = !ask_soft && apriori_wanted && !apriori_asked;
+  assign asked          = (!ask_soft || grant) && (!apriori_wanted || apriori_asked || (ask_apriori && grant));
   assign out_ready      = state == MAP_RUN;
   assign accept         = out_valid && out_ready;
   assign word_end       = out_position[1:0] == 2'd3 || out_position == pass_symbols - 7'd1;
+  assign last_word      = word == pass_words - 5'd1;
   assign done           = state == MAP_DONE;
 
   // ==========================================================================
-  // Word sequence: fetch old words, take four positions, store three words
+  // Word sequence
   // ==========================================================================
 
+  // The next word's old soft symbols and a priori LLRs are read first, and the
+  // finished word is stored while they come back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= MAP_IDLE;
-      word        <= '0;
-      store_index <= '0;
+      state         <= MAP_IDLE;
+      word          <= '0;
+      stored_word   <= '0;
+      store_pending <= 1'b0;
+      store_index   <= '0;
       soft_asked    <= 1'b0;
       apriori_asked <= 1'b0;
       soft_here     <= 1'b0;
@@ -80,35 +97,29 @@ module jd_mapper (
     else if (start) begin
       state         <= MAP_FETCH;
       word          <= '0;
+      store_pending <= 1'b0;
       soft_asked    <= 1'b0;
       apriori_asked <= 1'b0;
       soft_here     <= 1'b0;
       apriori_here  <= 1'b0;
     end
     else begin
+      if (read_valid && read_tag == 2'd0) begin
+        soft_here <= 1'b1;
+      end
+      if (read_valid && read_tag == 2'd1) begin
+        apriori_here <= 1'b1;
+      end
       case (state)
         MAP_FETCH: begin
-          if (grant) begin
-            if (soft_wanted && !soft_asked) begin
-              soft_asked <= 1'b1;
-            end
-            else begin
-              apriori_asked <= 1'b1;
-            end
+          if (grant && ask_soft) begin
+            soft_asked <= 1'b1;
           end
-          if (read_valid && read_tag == 2'd0) begin
-            soft_here <= 1'b1;
+          if (grant && ask_apriori) begin
+            apriori_asked <= 1'b1;
           end
-          if (read_valid && read_tag == 2'd1) begin
-            apriori_here <= 1'b1;
-          end
-          if ((soft_here || !soft_wanted) && (apriori_here || !apriori_wanted)) begin
-            state <= MAP_RUN;
-          end
-        end
-        MAP_RUN: begin
-          if (accept && word_end) begin
-            state       <= MAP_STORE;
+          if (asked) begin
+            state       <= store_pending ? MAP_STORE : MAP_WAIT;
             store_index <= '0;
           end
         end
@@ -116,17 +127,28 @@ module jd_mapper (
           if (grant) begin
             store_index <= store_index + 2'd1;
             if (store_index == 2'd2) begin
-              soft_asked    <= 1'b0;
-              apriori_asked <= 1'b0;
-              soft_here     <= 1'b0;
-              apriori_here  <= 1'b0;
-              if (word == pass_words - 5'd1) begin
-                state <= MAP_DONE;
-              end
-              else begin
-                state <= MAP_FETCH;
-                word  <= word + 5'd1;
-              end
+              store_pending <= 1'b0;
+              state         <= stored_word == pass_words - 5'd1 ? MAP_DONE : MAP_WAIT;
+            end
+          end
+        end
+        MAP_WAIT: begin
+          if (fetched) begin
+            state <= MAP_RUN;
+          end
+        end
+        MAP_RUN: begin
+          if (accept && word_end) begin
+            stored_word   <= word;
+            store_pending <= 1'b1;
+            soft_asked    <= 1'b0;
+            apriori_asked <= 1'b0;
+            soft_here     <= 1'b0;
+            apriori_here  <= 1'b0;
+            store_index   <= '0;
+            state         <= last_word ? MAP_STORE : MAP_FETCH;
+            if (!last_word) begin
+              word <= word + 5'd1;
             end
           end
         end
@@ -153,10 +175,10 @@ module jd_mapper (
     write_data = '0;
     tag        = 2'd0;
     if (state == MAP_FETCH) begin
-      if (soft_wanted && !soft_asked) begin
+      if (ask_soft) begin
         request = 1'b1;
       end
-      else if (apriori_wanted && !apriori_asked) begin
+      else if (ask_apriori) begin
         request = 1'b1;
         tag     = 2'd1;
         address = APRIORI_WORD + 8'(pass_soft_word) + 8'(word);
@@ -167,14 +189,15 @@ module jd_mapper (
       write   = 1'b1;
       case (store_index)
         2'd0: begin
+          address    = 8'(pass_soft_word) + 8'(stored_word);
           write_data = {16'h0, new_soft};
         end
         2'd1: begin
-          address    = CHANGE_WORD + 8'(word);
+          address    = CHANGE_WORD + 8'(stored_word);
           write_data = {8'h0, change};
         end
         default: begin
-          address    = EXTRINSIC_WORD + 8'(word);
+          address    = EXTRINSIC_WORD + 8'(stored_word);
           write_data = extrinsic;
         end
       endcase
@@ -185,27 +208,30 @@ module jd_mapper (
   // Old soft symbols and a priori LLRs of the word
   // ==========================================================================
 
-  logic fetch_clock;
+  logic soft_clock;
+  logic apriori_clock;
 
-  jd_clock_gate u_fetch_gate (
+  jd_clock_gate u_soft_gate (
     .clk         (clk),
-    .enable      ((read_valid && state == MAP_FETCH) || start),
+    .enable      ((read_valid && read_tag == 2'd0) || start),
     .test_enable (scan_en),
-    .gated_clk   (fetch_clock)
+    .gated_clk   (soft_clock)
+  );
+
+  jd_clock_gate u_apriori_gate (
+    .clk         (clk),
+    .enable      ((read_valid && read_tag == 2'd1) || start),
+    .test_enable (scan_en),
+    .gated_clk   (apriori_clock)
   );
 
   // Words that are not read stay 0
-  always_ff @(posedge fetch_clock) begin
-    if (start) begin
-      old_soft <= '0;
-      apriori  <= '0;
-    end
-    else if (read_tag == 2'd0) begin
-      old_soft <= read_data[47:0];
-    end
-    else begin
-      apriori <= read_data;
-    end
+  always_ff @(posedge soft_clock) begin
+    old_soft <= start ? '0 : read_data[47:0];
+  end
+
+  always_ff @(posedge apriori_clock) begin
+    apriori <= start ? '0 : read_data;
   end
 
   // ==========================================================================
@@ -245,7 +271,7 @@ module jd_mapper (
   logic signed [5:0] old0;
   logic signed [5:0] old1;
   logic [15:0]       apriori_pair;
-  logic              word_clock;
+  logic              clear;
 
   assign slot         = out_position[1:0];
   assign posterior0   = posterior(out_symbol[0], out_reliability0);
@@ -258,28 +284,38 @@ module jd_mapper (
   assign old0         = old_soft[12*slot +: 6];
   assign old1         = old_soft[12*slot + 6 +: 6];
 
-  jd_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (accept || (state == MAP_FETCH)),
-    .test_enable (scan_en),
-    .gated_clk   (word_clock)
-  );
+  // Every slot is cleared as a word starts, so slots past the last symbol stay 0
+  assign clear = state == MAP_WAIT && fetched;
 
-  // Slots past the last symbol stay 0
-  always_ff @(posedge word_clock) begin
-    if (state == MAP_FETCH) begin
-      new_soft  <= '0;
-      change    <= '0;
-      extrinsic <= '0;
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    logic        slot_clock;
+    logic [11:0] slot_soft;
+    logic [13:0] slot_change;
+    logic [15:0] slot_extrinsic;
+
+    jd_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (clear || (accept && slot == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (clear) begin
+        slot_soft      <= '0;
+        slot_change    <= '0;
+        slot_extrinsic <= '0;
+      end
+      else begin
+        slot_soft      <= {soft1, soft0};
+        slot_change    <= {7'(soft1) - 7'(old1), 7'(soft0) - 7'(old0)};
+        slot_extrinsic <= {8'(posterior1) - 8'(limited1), 8'(posterior0) - 8'(limited0)};
+      end
     end
-    else begin
-      new_soft[12*slot +: 6]     <= soft0;
-      new_soft[12*slot + 6 +: 6] <= soft1;
-      change[14*slot +: 7]       <= 7'(soft0) - 7'(old0);
-      change[14*slot + 7 +: 7]   <= 7'(soft1) - 7'(old1);
-      extrinsic[16*slot +: 8]    <= 8'(posterior0) - 8'(limited0);
-      extrinsic[16*slot + 8 +: 8] <= 8'(posterior1) - 8'(limited1);
-    end
+
+    assign new_soft[12*index +: 12]  = slot_soft;
+    assign change[14*index +: 14]    = slot_change;
+    assign extrinsic[16*index +: 16] = slot_extrinsic;
   end
 
 endmodule
