@@ -261,6 +261,7 @@ module jd_traceback (
   logic        rival_live [7][2];
   logic [5:0]  rival_delta [8][2];
   logic [1:0]  rival_symbol [7][2];
+  logic        rival_clock;
 
   always_comb begin
     survivor_symbol = read_word[survivor*14 +: 2];
@@ -273,40 +274,30 @@ module jd_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  jd_clock_gate u_rival_gate (
+    .clk         (clk),
+    .enable      (word_valid || start_block),
+    .test_enable (scan_en),
+    .gated_clk   (rival_clock)
+  );
+
+  // A block starts with the best state and no live competitors
+  always_ff @(posedge rival_clock) begin
     if (start_block) begin
       survivor <= start_state;
-    end else if (word_valid) begin
+    end else begin
       survivor <= {survivor[1:0], survivor_symbol};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      for (int bit_index = 0; bit_index < 2; bit_index++) begin
-        rival_state[0][bit_index] <= {survivor[1:0], survivor_symbol ^ 2'(1 << bit_index)};
-        rival_delta[0][bit_index] <= survivor_delta[bit_index*6 +: 6];
-        for (int slot = 1; slot < UPDATE - 1; slot++) begin
-          rival_state[slot][bit_index] <= {rival_state[slot-1][bit_index][1:0], rival_symbol[slot-1][bit_index]};
-        end
-        for (int slot = 1; slot < UPDATE; slot++) begin
-          rival_delta[slot][bit_index] <= rival_delta[slot-1][bit_index];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_block) begin
-      for (int slot = 0; slot < UPDATE - 1; slot++) begin
-        rival_live[slot][0] <= 1'b0;
-        rival_live[slot][1] <= 1'b0;
-      end
-    end else if (word_valid) begin
-      rival_live[0][0] <= merge;
-      rival_live[0][1] <= merge;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      rival_live[0][bit_index]  <= merge && !start_block;
+      rival_state[0][bit_index] <= {survivor[1:0], survivor_symbol ^ 2'(1 << bit_index)};
+      rival_delta[0][bit_index] <= survivor_delta[bit_index*6 +: 6];
       for (int slot = 1; slot < UPDATE - 1; slot++) begin
-        rival_live[slot] <= rival_live[slot-1];
+        rival_live[slot][bit_index]  <= rival_live[slot-1][bit_index] && !start_block;
+        rival_state[slot][bit_index] <= {rival_state[slot-1][bit_index][1:0], rival_symbol[slot-1][bit_index]};
+      end
+      for (int slot = 1; slot < UPDATE; slot++) begin
+        rival_delta[slot][bit_index] <= rival_delta[slot-1][bit_index];
       end
     end
   end
