@@ -80,6 +80,7 @@ module jd_addback (
     end
     else if (busy) begin
       step <= step + 1'b1;
+      // The tenth half-term reaches the sums at step 12
       if (step == 4'd12) begin
         busy   <= 1'b0;
         symbol <= symbol + 1'b1;
@@ -94,7 +95,7 @@ module jd_addback (
   // ==========================================================================
 
   // Term t uses symbol k, k-1, k-2, k+1, k+2 with R0, R1, R2, conj R1, conj R2
-  logic [3:0]        slot_step;
+  logic [3:0]        term_step;
   logic [2:0]        term;
   logic              part;
   logic              term_valid;
@@ -105,9 +106,9 @@ module jd_addback (
   logic              conjugate;
   logic              in_field;
 
-  assign slot_step  = launch ? 4'd0 : step;
-  assign term       = slot_step[3:1];
-  assign part       = slot_step[0];
+  assign term_step  = launch ? 4'd0 : step;
+  assign term       = term_step[3:1];
+  assign part       = term_step[0];
   assign term_valid = launch || (busy && step <= 4'd9);
 
   always_comb begin
@@ -156,14 +157,14 @@ module jd_addback (
   logic               operand_last;
   logic signed [8:0]  operand_c_i;
   logic signed [9:0]  operand_c_q;
-  logic signed [6:0]  operand_u;
-  logic signed [6:0]  operand_v;
+  logic signed [5:0]  operand_u;
+  logic signed [5:0]  operand_v;
   logic               product_valid;
   logic               product_first;
   logic               product_part;
   logic               product_last;
-  logic signed [15:0] product_u;
-  logic signed [16:0] product_v;
+  logic signed [14:0] product_u;
+  logic signed [15:0] product_v;
   logic signed [16:0] product;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;
@@ -194,19 +195,19 @@ module jd_addback (
   assign product_v = operand_c_q * operand_v;
 
   // With c' = (cI, +-cQ) for the conjugate, the real part is cI xI - c'Q xQ
-  // and the imaginary part cI xQ - c'Q (-xI)
+  // and the imaginary part cI xQ + c'Q xI
   always_ff @(posedge term_clock) begin
     operand_first <= term == 3'd0;
     operand_part  <= part;
-    operand_last  <= slot_step == 4'd9;
+    operand_last  <= term_step == 4'd9;
     operand_c_i   <= coefficient_i;
     operand_c_q   <= conjugate ? -10'(coefficient_q) : 10'(coefficient_q);
-    operand_u     <= !in_field ? '0 : part ? 7'(soft_q) : 7'(soft_i);
-    operand_v     <= !in_field ? '0 : part ? -7'(soft_i) : 7'(soft_q);
+    operand_u     <= !in_field ? '0 : part ? soft_q : soft_i;
+    operand_v     <= !in_field ? '0 : part ? soft_i : soft_q;
     product_first <= operand_first;
     product_part  <= operand_part;
     product_last  <= operand_last;
-    product       <= 17'(product_u) - product_v;
+    product       <= operand_part ? 17'(product_u) + product_v : 17'(product_u) - product_v;
     if (product_valid && !product_part) begin
       sum_i <= (product_first ? 19'sd0 : sum_i) + 19'(product);
     end

@@ -455,12 +455,17 @@ module jd_chip_engine #(
     .gated_clk   (partial_clock)
   );
 
-  jd_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (M < 8 && item_d.valid && item_d.regenerate),
-    .test_enable (scan_en),
-    .gated_clk   (product_clock)
-  );
+  if (M < 8) begin : g_product_gate
+    jd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (item_d.valid && item_d.regenerate),
+      .test_enable (scan_en),
+      .gated_clk   (product_clock)
+    );
+  end
+  else begin : g_no_product_gate
+    assign product_clock = 1'b0;
+  end
 
   // Below 8 multipliers a pair takes two items: antennas 0 to M-1, then M to 7
   for (genvar index = 0; index < M; index++) begin : g_multiplier

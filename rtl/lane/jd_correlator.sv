@@ -5,20 +5,20 @@
 module jd_correlator #(
   parameter int MULTIPLIERS = 8
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      scan_en,
-  input  logic                      start,
-  input  logic                      item_valid,
-  input  logic [6:0]                item_symbol,
-  input  logic                      item_init,
-  input  logic                      item_finish,
-  input  logic signed [18:0]        product_i [MULTIPLIERS],
-  input  logic signed [18:0]        product_q [MULTIPLIERS],
-  input  logic [2:0]                read_slot,
-  output logic signed [26:0]        read_i,
-  output logic signed [26:0]        read_q,
-  output logic [6:0]                finished
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               start,
+  input  logic               item_valid,
+  input  logic [6:0]         item_symbol,
+  input  logic               item_init,
+  input  logic               item_finish,
+  input  logic signed [18:0] product_i [MULTIPLIERS],
+  input  logic signed [18:0] product_q [MULTIPLIERS],
+  input  logic [2:0]         read_slot,
+  output logic signed [26:0] read_i,
+  output logic signed [26:0] read_q,
+  output logic [6:0]         finished
 );
 
   // ==========================================================================
