@@ -28,6 +28,7 @@ module jd_traceback (
   output logic               done
 );
 
+  localparam int DEPTH  = 16;
   localparam int UPDATE = 8;
 
   typedef enum logic [2:0] {
@@ -65,7 +66,7 @@ module jd_traceback (
   assign bound_low  = {1'b0, block, 4'd0};
   assign bound_last = bound_low + 8'd16 >= {1'b0, symbol_count};
   assign bound_high = bound_last ? {1'b0, last_step} : bound_low + 8'd15;
-  assign bound_end  = bound_high + 8'd26 >= {1'b0, last_step} ? {1'b0, last_step} : bound_high + 8'd26;
+  assign bound_end  = bound_high + 8'(2 + UPDATE + DEPTH) >= {1'b0, last_step} ? {1'b0, last_step} : bound_high + 8'(2 + UPDATE + DEPTH);
 
   always_ff @(posedge clk) begin
     if (phase == LOAD) begin
@@ -95,7 +96,7 @@ module jd_traceback (
   logic [3:0] start_state;
 
   assign capture_final = best_valid && best_step == last_step;
-  assign capture_slot  = best_valid && best_step != last_step && best_step[3:0] == 4'd9 && best_step >= 7'd41;
+  assign capture_slot  = best_valid && best_step != last_step;
   assign best_ready    = block_final ? final_state_valid : slot_valid[block[0]];
   assign start_state   = block_final ? final_state : slot_state[block[0]];
 
@@ -257,11 +258,11 @@ module jd_traceback (
   logic [1:0]  survivor_symbol;
   logic [11:0] survivor_delta;
   logic        merge;
-  logic [3:0]  rival_state [7][2];
-  logic        rival_live [7][2];
-  logic [5:0]  rival_delta [8][2];
-  logic [1:0]  rival_symbol [7][2];
-  logic        rival_clock;
+  logic [3:0]  competitor_state [7][2];
+  logic        competitor_live [7][2];
+  logic [5:0]  competitor_delta [8][2];
+  logic [1:0]  competitor_symbol [7][2];
+  logic        competitor_clock;
 
   always_comb begin
     survivor_symbol = read_word[survivor*14 +: 2];
@@ -269,35 +270,35 @@ module jd_traceback (
     merge           = word_step <= merge_limit;
     for (int slot = 0; slot < UPDATE - 1; slot++) begin
       for (int bit_index = 0; bit_index < 2; bit_index++) begin
-        rival_symbol[slot][bit_index] = read_word[rival_state[slot][bit_index]*14 +: 2];
+        competitor_symbol[slot][bit_index] = read_word[competitor_state[slot][bit_index]*14 +: 2];
       end
     end
   end
 
-  jd_clock_gate u_rival_gate (
+  jd_clock_gate u_competitor_gate (
     .clk         (clk),
     .enable      (word_valid || start_block),
     .test_enable (scan_en),
-    .gated_clk   (rival_clock)
+    .gated_clk   (competitor_clock)
   );
 
   // A block starts with the best state and no live competitors
-  always_ff @(posedge rival_clock) begin
+  always_ff @(posedge competitor_clock) begin
     if (start_block) begin
       survivor <= start_state;
     end else begin
       survivor <= {survivor[1:0], survivor_symbol};
     end
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
-      rival_live[0][bit_index]  <= merge && !start_block;
-      rival_state[0][bit_index] <= {survivor[1:0], survivor_symbol ^ 2'(1 << bit_index)};
-      rival_delta[0][bit_index] <= survivor_delta[bit_index*6 +: 6];
+      competitor_live[0][bit_index]  <= merge && !start_block;
+      competitor_state[0][bit_index] <= {survivor[1:0], survivor_symbol ^ 2'(1 << bit_index)};
+      competitor_delta[0][bit_index] <= survivor_delta[bit_index*6 +: 6];
       for (int slot = 1; slot < UPDATE - 1; slot++) begin
-        rival_live[slot][bit_index]  <= rival_live[slot-1][bit_index] && !start_block;
-        rival_state[slot][bit_index] <= {rival_state[slot-1][bit_index][1:0], rival_symbol[slot-1][bit_index]};
+        competitor_live[slot][bit_index]  <= competitor_live[slot-1][bit_index] && !start_block;
+        competitor_state[slot][bit_index] <= {competitor_state[slot-1][bit_index][1:0], competitor_symbol[slot-1][bit_index]};
       end
       for (int slot = 1; slot < UPDATE; slot++) begin
-        rival_delta[slot][bit_index] <= rival_delta[slot-1][bit_index];
+        competitor_delta[slot][bit_index] <= competitor_delta[slot-1][bit_index];
       end
     end
   end
@@ -306,7 +307,7 @@ module jd_traceback (
   // Reliability of the decided position
   // ==========================================================================
 
-  // The rival deltas shift with each word, so the stage after the word finds
+  // The competitor deltas shift with each word, so the stage after the word finds
   // the delta of slot a in slot a + 1.
   logic        held_valid;
   logic [6:0]  held_position;
@@ -320,7 +321,7 @@ module jd_traceback (
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
       held_merge[bit_index] <= merge ? survivor_delta[bit_index*6 +: 6] : 6'd63;
       for (int slot = 0; slot < UPDATE - 1; slot++) begin
-        held_differ[slot][bit_index] <= rival_live[slot][bit_index] ? rival_symbol[slot][bit_index] ^ survivor_symbol : 2'b00;
+        held_differ[slot][bit_index] <= competitor_live[slot][bit_index] ? competitor_symbol[slot][bit_index] ^ survivor_symbol : 2'b00;
       end
     end
   end
@@ -336,13 +337,13 @@ module jd_traceback (
   logic [6:0] grouped_position;
   logic [1:0] grouped_symbol;
 
-  // Offers per bit: the merge delta, then each rival that differs in the bit
+  // Offers per bit: the merge delta, then each competitor that differs in the bit
   always_comb begin
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
       offer[bit_index][0] = held_merge[bit_index];
       for (int slot = 0; slot < UPDATE - 1; slot++) begin
-        for (int rival = 0; rival < 2; rival++) begin
-          offer[bit_index][1+2*slot+rival] = held_differ[slot][rival][bit_index] ? rival_delta[slot+1][rival] : 6'd63;
+        for (int competitor = 0; competitor < 2; competitor++) begin
+          offer[bit_index][1+2*slot+competitor] = held_differ[slot][competitor][bit_index] ? competitor_delta[slot+1][competitor] : 6'd63;
         end
       end
       group_minimum[bit_index][0] = smaller(offer[bit_index][0], smaller(offer[bit_index][1], offer[bit_index][2]));
@@ -391,7 +392,8 @@ module jd_traceback (
   assign entry_write = grouped_valid && grouped_position <= block_high;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [13:0] stored;
 
     jd_clock_gate u_entry_gate (
       .clk         (clk),
@@ -399,8 +401,6 @@ module jd_traceback (
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
-
-    logic [13:0] stored;
 
     always_ff @(posedge entry_clock) begin
       stored <= entry_data;
