@@ -41,6 +41,7 @@ module jd_chip_engine #(
   input  logic               soft_read_valid,
   input  logic [1:0]         soft_read_tag,
   input  logic [63:0]        soft_read_data,
+  output logic [4:0]         window_words,
   // detector core
   output logic               sym_valid,
   input  logic               sym_ready,
@@ -714,6 +715,8 @@ module jd_chip_engine #(
 
     assign window_word[entry] = word;
   end
+
+  assign window_words = window_arrived;
 
   // The a priori word of the current symbol only
   logic        apriori_clock;

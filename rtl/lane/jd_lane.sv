@@ -345,6 +345,7 @@ module jd_lane #(
   logic               mapper_read_valid;
   logic [1:0]         read_tag;
   logic [63:0]        read_data;
+  logic [4:0]         window_words;
 
   jd_chip_engine #(
     .MULTIPLIERS (MULTIPLIERS)
@@ -381,6 +382,7 @@ module jd_lane #(
     .soft_read_valid   (engine_read_valid),
     .soft_read_tag     (read_tag),
     .soft_read_data    (read_data),
+    .window_words      (window_words),
     .sym_valid         (sym_valid),
     .sym_ready         (sym_ready),
     .sym_y_i           (sym_y_i),
@@ -431,6 +433,7 @@ module jd_lane #(
     .pass_soft_word    (pass_soft_word),
     .pass_first        (pass_first),
     .pass_zero_apriori (pass_zero_apriori),
+    .window_words      (window_words),
     .out_valid         (out_valid),
     .out_ready         (out_ready),
     .out_position      (out_position),

@@ -12,6 +12,7 @@ module jd_mapper (
   input  logic [6:0]  pass_soft_word,
   input  logic        pass_first,
   input  logic        pass_zero_apriori,
+  input  logic [4:0]  window_words,
   // detector core positions
   input  logic        out_valid,
   output logic        out_ready,
@@ -63,6 +64,7 @@ module jd_mapper (
   logic       accept;
   logic       word_end;
   logic       last_word;
+  logic       store_allowed;
 
   assign soft_wanted    = !pass_first;
   assign apriori_wanted = !pass_first && !pass_zero_apriori;
@@ -74,6 +76,9 @@ module jd_mapper (
   assign accept         = out_valid && out_ready;
   assign word_end       = out_position[1:0] == 2'd3 || out_position == pass_symbols - 7'd1;
   assign last_word      = word == pass_words - 5'd1;
+
+  // A soft word is rewritten only after the chip engine has read its old value
+  assign store_allowed  = pass_first || stored_word < window_words;
   assign done           = state == MAP_DONE;
 
   // ==========================================================================
@@ -124,7 +129,7 @@ module jd_mapper (
           end
         end
         MAP_STORE: begin
-          if (grant) begin
+          if (grant && store_allowed) begin
             store_index <= store_index + 2'd1;
             if (store_index == 2'd2) begin
               store_pending <= 1'b0;
@@ -185,7 +190,7 @@ module jd_mapper (
       end
     end
     else if (state == MAP_STORE) begin
-      request = 1'b1;
+      request = store_allowed;
       write   = 1'b1;
       case (store_index)
         2'd0: begin
