@@ -59,9 +59,10 @@ module jd_traceback (
   logic [6:0] block_high;
   logic [6:0] block_end;
   logic [6:0] block_stop;
-  logic [6:0] merge_limit;
+  logic [7:0] merge_limit;
   logic       block_last;
   logic       block_final;
+  logic       block_empty;
 
   assign bound_low  = {1'b0, block, 4'd0};
   assign bound_last = bound_low + 8'd16 >= {1'b0, symbol_count};
@@ -74,9 +75,10 @@ module jd_traceback (
       block_high  <= bound_high[6:0];
       block_end   <= bound_end[6:0];
       block_stop  <= 7'(bound_low + 8'd2);
-      merge_limit <= 7'(bound_high + 8'(UPDATE + 2));
+      merge_limit <= bound_high + 8'(UPDATE + 2);
       block_last  <= bound_last;
       block_final <= bound_end[6:0] == last_step;
+      block_empty <= bound_end < bound_low + 8'd2;
     end
   end
 
@@ -166,7 +168,10 @@ module jd_traceback (
           phase <= WAIT;
         end
         WAIT: begin
-          if (start_block) begin
+          if (start_block && block_empty) begin
+            phase      <= DRAIN;
+            read_floor <= block_last ? 7'd127 : block_low + 7'd18;
+          end else if (start_block) begin
             phase <= READ;
           end
         end
@@ -267,7 +272,7 @@ module jd_traceback (
   always_comb begin
     survivor_symbol = read_word[survivor*14 +: 2];
     survivor_delta  = read_word[survivor*14+2 +: 12];
-    merge           = word_step <= merge_limit;
+    merge           = {1'b0, word_step} <= merge_limit;
     for (int slot = 0; slot < UPDATE - 1; slot++) begin
       for (int bit_index = 0; bit_index < 2; bit_index++) begin
         competitor_symbol[slot][bit_index] = read_word[competitor_state[slot][bit_index]*14 +: 2];
