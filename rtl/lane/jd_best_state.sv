@@ -175,8 +175,8 @@ module jd_best_state (
   // ==========================================================================
 
   // A reliability is the smallest scaled gap to a state whose bit differs
-  // from the best state: bits 3 and 2 give position N-1, bits 1 and 0 give
-  // position N-2.
+  // from that of the best state. Bits 3 and 2 give position N-1, and bits 1
+  // and 0 give position N-2.
   logic        gap_pending;
   logic        gap_valid;
   logic [14:0] spread;
