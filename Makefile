@@ -30,9 +30,11 @@ RTL_jd_lane := $(call design_files,jd_lane)
 RTL_jd_top  := $(call design_files,jd_top)
 endif
 
-SRAMS            := fakeram_256x64 fakeram7_64x256 fakeram_256x128
-BLACKBOX_jd_lane := $(SRAMS)
-BLACKBOX_jd_top  := $(SRAMS) jd_lane
+# The top reads the lane's RTL only for its ports.
+BLOCKS_jd_top      := jd_lane
+BLOCK_FILES_jd_top := $(RTL_jd_lane)
+OWN_jd_lane        := $(RTL_jd_lane)
+OWN_jd_top         := $(filter-out $(filter rtl/lane/% %/jd_lane.sv,$(RTL_jd_lane)),$(RTL_jd_top))
 SDC_jd_lane      := constraints/jd_lane.sdc
 SDC_jd_top       := constraints/jd_top.sdc
 PERIOD           := 1111
@@ -55,46 +57,51 @@ endef
 # $(1) level, $(2) level's extra inputs for every OpenROAD stage
 stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(VIEWS_$(1))"
 
+# OpenROAD reads its command file as it goes, so a script edited during a run
+# would be read from a shifted offset. A one-line wrapper sources it whole.
+run_tcl = $(OPENROAD) $$(echo 'source $(abspath $(1)).tcl' > $(notdir $(1)).run.tcl; echo $(notdir $(1)).run.tcl)
+
 define level_stages
 $(1)_DIR := $(BUILD)/$(1)
 
 $$($(1)_DIR)/synth/inputs.sha256: $$(RTL_$(1)) flow/synth.tcl flow/common.tcl FORCE
 	$$(stamp)
 $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth/inputs.sha256
-	cd $$(@D) && DESIGN=$(1) OUT_DIR=. BLACKBOXES="$$(BLACKBOX_$(1))" CLOCK_PERIOD=$$(PERIOD) \
-	    RTL_FILES="$$(abspath $$(RTL_$(1)))" $$(YOSYS) -l synth.log -c $$(abspath flow/synth.tcl) > /dev/null
+	cd $$(@D) && DESIGN=$(1) OUT_DIR=. CLOCK_PERIOD=$$(PERIOD) RTL_FILES="$$(abspath $$(OWN_$(1)))" \
+	    BLOCKS="$$(BLOCKS_$(1))" BLOCK_FILES="$$(abspath $$(BLOCK_FILES_$(1)))" \
+	    $$(YOSYS) -l synth.log -c $$(abspath flow/synth.tcl) > /dev/null
 
 $$($(1)_DIR)/scan/inputs.sha256: $$($(1)_DIR)/synth/netlist.v flow/scan_swap.tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/scan/$(1).odb: $$($(1)_DIR)/scan/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1)) NETLIST=../synth/netlist.v \
-	    $$(OPENROAD) $$(abspath flow/scan_swap.tcl) > scan.log 2>&1 || { tail -20 scan.log; false; }
+	    $$(call run_tcl,flow/scan_swap) > scan.log 2>&1 || { tail -20 scan.log; false; }
 
 $$($(1)_DIR)/floorplan/inputs.sha256: $$($(1)_DIR)/scan/$(1).odb flow/floorplan_$(1).tcl flow/settings_$(1).tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/floorplan/$(1).odb: $$($(1)_DIR)/floorplan/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../scan/$(1).odb \
-	    $$(OPENROAD) $$(abspath flow/floorplan_$(1).tcl) > floorplan.log 2>&1 || { tail -20 floorplan.log; false; }
+	    $$(call run_tcl,flow/floorplan_$(1)) > floorplan.log 2>&1 || { tail -20 floorplan.log; false; }
 
 $$($(1)_DIR)/pdn/inputs.sha256: $$($(1)_DIR)/floorplan/$(1).odb flow/pdn_$(1).tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/pdn/$(1).odb: $$($(1)_DIR)/pdn/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../floorplan/$(1).odb \
-	    $$(OPENROAD) $$(abspath flow/pdn_$(1).tcl) > pdn.log 2>&1 || { tail -20 pdn.log; false; }
+	    $$(call run_tcl,flow/pdn_$(1)) > pdn.log 2>&1 || { tail -20 pdn.log; false; }
 
 $$($(1)_DIR)/place_global/inputs.sha256: $$($(1)_DIR)/pdn/$(1).odb flow/place_global.tcl flow/scan_stitch.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/place_global/$(1).odb: $$($(1)_DIR)/place_global/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../pdn/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
-	    $$(OPENROAD) $$(abspath flow/place_global.tcl) > place_global.log 2>&1 || { tail -20 place_global.log; false; }
+	    $$(call run_tcl,flow/place_global) > place_global.log 2>&1 || { tail -20 place_global.log; false; }
 
 $$($(1)_DIR)/place_detail/inputs.sha256: $$($(1)_DIR)/place_global/$(1).odb flow/place_detail.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/place_detail/$(1).odb: $$($(1)_DIR)/place_detail/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../place_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
-	    $$(OPENROAD) $$(abspath flow/place_detail.tcl) > place_detail.log 2>&1 || { tail -20 place_detail.log; false; }
+	    $$(call run_tcl,flow/place_detail) > place_detail.log 2>&1 || { tail -20 place_detail.log; false; }
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
 $(1)-synth:        $$($(1)_DIR)/synth/netlist.v
@@ -120,7 +127,7 @@ $(BUILD)/jd_lane/views/inputs.sha256: $(BUILD)/jd_lane/place_detail/jd_lane.odb 
 $(LANE_VIEWS) &: $(BUILD)/jd_lane/views/inputs.sha256
 	cd $(@D) && for corner in slow fast; do \
 	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_detail/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) CORNER=$$corner \
-	    $(OPENROAD) $(abspath flow/views.tcl) > views_$$corner.log 2>&1 || { tail -20 views_$$corner.log; exit 1; }; \
+	    $(call run_tcl,flow/views) > views_$$corner.log 2>&1 || { tail -20 views_$$corner.log; exit 1; }; \
 	done
 
 .PHONY: jd_lane-views
@@ -139,17 +146,21 @@ flow: lane top
 # ============================================================================
 # Floorplan checks
 # ============================================================================
-.PHONY: check-floorplan check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault
 check-floorplan: $(BUILD)/jd_lane/place_global/jd_lane.odb
 	cd $(BUILD)/jd_lane/place_global && DESIGN=jd_lane SETTINGS=$(abspath flow/settings_jd_lane.tcl) \
-	    DB=jd_lane.odb $(OPENROAD) $(abspath scripts/check_floorplan.tcl)
+	    DB=jd_lane.odb $(call run_tcl,scripts/check_floorplan)
+
+check-floorplan-top: $(BUILD)/jd_top/place_global/jd_top.odb
+	cd $(BUILD)/jd_top/place_global && DESIGN=jd_top SETTINGS=$(abspath flow/settings_jd_top.tcl) \
+	    DB=jd_top.odb $(call run_tcl,scripts/check_floorplan)
 
 # A copy of the settings with the east-face pins moved west must fail.
 check-floorplan-fault: $(BUILD)/jd_lane/place_global/jd_lane.odb
 	mkdir -p $(BUILD)/jd_lane/fault
 	sed 's/^    right:\* /    left:* /' flow/settings_jd_lane.tcl > $(BUILD)/jd_lane/fault/settings_jd_lane.tcl
 	cd $(BUILD)/jd_lane/place_global && ! DESIGN=jd_lane SETTINGS=$(abspath $(BUILD)/jd_lane/fault/settings_jd_lane.tcl) \
-	    DB=jd_lane.odb $(OPENROAD) $(abspath scripts/check_floorplan.tcl) > ../fault/check_floorplan.log 2>&1
+	    DB=jd_lane.odb $(call run_tcl,scripts/check_floorplan) > ../fault/check_floorplan.log 2>&1
 	grep -q "pin side" $(BUILD)/jd_lane/fault/check_floorplan.log
 
 # ============================================================================
@@ -164,7 +175,7 @@ check-flow-faults: $(BUILD)/jd_lane/place_global/jd_lane.odb
 	mkdir -p $(BUILD)/jd_lane/fault
 	cd $(BUILD)/jd_lane/fault && for fault in $(FLOW_FAULTS); do \
 	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_global/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) FAULT=$$fault \
-	    $(OPENROAD) $(abspath flow/faults.tcl) > $$fault.log 2>&1 || { tail -5 $$fault.log; exit 1; }; \
+	    $(call run_tcl,flow/faults) > $$fault.log 2>&1 || { tail -5 $$fault.log; exit 1; }; \
 	    grep "^FAULT" $$fault.log; \
 	done
 

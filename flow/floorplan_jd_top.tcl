@@ -27,6 +27,18 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# Macros go on the row and site grid, rounded into the core. place_macro then
+# puts the pins on tracks, which may lift a macro by part of a row, so one at
+# the north edge is let down a row.
+proc place_on_grid {inst x y} {
+    global core_x0 core_y0 core_y1 dbu
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {min($y, $core_y1 - $height - 0.270)}]
+    set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
+    set y [expr {$core_y0 + floor(($y - $core_y0) / 0.270 + 1e-6) * 0.270}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+
 proc instances_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -53,7 +65,7 @@ set lane_y [list \
     [expr {$core_y0 + $lane_height + $side_channel}] \
     $core_y0]
 foreach inst $lanes y $lane_y {
-    place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0
+    place_on_grid $inst $lane_x $y
 }
 puts [format "lanes %.2f x %.2f um, channels %.2f and %.2f um" \
     $lane_width $lane_height $side_channel $middle_channel]
@@ -73,7 +85,7 @@ foreach inst $residuals {
     set column [expr {$antenna % 4}]
     set x [expr {$bank_x + $column * ($sram_width + $bank_gap)}]
     set y [expr {$antenna < 4 ? $core_y1 - $sram_height : $core_y0}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    place_on_grid $inst $x $y
 }
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 check_macros
 check_supplies

@@ -33,6 +33,7 @@ global_placement -density $place_density -timing_driven -routability_driven
 # Scan chains
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl
+global_connect
 check_endpoints
 
 write_db $out_dir/$design.odb

@@ -109,7 +109,7 @@ puts "clock gates with a tied test enable: $gates"
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![$master isBlock]} {
+    if {[$master isSequential] && ![regexp {^(SDFH|ICG)} [$master getName]] && ![$master isBlock]} {
         lappend plain "[$master getName] [$inst getName]"
     }
 }

@@ -27,7 +27,7 @@ set pin_layers_vertical   {M5 M7}
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
-# Placement
+# Placement, with no utilization target for the top's own area
 set utilization     0.0
 set place_density   0.55
 set max_utilization 0.70

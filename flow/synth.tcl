@@ -16,11 +16,21 @@ foreach lib $slow_libs {
 }
 
 # ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+# A block is elaborated from its RTL and emptied, so that it keeps its ports
+# and its instances carry no parameters, which the netlist readers refuse.
+set slang_args [list -D SYNTHESIS --ignore-assertions --compat=vcs]
+foreach block $::env(BLOCKS) {
+    read_slang {*}$slang_args --top $block {*}$::env(BLOCK_FILES)
+    blackbox $block
+    delete A:blackbox %n
+}
+
+# ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
-set slang_args [list -D SYNTHESIS --ignore-assertions --compat=vcs --top $design]
-foreach block $::env(BLACKBOXES) { lappend slang_args --blackboxed-module $block }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_slang {*}$slang_args --top $design {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 

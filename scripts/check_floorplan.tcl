@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 set used [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (outline from %.1f%%, at most %.1f%%)" \
     [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
-if {$used < $utilization - 0.02} { fault [format "utilization %.3f below the outline's %.3f" $used $utilization] }
+if {$utilization > 0 && $used < $utilization - 0.02} { fault [format "utilization %.3f below the outline's %.3f" $used $utilization] }
 if {$used > $max_utilization}    { fault [format "utilization %.3f over %.3f" $used $max_utilization] }
 
 # ----------------------------------------------------------------------------
