@@ -99,12 +99,10 @@ module jd_addback (
   logic [2:0]        term;
   logic              part;
   logic              term_valid;
-  logic [7:0]        term_index;
   logic [1:0]        term_phase;
   logic signed [8:0] coefficient_i;
   logic signed [8:0] coefficient_q;
   logic              conjugate;
-  logic              in_field;
 
   assign term_step  = launch ? 4'd0 : step;
   assign term       = term_step[3:1];
@@ -112,31 +110,26 @@ module jd_addback (
   assign term_valid = launch || (busy && step <= 4'd9);
 
   always_comb begin
-    term_index    = {1'b0, symbol};
     term_phase    = phase;
     coefficient_i = r0[phase];
     coefficient_q = '0;
     conjugate     = 1'b0;
     case (term)
       3'd1: begin
-        term_index    = {1'b0, symbol} - 8'd1;
         coefficient_i = r1_i[phase];
         coefficient_q = r1_q[phase];
       end
       3'd2: begin
-        term_index    = {1'b0, symbol} - 8'd2;
         coefficient_i = r2_i[phase];
         coefficient_q = r2_q[phase];
       end
       3'd3: begin
-        term_index    = {1'b0, symbol} + 8'd1;
         term_phase    = (phase + 2'd1) & pass_phase_mask;
         coefficient_i = r1_i[term_phase];
         coefficient_q = r1_q[term_phase];
         conjugate     = 1'b1;
       end
       3'd4: begin
-        term_index    = {1'b0, symbol} + 8'd2;
         term_phase    = (phase + 2'd2) & pass_phase_mask;
         coefficient_i = r2_i[term_phase];
         coefficient_q = r2_q[term_phase];
@@ -147,9 +140,34 @@ module jd_addback (
     endcase
   end
 
+  // The soft symbol of the term is addressed a cycle ahead, so the window
+  // read is not behind an adder
+  logic [6:0] next_symbol;
+  logic [2:0] next_term;
+  logic [7:0] next_index;
+  logic [6:0] term_index;
+  logic       in_field;
+
+  assign next_symbol = busy && step == 4'd12 ? symbol + 7'd1 : symbol;
+  assign next_term   = launch ? 3'd0 : busy ? 3'((step + 4'd1) >> 1) : 3'd0;
+
+  always_comb begin
+    case (next_term)
+      3'd1:    next_index = {1'b0, next_symbol} - 8'd1;
+      3'd2:    next_index = {1'b0, next_symbol} - 8'd2;
+      3'd3:    next_index = {1'b0, next_symbol} + 8'd1;
+      3'd4:    next_index = {1'b0, next_symbol} + 8'd2;
+      default: next_index = {1'b0, next_symbol};
+    endcase
+  end
+
   // Symbols outside the field count as 0, and so does every symbol in iteration 1
-  assign soft_index = term_index[6:0];
-  assign in_field   = !term_index[7] && term_index[6:0] < pass_symbols && !pass_first;
+  always_ff @(posedge clk) begin
+    term_index <= next_index[6:0];
+    in_field   <= !next_index[7] && next_index[6:0] < pass_symbols && !pass_first;
+  end
+
+  assign soft_index = term_index;
 
   logic               operand_valid;
   logic               operand_first;

@@ -27,12 +27,16 @@ module jd_correlator #(
 
   logic               tree_valid;
   logic [2:0]         tree_slot;
-  logic               tree_init;
   logic               tree_finish;
   logic signed [20:0] low_i;
   logic signed [20:0] low_q;
   logic signed [20:0] high_i;
   logic signed [20:0] high_q;
+  logic signed [26:0] base_i;
+  logic signed [26:0] base_q;
+  logic signed [26:0] next_i;
+  logic signed [26:0] next_q;
+  logic               forward;
   logic               tree_clock;
 
   always_ff @(posedge clk) begin
@@ -51,13 +55,19 @@ module jd_correlator #(
     .gated_clk   (tree_clock)
   );
 
+  logic signed [26:0] accumulator_i [8];
+  logic signed [26:0] accumulator_q [8];
+
+  // The accumulator is read a stage early; a sum still being formed for the
+  // same slot is taken from the adder
+  assign forward = tree_valid && tree_slot == item_symbol[2:0];
+
   // Antennas 0 to 3 and 4 upward
   always_ff @(posedge tree_clock) begin
     logic signed [20:0] sum_i;
     logic signed [20:0] sum_q;
 
     tree_slot   <= item_symbol[2:0];
-    tree_init   <= item_init;
     tree_finish <= item_finish;
     low_i       <= 21'(product_i[0]) + 21'(product_i[1]) + 21'(product_i[2]) + 21'(product_i[3]);
     low_q       <= 21'(product_q[0]) + 21'(product_q[1]) + 21'(product_q[2]) + 21'(product_q[3]);
@@ -69,19 +79,16 @@ module jd_correlator #(
     end
     high_i <= sum_i;
     high_q <= sum_q;
+    base_i <= item_init ? '0 : forward ? next_i : accumulator_i[item_symbol[2:0]];
+    base_q <= item_init ? '0 : forward ? next_q : accumulator_q[item_symbol[2:0]];
   end
 
   // ==========================================================================
   // Accumulators, one a symbol modulo 8
   // ==========================================================================
 
-  logic signed [26:0] accumulator_i [8];
-  logic signed [26:0] accumulator_q [8];
-  logic signed [26:0] base_i;
-  logic signed [26:0] base_q;
-
-  assign base_i = tree_init ? '0 : accumulator_i[tree_slot];
-  assign base_q = tree_init ? '0 : accumulator_q[tree_slot];
+  assign next_i = base_i + 27'(low_i) + 27'(high_i);
+  assign next_q = base_q + 27'(low_q) + 27'(high_q);
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic               slot_clock;
@@ -96,8 +103,8 @@ module jd_correlator #(
     );
 
     always_ff @(posedge slot_clock) begin
-      sum_i <= base_i + 27'(low_i) + 27'(high_i);
-      sum_q <= base_q + 27'(low_q) + 27'(high_q);
+      sum_i <= next_i;
+      sum_q <= next_q;
     end
 
     assign accumulator_i[slot] = sum_i;
