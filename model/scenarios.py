@@ -8,7 +8,7 @@ import numpy as np
 
 from jd_model import (FIELD_CHIPS, SLOT_CHIPS, SPREADING_CODE, Placement, chip_word,
                       config_header, config_packet, lane_pass, llr_words, saturate)
-from signals import random_slot
+from signals import EXTREME_LLRS, extreme_user, random_slot, strong_chips
 
 NONE  = 0xFFFFFFFF
 NOISE = 12.0
@@ -245,15 +245,37 @@ def lane_signature_writes(users, placement, buffer):
     return writes
 
 
-def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(), seed=0):
+def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(), seed=0,
+                  noise=NOISE, coupling=1):
     """Passes of users that all sit in one lane, other lanes absent.
+
+    coupling scales every user's R1 and R2 (saturated to 9 bits), so that
+    the detector weighs its neighbours more than the signatures warrant.
+    """
+    users, _, chips = random_slot(rng, spreadings, noise)
+    for user in users:
+        user.r1 = saturate(user.r1 * coupling, 9)
+        user.r2 = saturate(user.r2 * coupling, 9)
+    return lane_passes(name, users, chips, iterations, buffer, idle, zero, seed)
+
+
+def lane_extremes(name, rng, spreadings, shifts, iterations, seed=0, noise=200.0, gain=1.0):
+    """Full-scale signatures and correlations, a priori LLRs at the limits."""
+    users = [extreme_user(rng, spreading, shift) for spreading, shift in zip(spreadings, shifts)]
+    chips = strong_chips(rng, users, noise, gain)
+    draw = lambda shape: rng.choice(EXTREME_LLRS, size=shape)
+    return lane_passes(name, users, chips, iterations, seed=seed, apriori=draw)
+
+
+def lane_passes(name, users, chips, iterations, buffer=0, idle=(), zero=(), seed=0, apriori=None):
+    """Passes of the given users over the given slot residual.
 
     idle holds the numbers of active passes before which an idle job is
     issued (the count of active passes means after the last), zero holds
     (user, field, iteration) that run with job_zero_apriori. The residual
-    carries only this lane's corrections.
+    carries only this lane's corrections. A priori LLRs are the previous
+    extrinsic LLRs shifted right by one, or drawn by apriori(shape).
     """
-    users, _, chips = random_slot(rng, spreadings, NOISE)
     placement = lane_placement(users)
     residual = np.asarray(chips, dtype=np.int64).copy()
     soft = {}
@@ -270,14 +292,17 @@ def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(),
                 job = LaneJob(1, buffer, place.base, place.soft_base, SPREADING_CODE[user.spreading],
                               user.shift, field_index, int(iteration == 1), int(missing))
                 step = LanePass(job)
-                apriori = None
+                llr = None
                 if iteration > 1:
-                    apriori = extrinsic[(index, field_index, iteration - 1)] >> 1
+                    if apriori is None:
+                        llr = extrinsic[(index, field_index, iteration - 1)] >> 1
+                    else:
+                        llr = apriori((user.symbols, 2))
                     start = place.soft_base + field_index * user.words
-                    step.apriori = [(start + w, word) for w, word in enumerate(llr_words(apriori))]
+                    step.apriori = [(start + w, word) for w, word in enumerate(llr_words(llr))]
                 chips_of_field = slice(field_index * FIELD_CHIPS, (field_index + 1) * FIELD_CHIPS)
                 broadcast = residual[chips_of_field].copy()
-                result = lane_pass(broadcast, user, soft.get((index, field_index)), apriori,
+                result = lane_pass(broadcast, user, soft.get((index, field_index)), llr,
                                    first=iteration == 1, zero_apriori=missing)
                 soft[(index, field_index)] = result.soft
                 extrinsic[(index, field_index, iteration)] = result.extrinsic
@@ -310,4 +335,8 @@ def lane_runs():
         lane_sequence("sf4", np.random.default_rng(203), [4], 3, buffer=1),
         lane_sequence("idle", np.random.default_rng(204), [16, 8], 2, idle={0, 2, 5, 8}),
         lane_sequence("stalls", np.random.default_rng(205), [16] * 4, 3, seed=0x57A11),
+        lane_extremes("extremes", np.random.default_rng(206), [4, 16], [11, 13], 3),
+        lane_extremes("extremes8", np.random.default_rng(208), [8, 8, 16], [15, 0, 7], 3, seed=0xE8),
+        lane_sequence("coupled", np.random.default_rng(207), [4, 8], 3, noise=40.0, coupling=8),
+        lane_extremes("weak", np.random.default_rng(212), [4, 8], [14, 12], 2, noise=4.0, gain=1 / 64),
     ]

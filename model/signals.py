@@ -198,3 +198,52 @@ def free_code(spreading, used):
         if not blocked:
             return index
     raise ValueError("code tree full at SF %d" % spreading)
+
+
+# ============================================================================
+# Full-scale test signals
+# ============================================================================
+
+EXTREME_LLRS    = [-128, -127, -65, -64, -63, -62, -1, 0, 1, 62, 63, 64, 65, 126, 127]
+EXTREME_SAMPLES = [-128, -127, 126, 127]
+EXTREME_EDGE    = 0.25
+
+
+def extreme_values(rng, shape, low, high, ends):
+    """Uniform integers in [low, high] with a share EXTREME_EDGE taken from ends."""
+    values = rng.integers(low, high + 1, size=shape)
+    edge = rng.random(size=shape) < EXTREME_EDGE
+    values[edge] = rng.choice(ends, size=int(np.count_nonzero(edge)))
+    return values.astype(np.int64)
+
+
+def extreme_user(rng, spreading, shift):
+    """A user whose signatures and correlations use the whole of their formats.
+
+    The values need not come from a channel, since the detector takes them
+    as given. Every phase has its own draw.
+    """
+    phases = 16 // spreading
+    length = spreading + 15
+    ends = [-256, -255, 254, 255]
+    signature = extreme_values(rng, (phases, ANTENNAS, length, 2), -128, 127, EXTREME_SAMPLES)
+    return UserConfig(spreading, shift, signature,
+                      extreme_values(rng, phases, -256, 255, ends),
+                      extreme_values(rng, (phases, 2), -256, 255, ends),
+                      extreme_values(rng, (phases, 2), -256, 255, ends))
+
+
+def strong_chips(rng, users, noise=200.0, gain=1.0):
+    """Residual of a slot at 10 bits, [736][8][2].
+
+    At a gain of 1 about half the samples are saturated. A small gain gives
+    a residual far weaker than the correlations, so that the trellis
+    decisions depend on the state.
+    """
+    total = np.zeros((SLOT_CHIPS, ANTENNAS, 2), dtype=np.float64)
+    for user in users:
+        for f in range(2):
+            symbols = rng.integers(0, 4, size=user.symbols)
+            total[f * FIELD_CHIPS:(f + 1) * FIELD_CHIPS] += gain * field_signal(user, symbols)
+    total += rng.normal(scale=noise, size=total.shape)
+    return saturate(np.round(total).astype(np.int64), 10)

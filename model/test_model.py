@@ -14,9 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from jd_model import (KIND_EXTRINSIC, STATES, Configuration, UserConfig, add_compare_select,
                       config_packet, correlation_pairs, detect_slot, lane_pass, llr_unpack, llr_words,
                       metric_greater, metric_max_index, pair_slots, parse_configurations,
-                      place_users, top_segment, traceback)
+                      place_users, saturate, top_segment, traceback)
 from scenarios import bad_packet, lane_signature_writes, slot_beats
-from signals import random_slot
+from signals import EXTREME_LLRS, extreme_user, random_slot, strong_chips
 
 
 # ============================================================================
@@ -325,6 +325,38 @@ def test_correlation_pairs():
 # ============================================================================
 # Stand-alone runner
 # ============================================================================
+
+# ============================================================================
+# Full-scale cases
+# ============================================================================
+
+def both_ends(values, low, high):
+    return bool(np.any(values == low)) and bool(np.any(values == high))
+
+
+def test_extremes_reach_limits():
+    rng = np.random.default_rng(20)
+    user = extreme_user(rng, 4, 11)
+    chips = strong_chips(rng, [user])[:368]
+    first = lane_pass(chips, user, first=True)
+    apriori = rng.choice(EXTREME_LLRS, size=(user.symbols, 2))
+    second = lane_pass(saturate(chips - first.correction, 10), user, first.soft, apriori)
+    for result in (first, second):
+        assert both_ends(result.scaled, -1024, 1023)
+        assert both_ends(result.output, -1024, 1023)
+        assert both_ends(result.correction, -512, 511)
+    assert both_ends(second.apriori, -63, 63)
+    assert np.any((np.abs(apriori) > 63) & (np.abs(second.apriori) == 63))
+    assert both_ends(second.change, -62, 62)
+
+
+def test_extremes_use_whole_formats():
+    rng = np.random.default_rng(21)
+    user = extreme_user(rng, 4, 0)
+    assert both_ends(user.signature, -128, 127)
+    assert both_ends(np.concatenate([user.r0, user.r1.ravel(), user.r2.ravel()]), -256, 255)
+    assert len({tuple(user.r1[p]) for p in range(user.phases)}) == user.phases
+
 
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
