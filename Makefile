@@ -13,6 +13,7 @@ QT_QPA_PLATFORM := offscreen
 export FLOW_HOME NUM_THREADS QT_QPA_PLATFORM
 
 .PHONY: all flow lane top test clean-flow FORCE
+.DELETE_ON_ERROR:
 all: flow
 
 # ============================================================================
@@ -119,13 +120,14 @@ $(eval $(call level_stages,jd_lane,))
 
 LANE_VIEWS := $(BUILD)/jd_lane/views/jd_lane.lef $(BUILD)/jd_lane/views/jd_lane_slow.lib \
               $(BUILD)/jd_lane/views/jd_lane_fast.lib
+LANE_TYPICAL := $(BUILD)/jd_lane/views/jd_lane_typical.lib
 
 # Each corner's view is written in a session of its own.
 $(BUILD)/jd_lane/views/inputs.sha256: $(BUILD)/jd_lane/place_detail/jd_lane.odb flow/views.tcl \
 	    $(SDC_jd_lane) $(COMMON) FORCE
 	$(stamp)
-$(LANE_VIEWS) &: $(BUILD)/jd_lane/views/inputs.sha256
-	cd $(@D) && for corner in slow fast; do \
+$(LANE_VIEWS) $(LANE_TYPICAL) &: $(BUILD)/jd_lane/views/inputs.sha256
+	cd $(@D) && for corner in slow fast typical; do \
 	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_detail/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) CORNER=$$corner \
 	    $(call run_tcl,flow/views) > views_$$corner.log 2>&1 || { tail -20 views_$$corner.log; exit 1; }; \
 	done

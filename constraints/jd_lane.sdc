@@ -62,8 +62,9 @@ if {[info commands at_mean_arrival] eq ""} { source /opt/signoff/sdc.tcl }
 set core [at_mean_arrival core_clk]
 
 # Every data port is registered on both sides of the boundary, so each side
-# gets 60% of the period and the top's wires the rest.
-set boundary [expr {0.6 * $core_period}]
+# gets 60% of the 900 MHz period and the top's wires the rest. Shift mode keeps
+# the same budgets.
+set boundary 666.7
 set data_in  [get_ports {res_valid res_data* cor_ready sig_valid sig_data* sig_addr* sig_bank
                          job_valid job_active job_buffer job_*_base* job_sf* job_shift* job_field
                          job_first job_zero_apriori ext_ready apr_valid apr_addr* apr_data*}]
@@ -76,8 +77,8 @@ set_output_delay {*}$core -min 0         $data_out
 
 # rst_n leaves a register beside the lane, so most of the period is left for
 # the reset tree inside.
-set_input_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports rst_n]
-set_input_delay {*}$core -min 0                           [get_ports rst_n]
+set_input_delay {*}$core -max 333.3 [get_ports rst_n]
+set_input_delay {*}$core -min 0     [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -87,6 +88,10 @@ set_input_delay  {*}$core -min 0         [get_ports scan_in*]
 set_output_delay {*}$core -max $boundary [get_ports scan_out*]
 set_output_delay {*}$core -min 0         [get_ports scan_out*]
 if {$mode eq "flow"} {
-    set_input_delay {*}$core -max [expr {0.3 * $core_period}] $test_ports
-    set_input_delay {*}$core -min 0                           $test_ports
+    set_input_delay {*}$core -max 333.3 $test_ports
+    set_input_delay {*}$core -min 0     $test_ports
+    # Flow mode only: scan_en and test_mode settle many cycles before a shift
+    # or a test starts, so their setup gets eight cycles and hold stays put.
+    set_multicycle_path -setup 8 -from $test_ports
+    set_multicycle_path -hold  7 -from $test_ports
 }

@@ -94,6 +94,10 @@ port_budget $core $scan_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[4] 
 port_budget $fe   $scan_budget {scan_in[3] scan_out[3]}
 if {$mode eq "flow"} {
     port_budget $core [expr {0.3 * $core_period}] {scan_en test_mode}
+    # Flow mode only: scan_en and test_mode settle many cycles before a shift
+    # or a test starts, so their setup gets eight cycles and hold stays put.
+    set_multicycle_path -setup 8 -from $test_ports
+    set_multicycle_path -hold  7 -from $test_ports
 }
 
 # ----------------------------------------------------------------------------

@@ -93,3 +93,39 @@ proc check_supplies {} {
     foreach net {VDD VSS} { check_power_grid -net $net }
     puts "supplies: connected"
 }
+
+# ----------------------------------------------------------------------------
+# Cell count and area by flavour
+# ----------------------------------------------------------------------------
+# Appends a table to file and returns the SLVT share of the cells.
+proc report_flavours {title file} {
+    set count [dict create L 0 R 0 SL 0]
+    set area  [dict create L 0.0 R 0.0 SL 0.0]
+    set macros 0
+    set macro_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            incr macros
+            set macro_area [expr {$macro_area + $size}]
+        } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr count $vt
+            dict set area $vt [expr {[dict get $area $vt] + $size}]
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $count]]
+    set total_area [tcl::mathop::+ {*}[dict values $area]]
+    set out [open $file a]
+    puts $out "$title"
+    puts $out [format "  %-8s %8s %7s %10s" flavour cells share area_um2]
+    foreach vt {L R SL} {
+        puts $out [format "  %-8s %8d %6.1f%% %10.1f" $vt [dict get $count $vt] \
+            [expr {100.0 * [dict get $count $vt] / max($total, 1)}] [dict get $area $vt]]
+    }
+    puts $out [format "  %-8s %8d %7s %10.1f" total $total "" $total_area]
+    puts $out [format "  %-8s %8d %7s %10.1f" macros $macros "" $macro_area]
+    close $out
+    puts "$title: $total cells, [format %.1f $total_area] um2"
+    return [expr {double([dict get $count SL]) / max($total, 1)}]
+}

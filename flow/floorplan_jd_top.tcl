@@ -97,6 +97,28 @@ foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
+# cut_rows leaves rows under a blockage, and with them taps and the M1 and M2
+# rails. Each row through the keep-out is split around it here.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set west_sites [expr {($x1 - $origin_x) / $pitch}]
+    set east_start [expr {$origin_x + int(ceil(double($x2 - $origin_x) / $pitch)) * $pitch}]
+    set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $pitch
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------

@@ -46,6 +46,9 @@ report_wns -digits 1 >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 -corner slow >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+file delete $out_dir/flavours.rpt
+set slvt [report_flavours "placed design" $out_dir/flavours.rpt]
+if {$slvt > $max_slvt_share} { error [format "SLVT share %.1f%% over %.0f%%" [expr {100 * $slvt}] [expr {100 * $max_slvt_share}]] }
 report_design_area
 report_tns -digits 1
 report_wns -digits 1

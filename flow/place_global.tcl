@@ -27,7 +27,7 @@ foreach {region patterns} $pin_regions {
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance 2 -min_distance_in_tracks
 
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven {*}$place_options
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -26,7 +26,9 @@ set clock_layers  M4-M6
 
 # Placement
 set place_density   0.62
+set place_options   -routability_driven
 set max_utilization 0.70
+set max_slvt_share  0.32
 
 # Scan chains by clock port
 set scan_chains {0 core_clk 1 core_clk}

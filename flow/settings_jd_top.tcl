@@ -30,7 +30,12 @@ set clock_layers  M4-M7
 # Placement, with no utilization target for the top's own area
 set utilization     0.0
 set place_density   0.55
+# Congestion is estimated over bounding boxes, so nets that cross the lane
+# column through its channels read as overflow over the lanes. Placement is
+# not routability driven here.
+set place_options   {}
 set max_utilization 0.70
+set max_slvt_share  0.32
 
 # Scan chains by clock port
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 fe_clk}
