@@ -9,7 +9,8 @@
   "bench": {"top": "jd_top_tb", "files": ["tb/jd_stream_check.sv", "tb/jd_decoder_standin.sv", "tb/jd_top_tb.sv"], "inc": [],
             "data": ["tests/cases/top"], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=mixed", "+test=sf4_sf8", "+test=user_counts", "+test=llr_flow",
-                         "+test=fe_reset", "+test=core_reset", "+test=packets", "+test=backpressure", "+test=pairing"]},
+                         "+test=fe_reset", "+test=core_reset", "+test=packets", "+test=backpressure", "+test=pairing",
+                         "+test=extremes"]},
   "spec": "doc/plan.rst",
   "model": "model/jd_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "jd_lane"],

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from jd_model import top_segment
-from scenarios import TOP_RUNS, lane_runs
+from scenarios import MISSING_FAULTS, TOP_RUNS, lane_runs
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -71,9 +71,12 @@ def fault_lines(faults):
 def write_top(run, directory):
     os.makedirs(directory, exist_ok=True)
     results = []
+    # The model knows a missing packet by code 1 alone
+    faults = [(1 if code in MISSING_FAULTS else code, user, field, iteration)
+              for code, user, field, iteration in run.faults]
     for index, segment in enumerate(run.segments):
         fe_reset = run.fe_reset if index == 0 and run.fe_reset != 0xFFFFFFFF else None
-        results.append(top_segment(segment.chip, segment.sig, run.faults, fe_reset))
+        results.append(top_segment(segment.chip, segment.sig, faults, fe_reset))
     write(os.path.join(directory, "chip.hex"), chip_lines(run.segments))
     write(os.path.join(directory, "sig.hex"), word_lines([segment.sig for segment in run.segments]))
     write(os.path.join(directory, "llr_out.hex"), word_lines([result.words for result in results]))
@@ -127,7 +130,7 @@ def write_lane(run, directory):
     write(os.path.join(directory, "res.hex"), residual + [entry(END, 0, 44)])
     write(os.path.join(directory, "cor.hex"), correction + [entry(END, 0, 44)])
     write(os.path.join(directory, "ext.hex"), extrinsic + [entry(END, 0, 20)])
-    write(os.path.join(directory, "params.hex"), ["%08x" % run.seed, "f0000000"])
+    write(os.path.join(directory, "params.hex"), ["%08x" % value for value in run.params()] + ["f0000000"])
 
 
 def describe_lane(run):

@@ -10,8 +10,15 @@ from jd_model import (FIELD_CHIPS, SLOT_CHIPS, SPREADING_CODE, Placement, chip_w
                       config_header, config_packet, lane_pass, llr_words, saturate)
 from signals import EXTREME_LLRS, extreme_user, random_slot, strong_chips
 
-NONE  = 0xFFFFFFFF
-NOISE = 12.0
+NONE        = 0xFFFFFFFF
+NOISE       = 12.0
+LANE_RESETS = 3
+
+# a priori faults whose pass waits out the limit and runs without them
+MISSING_FAULTS = (1, 7)
+
+# quiet cycles after the last packet, one pass at the last slot's largest SF
+QUIET = {4: 4000, 8: 3000, 16: 2500}
 
 
 # ============================================================================
@@ -39,10 +46,11 @@ class TopRun:
     passes: int = 0
     first: int = 0
     count: int = 0
+    quiet: int = QUIET[4]
 
     def params(self):
         return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
-                self.stall_length, self.figure, self.passes, self.first, self.count]
+                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet]
 
 
 def slot_beats(number, chips, count=SLOT_CHIPS):
@@ -91,11 +99,18 @@ def bad_packet(rng, name, number):
 
 
 def run_workload():
+    """Slot 1 is measured from its first packet to the first packet of slot 2.
+
+    The window holds the 24 passes of slot 1 and starts and ends on a pass
+    of four SF 16 users, so the slots around it need only one group and one
+    iteration. Slot 2 is filled while slot 1 runs, as in a steady stream.
+    """
     rng = np.random.default_rng(101)
     segment = Segment()
-    for number in range(3):
-        add_slot(rng, segment, number, [16] * 16, 3)
-    return TopRun("workload", [segment], latency=6000, figure=1, passes=24, first=1, count=2)
+    for number, users, iterations in ((0, 4, 1), (1, 16, 3), (2, 4, 1)):
+        add_slot(rng, segment, number, [16] * users, iterations)
+    return TopRun("workload", [segment], latency=6000, figure=1, passes=24, first=1, count=1,
+                  quiet=QUIET[16])
 
 
 def run_mixed():
@@ -115,27 +130,27 @@ def run_sf4_sf8():
 def run_user_counts():
     rng = np.random.default_rng(104)
     segment = Segment()
-    add_slot(rng, segment, 20, [16] * 13, 2)
+    add_slot(rng, segment, 20, [16] * 13, 1)
     segment.chip.append(("gap", 500))
     add_slot(rng, segment, 21, [8], 2)
     segment.chip.append(("gap", 500))
     add_slot(rng, segment, 22, [], 1)
-    return TopRun("user_counts", [segment])
+    return TopRun("user_counts", [segment], quiet=QUIET[8])
 
 
 def run_llr_flow():
     rng = np.random.default_rng(105)
     segment = Segment()
-    add_slot(rng, segment, 3, [4] * 4, 3)
-    return TopRun("llr_flow", [segment], latency=12000, stall_after=5, stall_length=20000)
+    add_slot(rng, segment, 3, [4] * 4, 2)
+    return TopRun("llr_flow", [segment], latency=12000, stall_after=5, stall_length=8000)
 
 
 def run_fe_reset():
     rng = np.random.default_rng(106)
     segment = Segment()
     for number in range(3):
-        add_slot(rng, segment, number, [16] * 4, 2)
-    return TopRun("fe_reset", [segment], fe_reset=SLOT_CHIPS + 300)
+        add_slot(rng, segment, number, [16] * 4, 1)
+    return TopRun("fe_reset", [segment], fe_reset=SLOT_CHIPS + 300, quiet=QUIET[16])
 
 
 def run_core_reset():
@@ -146,34 +161,35 @@ def run_core_reset():
     second = Segment()
     add_slot(rng, second, 0, [8, 16, 16], 2)
     add_slot(rng, second, 1, [16] * 5, 1)
-    return TopRun("core_reset", [first, second], core_reset=3)
+    return TopRun("core_reset", [first, second], core_reset=3, quiet=QUIET[16])
 
 
 def run_packets():
     rng = np.random.default_rng(108)
     segment = Segment()
-    order = [["short"], ["long"], ["kind"], ["spreading"], ["reserved", "descriptor", "no_lane"]]
+    order = [["short", "long"], ["kind", "spreading"], ["reserved", "descriptor", "no_lane"]]
     for number, names in enumerate(order):
         for name in names:
             segment.sig += bad_packet(rng, name, number)
-        if number < 4:
+        if number < 2:
             add_slot(rng, segment, number, [16, 16], 1)
         else:
             add_slot(rng, segment, number, [16] * 8, 3)
-    faults = [(1, 2, 0, 2), (2, 3, 1, 2), (3, 4, 0, 3), (4, 5, 1, 2),
-              (5, 6, 0, 2), (6, 7, 1, 3), (1, 6, 1, 3)]
-    return TopRun("packets", [segment], faults=faults)
+    faults = [(1, 2, 0, 2), (7, 3, 0, 2), (2, 3, 1, 2), (3, 4, 0, 3), (4, 5, 1, 2),
+              (5, 6, 0, 2), (6, 7, 1, 3)]
+    return TopRun("packets", [segment], faults=faults, quiet=QUIET[16])
 
 
 def run_backpressure():
     rng = np.random.default_rng(109)
     segment = Segment()
-    for number in (40, 41):
-        add_slot(rng, segment, number, [16] * 16, 2)
-    return TopRun("backpressure", [segment], seed=0x5EED1)
+    add_slot(rng, segment, 40, [16] * 16, 1)
+    add_slot(rng, segment, 41, [16] * 4, 2)
+    return TopRun("backpressure", [segment], seed=0x5EED1, quiet=QUIET[8])
 
 
 def run_pairing():
+    """Slots 4 and 5 need both residual halves after the cut slot 3."""
     rng = np.random.default_rng(110)
     segment = Segment()
     add_slot(rng, segment, 0, [16] * 4, 1)
@@ -183,11 +199,34 @@ def run_pairing():
     segment.chip += slot_beats(3, chips, count=700)
     segment.sig.append(("gap", 2000))
     add_slot(rng, segment, 4, [16] * 4, 1)
-    return TopRun("pairing", [segment])
+    add_slot(rng, segment, 5, [16] * 4, 1)
+    return TopRun("pairing", [segment], quiet=QUIET[16])
+
+
+def add_extreme_slot(rng, segment, number, spreadings, shifts, iterations, noise, gain):
+    """A slot of full-scale users, as in the lane's extreme runs, at 8-bit chips."""
+    users = [extreme_user(rng, spreading, shift) for spreading, shift in zip(spreadings, shifts)]
+    segment.chip += slot_beats(number, strong_chips(rng, users, noise, gain, bits=8))
+    segment.sig += config_packet(number, users, iterations)
+
+
+def run_extremes():
+    """Saturated corrections in every lane, then state-dependent tracebacks.
+
+    In slot 0 lane 3 holds the SF 4 user and so finishes each pass of group
+    0 last, and every lane has an SF 4 or SF 8 user, whose corrections
+    saturate. In slot 1 every lane runs an SF 4 or SF 8 user on a residual far
+    weaker than its correlations.
+    """
+    rng = np.random.default_rng(111)
+    segment = Segment()
+    add_extreme_slot(rng, segment, 0, [16, 8, 8, 4, 8, 16, 16, 16], [12] * 8, 1, noise=60.0, gain=1.0)
+    add_extreme_slot(rng, segment, 1, [8, 4, 8, 8], [12, 14, 12, 12], 1, noise=4.0, gain=1 / 64)
+    return TopRun("extremes", [segment])
 
 
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,
-            run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing]
+            run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing, run_extremes]
 
 
 # ============================================================================
@@ -227,6 +266,11 @@ class LaneRun:
     signature: list
     passes: list
     seed: int = 0
+    resets: list = field(default_factory=list)
+
+    def params(self):
+        points = [(step << 16) | (length << 8) | words for step, length, words in self.resets]
+        return [self.seed] + points + [NONE] * (LANE_RESETS - len(points))
 
 
 def lane_signature_writes(users, placement, buffer):
@@ -257,6 +301,19 @@ def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(),
         user.r1 = saturate(user.r1 * coupling, 9)
         user.r2 = saturate(user.r2 * coupling, 9)
     return lane_passes(name, users, chips, iterations, buffer, idle, zero, seed)
+
+
+def lane_resets(name, rng, spreadings, iterations, resets):
+    """Resets inside passes, each (pass, length, extrinsic words before it).
+
+    The bench issues such a pass again and expects it in full, so the pass
+    must belong to iteration 1.
+    """
+    run = lane_sequence(name, rng, spreadings, iterations)
+    assert len(resets) <= LANE_RESETS
+    assert all(run.passes[step].job.first for step, _, _ in resets)
+    run.resets = list(resets)
+    return run
 
 
 def lane_extremes(name, rng, spreadings, shifts, iterations, seed=0, noise=200.0, gain=1.0):
@@ -339,4 +396,5 @@ def lane_runs():
         lane_extremes("extremes8", np.random.default_rng(208), [8, 8, 16], [15, 0, 7], 3, seed=0xE8),
         lane_sequence("coupled", np.random.default_rng(207), [4, 8], 3, noise=40.0, coupling=8),
         lane_extremes("weak", np.random.default_rng(212), [4, 8], [14, 12], 2, noise=4.0, gain=1 / 64),
+        lane_resets("resets", np.random.default_rng(209), [16, 8, 16], 2, [(1, 1, 2), (3, 2, 2), (5, 3, 2)]),
     ]

@@ -233,8 +233,8 @@ def extreme_user(rng, spreading, shift):
                       extreme_values(rng, (phases, 2), -256, 255, ends))
 
 
-def strong_chips(rng, users, noise=200.0, gain=1.0):
-    """Residual of a slot at 10 bits, [736][8][2].
+def strong_chips(rng, users, noise=200.0, gain=1.0, bits=10):
+    """Residual of a slot at the given width, [736][8][2].
 
     At a gain of 1 about half the samples are saturated. A small gain gives
     a residual far weaker than the correlations, so that the trellis
@@ -246,4 +246,4 @@ def strong_chips(rng, users, noise=200.0, gain=1.0):
             symbols = rng.integers(0, 4, size=user.symbols)
             total[f * FIELD_CHIPS:(f + 1) * FIELD_CHIPS] += gain * field_signal(user, symbols)
     total += rng.normal(scale=noise, size=total.shape)
-    return saturate(np.round(total).astype(np.int64), 10)
+    return saturate(np.round(total).astype(np.int64), bits)

@@ -26,6 +26,11 @@ module jd_decoder_standin (
   localparam int QUEUE_WORDS  = 8192;
   localparam int FAULTS       = 1024;
 
+  // The late half of a split packet arrives well after the a priori wait
+  // limit of 16,384 cycles has started its pass, yet soon enough that the
+  // packets queued behind it meet their own passes in time.
+  localparam int LATE_DELAY = 24_000;
+
   localparam logic [7:0] KIND_EXTRINSIC = 8'hE5;
   localparam logic [7:0] KIND_APRIORI   = 8'hA5;
   localparam logic [7:0] KIND_WRONG     = 8'h5A;
@@ -140,19 +145,23 @@ module jd_decoder_standin (
     end
   endtask
 
-  // Length offset: -1 one word short, +1 one word long
+  // Length offset: -1 one word short, +1 one word long. Words from late_from on
+  // are held back by LATE_DELAY.
   task automatic push_packet(input logic [63:0] header, input int user, input int field,
-                             input int length_offset, input int unsigned release_cycle);
-    int words;
-    int count;
+                             input int length_offset, input int unsigned release_cycle,
+                             input int late_from = PACKET_WORDS);
+    int          words;
+    int          count;
+    int unsigned word_release;
     words = int'(stored_words[user][field]);
     count = words + length_offset;
     push_word(header, count == 0, release_cycle);
     for (int index = 0; index < count; index++) begin
+      word_release = index >= late_from ? release_cycle + LATE_DELAY : release_cycle;
       if (index < words)
-        push_word(apriori_word(stored_data[user][field][index]), index == count - 1, release_cycle);
+        push_word(apriori_word(stored_data[user][field][index]), index == count - 1, word_release);
       else
-        push_word(64'h0, index == count - 1, release_cycle);
+        push_word(64'h0, index == count - 1, word_release);
     end
   endtask
 
@@ -191,6 +200,7 @@ module jd_decoder_standin (
           push_packet(header, user, field, 1, release_cycle);
           push_packet(header, user, field, 0, release_cycle);
         end
+        7: push_packet(header, user, field, 0, release_cycle, int'(stored_words[user][field]) / 2);
         default: push_packet(header, user, field, 0, release_cycle);
       endcase
     end

@@ -14,6 +14,7 @@ module jd_lane_tb;
   localparam int QUIET_CYCLES  = 1000;
   localparam int STALL_LIMIT   = 30_000;
   localparam int FAILURE_LIMIT = 8;
+  localparam int RESETS        = 3;
 
   // ==========================================================================
   // Clock
@@ -124,9 +125,13 @@ module jd_lane_tb;
 
   int          cor_expected [0:PASSES-1];
   int          ext_expected [0:PASSES-1];
+  int          cor_first    [0:PASSES-1];
+  int          ext_first    [0:PASSES-1];
+  int          res_first    [0:PASSES-1];
   logic        pass_active  [0:PASSES-1];
   int          pass_count  = 0;
   logic [31:0] random_seed = 32'd0;
+  logic [31:0] reset_point [0:RESETS-1];
 
   int failures = 0;
 
@@ -172,13 +177,22 @@ module jd_lane_tb;
   task automatic count_passes();
     int cor_index;
     int ext_index;
+    int res_index;
 
     cor_index = 0;
     ext_index = 0;
+    res_index = 0;
     for (int pass = 0; pass < pass_count; pass++) begin
       cor_expected[pass] = 0;
       ext_expected[pass] = 0;
+      cor_first[pass]    = cor_index;
+      ext_first[pass]    = ext_index;
+      res_first[pass]    = res_index;
       pass_active[pass]  = job_entries[pass][24];
+      while (res_entries[res_index][175:172] == 4'h0)
+        res_index++;
+      if (res_entries[res_index][175:172] == 4'h1)
+        res_index++;
       while (cor_entries[cor_index][175:172] == 4'h0) begin
         cor_expected[pass]++;
         cor_index++;
@@ -230,16 +244,26 @@ module jd_lane_tb;
     counts[4] = entry_count("cor");
     counts[5] = entry_count("ext");
     if (counts[0] < 0 || counts[1] < 0 || counts[2] < 0 || counts[3] < 0
-        || counts[4] < 0 || counts[5] < 0 || params[0][31:28] == 4'hE) begin
+        || counts[4] < 0 || counts[5] < 0 || params[RESETS+1] != 32'hF000_0000) begin
       $display("BENCH FAIL: case files of run %s in %s are missing or unterminated", run_name, case_path);
       $finish;
     end
     pass_count  = counts[2];
     random_seed = params[0];
+    for (int index = 0; index < RESETS; index++)
+      reset_point[index] = params[1+index];
     void'($value$plusargs("seed=%d", random_seed));
     count_passes();
     $display("run %s: %0d signature writes, %0d passes, seed %0d", run_name, counts[0], pass_count, random_seed);
   end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  int   reset_count     = 0;
+  int   reset_remaining = 0;
+  logic rerun_active    = 1'b0;
+  logic reset_taken [0:RESETS-1] = '{default: 1'b0};
 
   // ==========================================================================
   // Cycle count and random readies
@@ -283,6 +307,14 @@ module jd_lane_tb;
     int pass;
 
     pass = accepted_count == 0 ? 0 : accepted_count - 1;
+    if (!rst_n && rerun_active) begin
+      job_outstanding = 1'b0;
+      job_was_active  = 1'b0;
+      pass_cors       = 0;
+      pass_exts       = 0;
+      accepted_count  = pass_number;
+      done_count      = pass_number;
+    end
     if (rst_n) begin
       if (job_outstanding)
         job_age = job_age + 1;
@@ -340,6 +372,8 @@ module jd_lane_tb;
       cor_index = cor_index + 1;
       cor_pass  = cor_pass + 1;
     end
+    if (!rst_n && rerun_active)
+      cor_index = cor_first[pass_number];
     if (rst_n && cor_valid && cor_ready) begin
       if (cor_entries[cor_index][175:172] != 4'h0)
         fail($sformatf("extra correction %h in pass %0d", cor_data, cor_pass));
@@ -358,6 +392,8 @@ module jd_lane_tb;
       ext_index = ext_index + 1;
       ext_pass  = ext_pass + 1;
     end
+    if (!rst_n && rerun_active)
+      ext_index = ext_first[pass_number];
     if (rst_n && ext_valid && ext_ready) begin
       if (ext_entries[ext_index][79:76] != 4'h0)
         fail($sformatf("extra extrinsic word %h in pass %0d", ext_data, ext_pass));
@@ -432,19 +468,13 @@ module jd_lane_tb;
   end
 
   // ==========================================================================
-  // Reset and signature source
+  // Signature source
   // ==========================================================================
-  int   reset_count     = 0;
   int   sig_index       = 0;
   logic signatures_done = 1'b0;
 
   // The first word is presented while the lane is still in reset
   always @(posedge core_clk) begin : signature_source
-    if (reset_count < RESET_CYCLES) begin
-      reset_count = reset_count + 1;
-      rst_n <= reset_count == RESET_CYCLES;
-    end
-
     if (rst_n && sig_valid && sig_ready) begin
       last_progress_cycle = cycle;
       sig_index = sig_index + 1;
@@ -470,15 +500,36 @@ module jd_lane_tb;
     STEP_APRIORI,
     STEP_JOB,
     STEP_WAIT,
+    STEP_RESET,
+    STEP_RELEASE,
     STEP_QUIET
   } step_t;
 
   step_t step        = STEP_SIGNATURES;
   int    apr_index   = 0;
   int    quiet_count = 0;
+  int    step_exts   = 0;
 
+  // A reset inside a pass asserts rst_n in the cycle after a chosen
+  // extrinsic word. The pass is then issued again and expected in full, so
+  // only passes of iteration 1 qualify.
   always @(posedge core_clk) begin : sequencer
     logic [31:0] job;
+    int          due;
+
+    if (reset_count < RESET_CYCLES)
+      reset_count = reset_count + 1;
+    if (reset_remaining > 0)
+      reset_remaining = reset_remaining - 1;
+    if (rst_n && ext_valid && ext_ready)
+      step_exts = step_exts + 1;
+
+    due = -1;
+    for (int index = 0; index < RESETS; index++) begin
+      if (reset_point[index] != 32'hFFFF_FFFF && !reset_taken[index]
+          && int'(reset_point[index][31:16]) == pass_number)
+        due = index;
+    end
 
     job = job_entries[pass_number];
     case (step)
@@ -508,7 +559,12 @@ module jd_lane_tb;
 
       // Fields are scrambled after the handshake, so a late capture shows
       STEP_JOB: begin
+        if (rst_n && rerun_active && (cor_valid || ext_valid || job_done))
+          fail($sformatf("output after the reset in pass %0d: cor_valid %b ext_valid %b job_done %b",
+                         pass_number, cor_valid, ext_valid, job_done));
         if (job_valid && job_ready) begin
+          rerun_active = 1'b0;
+          step_exts    = 0;
           job_valid        <= 1'b0;
           job_active       <= ~job[24];
           job_buffer       <= ~job[23];
@@ -536,12 +592,30 @@ module jd_lane_tb;
       end
 
       STEP_WAIT: begin
-        if (done_count > pass_number
+        if (due >= 0 && rst_n && ext_valid && ext_ready && step_exts == int'(reset_point[due][7:0])) begin
+          $display("reset of %0d cycles in pass %0d after %0d extrinsic words, cycle %0d",
+                   reset_point[due][15:8], pass_number, step_exts, cycle);
+          reset_taken[due] = 1'b1;
+          reset_remaining  = int'(reset_point[due][15:8]);
+          rerun_active     = 1'b1;
+          step = STEP_RESET;
+        end
+        else if (done_count > pass_number
             && cor_pass == pass_number && cor_entries[cor_index][175:172] != 4'h0
             && ext_pass == pass_number && ext_entries[ext_index][79:76] != 4'h0) begin
           pass_number = pass_number + 1;
           step = pass_number == pass_count ? STEP_QUIET : STEP_APRIORI;
         end
+      end
+
+      STEP_RESET: begin
+        if (!rst_n)
+          step = STEP_RELEASE;
+      end
+
+      STEP_RELEASE: begin
+        if (rst_n)
+          step = STEP_JOB;
       end
 
       STEP_QUIET: begin
@@ -558,6 +632,8 @@ module jd_lane_tb;
 
       default: step = STEP_SIGNATURES;
     endcase
+
+    rst_n <= reset_count == RESET_CYCLES && reset_remaining == 0;
   end
 
   // ==========================================================================
@@ -570,8 +646,12 @@ module jd_lane_tb;
 
   // Beats of a pass go out once its job has been accepted
   always @(posedge core_clk) begin : residual_source
-    if (!rst_n)
+    if (!rst_n) begin
       res_random = random_seed == 32'h0 ? 32'h1 : random_seed ^ 32'h9e37_79b9;
+      res_gap    = 0;
+      if (rerun_active)
+        res_index = res_first[pass_number];
+    end
 
     if (rst_n && res_valid && res_ready) begin
       last_progress_cycle = cycle;
@@ -586,7 +666,11 @@ module jd_lane_tb;
       res_pass  = res_pass + 1;
     end
 
-    if (res_valid && !res_ready) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data  <= ~res_data;
+    end
+    else if (res_valid && !res_ready) begin
     end
     else if (res_gap != 0) begin
       res_gap = res_gap - 1;

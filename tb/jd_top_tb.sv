@@ -15,7 +15,6 @@ module jd_top_tb;
   localparam int READY_RELEASE     = 4;
   localparam int CHIP_RELEASE      = 15;
   localparam int APRIORI_WAIT      = 16_384;
-  localparam int QUIET_CYCLES      = 4000;
   localparam int FAILURE_LIMIT     = 8;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
@@ -116,6 +115,7 @@ module jd_top_tb;
   logic [31:0] figure_passes    = 32'd1;
   logic [31:0] figure_first     = 32'd0;
   logic [31:0] figure_slots     = 32'd0;
+  logic [31:0] quiet_limit      = 32'd4000;
   int unsigned max_cycles       = 4_000_000;
   int unsigned stall_limit      = 60_000;
 
@@ -174,7 +174,7 @@ module jd_top_tb;
     chip_count     = entry_count("chip");
     sig_count      = entry_count("sig");
     expected_count = entry_count("expected");
-    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[10] != 32'hF000_0000) begin
+    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[11] != 32'hF000_0000) begin
       $display("BENCH FAIL: case files of run %s in %s are missing or unterminated", run_name, case_path);
       $finish;
     end
@@ -189,6 +189,7 @@ module jd_top_tb;
     figure_passes    = params[7];
     figure_first     = params[8];
     figure_slots     = params[9];
+    quiet_limit      = params[10];
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     stall_limit = 2 * APRIORI_WAIT + 8000 + decoder_latency;
@@ -563,8 +564,9 @@ module jd_top_tb;
     $finish;
   endtask
 
-  // The quiet period covers one SF 4 pass. An extra pass that first waits out the
-  // a priori limit shows in the runs with several slots, ahead of the next slot's packets.
+  // The quiet period covers one pass at the largest spreading factor of the last
+  // slot. An extra pass that first waits out the a priori limit shows in the runs
+  // with several slots, ahead of the next slot's packets.
   always @(posedge core_clk) begin : completion
     logic sources_done;
 
@@ -582,7 +584,7 @@ module jd_top_tb;
       if (llr_out_valid)
         fail($sformatf("llr_out_ valid after the expected stream ended, %0d packets, cycle %0d",
                        packet_count, core_cycle));
-      if (quiet_cycles >= QUIET_CYCLES)
+      if (quiet_cycles >= quiet_limit)
         finish_run();
     end
     else

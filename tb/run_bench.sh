@@ -30,14 +30,14 @@ case $bench in
     design=jd_top
     rtl="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv"
     testbench="tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
-    default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing"
+    default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing test=extremes"
     ;;
   lane)
     top=jd_lane_tb
     design=jd_lane
     rtl="rtl/common/*.sv rtl/lane/*.sv"
     testbench="tb/jd_lane_tb.sv tb/jd_stream_check.sv"
-    default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls test=extremes test=extremes8 test=coupled test=weak"
+    default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls test=extremes test=extremes8 test=coupled test=weak test=resets"
     ;;
   *)
     echo "$usage"
