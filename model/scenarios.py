@@ -53,9 +53,9 @@ class TopRun:
                 self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet]
 
 
-def slot_beats(number, chips, count=SLOT_CHIPS):
-    """Beats of one slot; tlast comes with the last beat sent."""
-    return [(index == count - 1, number | (0x100 if index == 0 else 0), chip_word(chips[index], 8))
+def slot_beats(number, chips, count=SLOT_CHIPS, tlast=True):
+    """Beats of one slot; tlast comes with the last beat sent, if at all."""
+    return [(tlast and index == count - 1, number | (0x100 if index == 0 else 0), chip_word(chips[index], 8))
             for index in range(count)]
 
 
@@ -121,10 +121,11 @@ def run_mixed():
 
 
 def run_sf4_sf8():
+    """The early packet of fault 8 meets the field 0 pass of iteration 2 running."""
     rng = np.random.default_rng(103)
     segment = Segment()
     add_slot(rng, segment, 7, [4, 8, 4, 8], 3)
-    return TopRun("sf4_sf8", [segment])
+    return TopRun("sf4_sf8", [segment], faults=[(8, 3, 1, 2)], latency=3000)
 
 
 def run_user_counts():
@@ -189,7 +190,7 @@ def run_backpressure():
 
 
 def run_pairing():
-    """Slots 4 and 5 need both residual halves after the cut slot 3."""
+    """Slot 6 needs a residual half freed by one of the two cut slots 3 and 5."""
     rng = np.random.default_rng(110)
     segment = Segment()
     add_slot(rng, segment, 0, [16] * 4, 1)
@@ -199,7 +200,9 @@ def run_pairing():
     segment.chip += slot_beats(3, chips, count=700)
     segment.sig.append(("gap", 2000))
     add_slot(rng, segment, 4, [16] * 4, 1)
-    add_slot(rng, segment, 5, [16] * 4, 1)
+    users, chips = add_slot(rng, segment, 5, [16] * 4, 1, send_chips=False)
+    segment.chip += slot_beats(5, chips, tlast=False)
+    add_slot(rng, segment, 6, [16] * 4, 1)
     return TopRun("pairing", [segment], quiet=QUIET[16])
 
 
@@ -216,12 +219,13 @@ def run_extremes():
     In slot 0 lane 3 holds the SF 4 user and so finishes each pass of group
     0 last, and every lane has an SF 4 or SF 8 user, whose corrections
     saturate. In slot 1 every lane runs an SF 4 or SF 8 user on a residual far
-    weaker than its correlations.
+    weaker than its correlations, and the SF 8 lanes, paced by the SF 4 lane,
+    trace their last blocks long before step N-1 is written.
     """
-    rng = np.random.default_rng(111)
+    rng = np.random.default_rng(115)
     segment = Segment()
     add_extreme_slot(rng, segment, 0, [16, 8, 8, 4, 8, 16, 16, 16], [12] * 8, 1, noise=60.0, gain=1.0)
-    add_extreme_slot(rng, segment, 1, [8, 4, 8, 8], [12, 14, 12, 12], 1, noise=4.0, gain=1 / 64)
+    add_extreme_slot(rng, segment, 1, [4, 8, 8, 8], [14, 12, 12, 12], 1, noise=4.0, gain=1 / 64)
     return TopRun("extremes", [segment])
 
 

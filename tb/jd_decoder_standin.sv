@@ -165,6 +165,18 @@ module jd_decoder_standin (
     end
   endtask
 
+  // Field 0 of the given iteration, zero LLRs and one word short, so that it
+  // is dropped once taken
+  task automatic push_early(input int user, input logic [7:0] slot, input logic [7:0] iteration,
+                            input int unsigned release_cycle);
+    int words;
+    words = int'(stored_words[user][0]);
+    push_word({KIND_APRIORI, slot, user[7:0], 8'd0, iteration, stored_words[user][0], 16'h0},
+              words == 1, release_cycle);
+    for (int index = 0; index < words - 1; index++)
+      push_word(64'h0, index == words - 2, release_cycle);
+  endtask
+
   task automatic send_apriori(input int user, input logic [7:0] slot, input logic [7:0] iteration);
     int unsigned release_cycle;
     logic [63:0] header;
@@ -201,6 +213,13 @@ module jd_decoder_standin (
           push_packet(header, user, field, 0, release_cycle);
         end
         7: push_packet(header, user, field, 0, release_cycle, int'(stored_words[user][field]) / 2);
+
+        // The early copy meets the field 0 pass of this iteration still running
+        8: begin
+          push_packet(header, user, field, 0, release_cycle);
+          if (iteration < 8'd3)
+            push_early(user, slot, iteration + 8'd1, release_cycle);
+        end
         default: push_packet(header, user, field, 0, release_cycle);
       endcase
     end
