@@ -80,18 +80,30 @@ set_output_delay {*}$core -min 0         $data_out
 set_input_delay {*}$core -max 333.3 [get_ports rst_n]
 set_input_delay {*}$core -min 0     [get_ports rst_n]
 
+if {$shift} {
+    # Shift mode: the data ports and rst_n carry nothing while the chains shift
+    set_false_path -from [concat $data_in [get_ports rst_n]]
+    set_false_path -to   $data_out
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
+set scan_ports [get_ports {scan_in* scan_out*}]
 set_input_delay  {*}$core -max $boundary [get_ports scan_in*]
 set_input_delay  {*}$core -min 0         [get_ports scan_in*]
 set_output_delay {*}$core -max $boundary [get_ports scan_out*]
 set_output_delay {*}$core -min 0         [get_ports scan_out*]
-if {$mode eq "flow"} {
+
+if {$mode eq "func"} {
+    # Functional mode: the chains carry nothing, so no path starts at scan_in
+    # or ends at scan_out
+    set_false_path -from $scan_ports
+    set_false_path -to   $scan_ports
+} elseif {$mode eq "flow"} {
     set_input_delay {*}$core -max 333.3 $test_ports
     set_input_delay {*}$core -min 0     $test_ports
-    # Flow mode only: scan_en and test_mode settle many cycles before a shift
-    # or a test starts, so their setup gets eight cycles and hold stays put.
-    set_multicycle_path -setup 8 -from $test_ports
-    set_multicycle_path -hold  7 -from $test_ports
+    # Flow mode only: the test controls are static during a test, so their
+    # paths are timed for hold alone
+    set_false_path -setup -from $test_ports
 }

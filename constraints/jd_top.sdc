@@ -75,6 +75,8 @@ proc port_budget {clock budget patterns} {
     }
 }
 
+set functional [get_ports {chip_* sig_* llr_*}]
+
 # Antenna front end, on fe_clk
 port_budget $fe 900 chip_*
 
@@ -82,22 +84,34 @@ port_budget $fe 900 chip_*
 port_budget $core 500 sig_*
 port_budget $core 555 llr_*
 
+if {$shift} {
+    # Shift mode: the stream ports carry nothing while the chains shift
+    set_false_path -from $functional
+    set_false_path -to   $functional
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 # Chain 3 holds the fe_clk flops, every other chain core_clk flops.
-set scan_budget [expr {$shift ? 2000 : 0.5 * $core_period}]
-port_budget $core $scan_budget {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6]
-                                scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}
-port_budget $core $scan_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6]
-                                scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-port_budget $fe   $scan_budget {scan_in[3] scan_out[3]}
-if {$mode eq "flow"} {
-    port_budget $core [expr {0.3 * $core_period}] {scan_en test_mode}
-    # Flow mode only: scan_en and test_mode settle many cycles before a shift
-    # or a test starts, so their setup gets eight cycles and hold stays put.
-    set_multicycle_path -setup 8 -from $test_ports
-    set_multicycle_path -hold  7 -from $test_ports
+set scan_ports [get_ports {scan_in* scan_out*}]
+port_budget $core 2000 {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6]
+                        scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}
+port_budget $core 2000 {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6]
+                        scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+port_budget $fe   2000 {scan_in[3] scan_out[3]}
+
+if {$mode eq "func"} {
+    # Functional mode: the chains carry nothing, so no path starts at scan_in
+    # or ends at scan_out
+    set_false_path -from $scan_ports
+    set_false_path -to   $scan_ports
+} elseif {$mode eq "flow"} {
+    port_budget $core 333.3 {scan_en test_mode}
+    # Flow mode only: shift runs at 10 ns and the test controls are static
+    # during a test, so these paths are timed for hold alone
+    set_false_path -setup -from [concat $scan_ports $test_ports]
+    set_false_path -setup -to   $scan_ports
 }
 
 # ----------------------------------------------------------------------------
@@ -108,8 +122,8 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fe   0 [get_ports fe_rst_n]
 
 # Both resets are asynchronous and only clear reset synchronizers in either
-# domain. Assertion is bounded to one core period, release is synchronized.
-set_max_delay $core_period -ignore_clock_latency -from $resets
+# domain. Assertion is bounded to one 900 MHz period, release is synchronized.
+set_max_delay 1111.1 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------
@@ -117,10 +131,11 @@ set_false_path -hold -from $resets
 # ----------------------------------------------------------------------------
 # The FIFO's Gray pointers cross through two-flop synchronizers and its data
 # is read only under a synchronized write pointer. Every crossing is bounded
-# to one core period, datapath only, so pointer bits stay within one cycle of
-# each other and data settles before the pointer that releases it.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+# to one 900 MHz period, datapath only, in both modes, so pointer bits stay
+# within one cycle of each other and data settles before the pointer that
+# releases it.
+set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]

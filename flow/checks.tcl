@@ -75,7 +75,9 @@ proc check_macros {} {
 # Supplies
 # ----------------------------------------------------------------------------
 # Every supply pin is on a supply net, and each net passes the grid check.
-proc check_supplies {} {
+# Before legalization the cells sit off their rails, so only the grid's own
+# shapes are checked then.
+proc check_supplies {{legal 1}} {
     set faults {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -90,7 +92,8 @@ proc check_supplies {} {
     if {[llength $faults]} {
         error "[llength $faults] supply pins unconnected: [lrange $faults 0 9]"
     }
-    foreach net {VDD VSS} { check_power_grid -net $net }
+    set floorplanning [expr {$legal ? {} : {-floorplanning}}]
+    foreach net {VDD VSS} { check_power_grid -net $net {*}$floorplanning }
     puts "supplies: connected"
 }
 

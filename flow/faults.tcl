@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 set fault $::env(FAULT)
 
-load_design $::env(IN_DB)
+load_design $::env(IN_DB) slow
 set block [ord::get_db_block]
 
 switch $fault {
@@ -43,7 +43,7 @@ switch $fault {
                 break
             }
         }
-        set failed [catch {check_supplies} message]
+        set failed [catch {check_supplies 0} message]
     }
     default {
         error "unknown fault $fault"

@@ -44,7 +44,7 @@ proc instances_of {master_name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
     }
-    return [lsort -command {apply {{a b} { string compare -length -1 [$a getName] [$b getName] }}} $found]
+    return [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found]
 }
 
 # ----------------------------------------------------------------------------
@@ -59,6 +59,9 @@ set lane_width  [expr {[[[lindex $lanes 0] getMaster] getWidth] / double($dbu)}]
 set side_channel [expr {($core_y1 - $core_y0 - 4 * $lane_height - $middle_channel) / 2}]
 if {$side_channel < 0 || $side_channel > 12} { error "lane channel of $side_channel um" }
 set lane_x [expr {$core_x0 + $west_corridor}]
+if {$lane_x + $lane_width > [lindex $keepout 0]} {
+    error [format "lanes of %.1f um reach the keep-out at x = %.1f um" $lane_width [lindex $keepout 0]]
+}
 set lane_y [list \
     [expr {$core_y1 - $lane_height}] \
     [expr {$core_y1 - 2 * $lane_height - $side_channel}] \
@@ -98,17 +101,22 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # cut_rows leaves rows under a blockage, and with them taps and the M1 and M2
-# rails. Each row through the keep-out is split around it here.
+# rails. Each row through the keep-out is split around it here, with one row
+# and one micron to spare, since pdngen also drops rails that run along the
+# obstruction's edge and would leave the cells beside it unpowered.
+set spare_x [expr {round(1.0 * $dbu)}]
+set spare_y [expr {round(0.27 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    if {[$box yMax] <= $y1 - $spare_y || [$box yMin] >= $y2 + $spare_y ||
+        [$box xMax] <= $x1 - $spare_x || [$box xMin] >= $x2 + $spare_x} continue
     set site    [$row getSite]
     set pitch   [$row getSpacing]
     set name    [$row getName]
     set orient  [$row getOrient]
     lassign [$row getOrigin] origin_x origin_y
-    set west_sites [expr {($x1 - $origin_x) / $pitch}]
-    set east_start [expr {$origin_x + int(ceil(double($x2 - $origin_x) / $pitch)) * $pitch}]
+    set west_sites [expr {($x1 - $spare_x - $origin_x) / $pitch}]
+    set east_start [expr {$origin_x + int(ceil(double($x2 + $spare_x - $origin_x) / $pitch)) * $pitch}]
     set east_sites [expr {([$box xMax] - $east_start) / $pitch}]
     odb::dbRow_destroy $row
     if {$west_sites > 0} {

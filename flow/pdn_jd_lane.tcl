@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
 set out_dir $::env(OUT_DIR)
 
 load_design $::env(IN_DB)
@@ -37,4 +38,5 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -ha
 add_pdn_connect -grid sram -layers {M4 M6}
 
 pdngen
+check_supplies 0
 write_db $out_dir/$::env(DESIGN).odb

@@ -53,4 +53,5 @@ define_pdn_grid -name residual -voltage_domains CORE -macro -cells fakeram_256x1
 add_pdn_connect -grid residual -layers {M4 M5}
 
 pdngen
+check_supplies 0
 write_db $out_dir/$::env(DESIGN).odb

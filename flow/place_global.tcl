@@ -34,6 +34,7 @@ global_placement -density $place_density -timing_driven {*}$place_options
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
+check_supplies 0
 check_endpoints
 
 write_db $out_dir/$design.odb

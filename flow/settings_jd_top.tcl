@@ -18,7 +18,7 @@ set macro_orient    {fakeram_256x128 R0 jd_lane R0}
 set pin_regions {
     left:134-146 {chip_* sig_*}
     right:100-180 {llr_*}
-    bottom:300-400 {core_clk fe_clk core_rst_n fe_rst_n scan_* test_mode}
+    bottom:215-285 {core_clk fe_clk core_rst_n fe_rst_n scan_* test_mode}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
