@@ -22,7 +22,21 @@ proc read_constraints {sdc {mode flow}} {
     if {$unmatched} { error "$sdc: $unmatched names match nothing" }
 }
 
+# check_setup passes over ports without a delay, so each port is asked too.
 proc check_endpoints {} {
+    set clock_ports {}
+    foreach clock [all_clocks] { lappend clock_ports {*}[get_full_name [get_property $clock sources]] }
+    set free {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        sta::redirect_string_begin
+        report_checks $side $port -unconstrained -format end
+        if {[string match "*group unconstrained*" [sta::redirect_string_end]]} { lappend free $name }
+    }
+    if {[llength $free]} { error "[llength $free] ports without a delay: [lrange $free 0 9]" }
+
     set text [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}]
     if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
         error "$count unconstrained endpoints"

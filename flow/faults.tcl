@@ -32,7 +32,9 @@ switch $fault {
         # An SRAM moved onto its neighbour
         set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
         lassign [[lindex $srams 0] getLocation] x y
+        [lindex $srams 1] setPlacementStatus PLACED
         [lindex $srams 1] setLocation [expr {$x + 1000}] $y
+        [lindex $srams 1] setPlacementStatus FIRM
         set failed [catch {check_macros} message]
     }
     supply {
