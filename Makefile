@@ -36,10 +36,11 @@ BLOCKS_jd_top      := jd_lane
 BLOCK_FILES_jd_top := $(RTL_jd_lane)
 OWN_jd_lane        := $(RTL_jd_lane)
 OWN_jd_top         := $(filter-out $(filter rtl/lane/% %/jd_lane.sv,$(RTL_jd_lane)),$(RTL_jd_top))
-SDC_jd_lane      := constraints/jd_lane.sdc
-SDC_jd_top       := constraints/jd_top.sdc
-PERIOD           := 1111
-COMMON           := flow/common.tcl flow/checks.tcl
+
+SDC_jd_lane := constraints/jd_lane.sdc
+SDC_jd_top  := constraints/jd_top.sdc
+PERIOD      := 1111
+COMMON      := flow/common.tcl flow/checks.tcl
 
 # ============================================================================
 # Content stamps
@@ -118,8 +119,8 @@ endef
 # ============================================================================
 $(eval $(call level_stages,jd_lane,))
 
-LANE_VIEWS := $(BUILD)/jd_lane/views/jd_lane.lef $(BUILD)/jd_lane/views/jd_lane_slow.lib \
-              $(BUILD)/jd_lane/views/jd_lane_fast.lib
+LANE_VIEWS   := $(BUILD)/jd_lane/views/jd_lane.lef $(BUILD)/jd_lane/views/jd_lane_slow.lib \
+                $(BUILD)/jd_lane/views/jd_lane_fast.lib
 LANE_TYPICAL := $(BUILD)/jd_lane/views/jd_lane_typical.lib
 
 # Each corner's view is written in a session of its own.
