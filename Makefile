@@ -193,9 +193,35 @@ early-top: $(BUILD)/jd_top/synth/netlist.v
 	signoff run signoff/jd_top.toml --early $<
 
 # ============================================================================
+# Function checks
+# ============================================================================
+# Each sign-off run gets its own folder, since a run empties its folder.
+.PHONY: model-test cases-test sram-test function-lane function-top
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The committed cases must equal what the model generates.
+cases-test:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --output $(BUILD)/cases > $(BUILD)/cases.log
+	diff -r -q -x README.rst tests/cases $(BUILD)/cases
+
+sram-test:
+	bash tests/sram/run.sh
+
+function-lane:
+	signoff run signoff/jd_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/jd_lane.function
+
+function-top:
+	signoff run signoff/jd_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/jd_top.function
+
+# ============================================================================
 # Tests
 # ============================================================================
-test: jd_lane-place-global check-floorplan check-floorplan-fault check-flow-faults early-lane early-top
+test: model-test cases-test sram-test function-lane function-top \
+      jd_lane-place-global check-floorplan check-floorplan-fault check-flow-faults early-lane early-top
 
 clean-flow:
 	rm -rf $(BUILD)/jd_lane $(BUILD)/jd_top

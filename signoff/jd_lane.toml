@@ -33,3 +33,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Lane port budgets
+# Every lane port is registered on both sides of the boundary, so the top's
+# share of a path is its flop and the wire. Two thirds of the period is left
+# outside, and the reset, which fans out inside the lane, gets one third.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.3333]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6667]
+output_ns = [0.0, 0.6667]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
