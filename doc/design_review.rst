@@ -136,7 +136,8 @@ still missing says so.
      - serious
      - Each synchronizer is followed by two ordinary flops, and every
        synchronous reset and ready gate comes from the last.
-     - bench runs ``fe_reset`` and ``core_reset``, crossings check
+     - bench runs ``fe_reset`` and ``core_reset``, lane run ``resets``;
+       the crossings check of the final netlist is not yet run
    * - R18
      - A dropped a priori packet stopped every lane forever.
      - serious
@@ -149,7 +150,8 @@ still missing says so.
      - serious
      - Each lane draws the power of its own sign-off run at the top, the
        tool's default for a hardened block.
-     - IR drop of jd_top in its sign-off run (not yet run)
+     - IR drop of jd_top in its sign-off run (not yet run, since the top
+       is not routed)
    * - R20
      - With four SF 4 users, a pass gives 704 extrinsic LLRs, which no top
        memory could hold.
