@@ -2,8 +2,7 @@
 # faults.tcl  Each flow check must stop on its planted fault
 # ============================================================================
 
-# Runs on the placed lane. Each case plants one fault in a fresh session and
-# expects its check to raise an error. FAULT=name picks the case.
+# FAULT names the case, planted in a session of its own on the placed lane.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl  Swap flops for scan flops and tie test enables
+# scan_swap.tcl  Scan flop swap and clock gate test enables
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl

@@ -2,8 +2,7 @@
 # check_floorplan.tcl  Floorplan, pins, keep-out and scan chain check
 # ============================================================================
 
-# Run by openroad with DB, DESIGN and SETTINGS set in the environment.
-# Prints one line for each fault and exits with 1 if there is any.
+# DB, DESIGN and SETTINGS come from the environment.
 
 set design $::env(DESIGN)
 source $::env(SETTINGS)
