@@ -168,6 +168,29 @@ if {[info exists keepout]} {
 # ----------------------------------------------------------------------------
 # Each chain runs from scan_in[i] through SI and QN to scan_out[i], every scan
 # flop stands in exactly one chain, and the chains of a clock are balanced.
+# Repair may have put buffers on a link, so links are followed through them.
+proc link_ends {net} {
+    set ends {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        set current [lindex $nets $index]
+        foreach bterm [$current getBTerms] { lappend ends [list port [$bterm getName]] }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend ends [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $ends
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
@@ -186,23 +209,17 @@ if {$stitched == 0} {
         set ended 0
         while {$length <= [dict size $scan_flops]} {
             set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+            foreach end [link_ends $net] {
+                lassign $end kind object
+                if {$kind eq "flop"} { set next $object }
+                if {$kind eq "port" && $object eq "scan_out\[$chain\]"} { set ended 1 }
             }
-            if {$next eq ""} break
+            if {$next eq "" || $ended} break
             set name [$next getName]
             if {[dict get $scan_flops $name]} { fault "scan: $name is in two chains" }
             dict set scan_flops $name 1
             incr length
             set net [[$next findITerm QN] getNet]
-        }
-        foreach iterm [$net getITerms] {
-            set buffer [$iterm getInst]
-            if {[[$iterm getMTerm] getName] ne "A"} continue
-            set out [[$buffer findITerm Y] getNet]
-            foreach bterm [$out getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
-            }
         }
         if {!$ended} { fault "scan: chain $chain does not reach scan_out\[$chain\]" }
         dict lappend lengths $clock $length
