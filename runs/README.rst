@@ -31,7 +31,7 @@ marks a figure that the run did not measure.
      - -
      - -
      - -
-     - 10,490 cells, 3,663 SRAM
+     - 10,490 incl. 3,663 SRAM
    * - r02
      - jd_lane
      - detailed placement

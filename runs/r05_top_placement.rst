@@ -12,9 +12,10 @@ session. Two attempts decided the next steps. Neither gave a placed top.
 Synthesis
 ---------
 
-The top's own logic is 32,892 cells (15,515 um2 with the SRAMs, 10.6% SLVT),
-twice the planned 16,000. About 8,300 flops follow from the plan's own
-structure: the residual SRAM wrappers' input and output registers (2,000),
+The top's own logic is 26,677 cells in the CI run of 8ec959e (15,120 um2
+with the SRAMs, 9.6% SLVT), 1.7 times the planned 16,000. A synthesis
+during the attempts below, with earlier settings, gave 32,892. About 8,300
+flops follow from the plan's own structure: the residual SRAM wrappers' input and output registers (2,000),
 the front-end FIFO (1,104), the word register (960), the packing register
 (768), the fork and join registers (1,280) and the configuration entries
 (about 900).

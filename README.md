@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Placed lane](runs/pictures/jd_lane_placed.png)
+![Placed lane](runs/pictures/jd_lane_placed_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -31,19 +31,19 @@ measured result, with the run that measured it (runs are recorded in
 |---|---|---|---|
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | WNS 0.0 ps after detailed placement, ideal clocks (worst path +2.9 ps, add-compare-select loop +9.1 ps) | r02 (RTL 12163e9) |
 | Core and front-end clocks, top | 900 and 491.52 MHz | not measured: the top's floorplan must be derived again for the lane's size (see below) | - |
-| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 6e04a2e (RTL 12163e9) |
+| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 8ec959e (RTL 12163e9) |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,206 synthesized at `MULTIPLIERS` = 8 (47,550 at 6) | r01 |
-| Top's own cells | about 16,000 | 32,892 synthesized | CI run of 6e04a2e |
-| SLVT share | at most 32% of cells | lane 11.5% placed, top 10.6% synthesized | r02, top synthesis |
-| Lane utilization | 53% | outline from 53.0%, 56.6% after global placement | CI run of 6e04a2e |
+| Top's own cells | about 16,000 | 26,677 synthesized | CI run of 8ec959e |
+| SLVT share | at most 32% of cells | lane 11.5% placed, top 9.6% synthesized | r02, CI run of 8ec959e |
+| Lane utilization | 53% | outline from 53.0%, 56.6% after global placement | CI run of 8ec959e |
 | Lane routing layers | M1 to M6 | signal layers M2 to M6 set, not routed | same run |
 | Scan | full scan, chains stitched | lane: 2 chains of 3,827 flops stitched by location | same run |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | same run |
 | Bench, coverage, mutants | pass | pass at both levels (lane 29 of 30 and 18 of 20, top 27 of 30 and 18 of 20; lines 99.5% and 98.9%, branches 98.6% and 96.6%) | same run, r04 |
 | Hold buffers, clock slew 60 ps, max transition 120 ps, IR drop, channels, top outline, keep-out, DRC, LVS | as specified | not measured: clock tree, routing and GDS not done | - |
 
-The lane and the top are both about twice their planned cell counts. The
+The lane is about twice and the top about 1.7 times its planned cell count. The
 plan's figures were estimates, and the RTL implements the specified
 function without padding. Six multipliers would save about 3,700 cells a
 lane but double the correlation time, so eight are kept. Because of the
