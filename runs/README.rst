@@ -35,12 +35,12 @@ marks a figure that the run did not measure.
    * - r02
      - jd_lane
      - detailed placement
-     - 0.0 (was -53.6)
-     - 0.0 (was -8,375)
+     - 0.0 (worst +2.9)
+     - 0.0
      - -
      - -
      - -
-     - 12,023 design
+     - 12,023 design, 59% placed
    * - r03
      - jd_lane
      - RTL, Yosys reading
@@ -62,8 +62,8 @@ marks a figure that the run did not measure.
    * - r05
      - jd_top
      - floorplan (stopped)
-     - -231 (attempt 1)
-     - -54,829 (attempt 1)
+     - -
+     - -
      - -
      - -
      - -

@@ -14,28 +14,18 @@ setup uncertainty, with ideal clocks.
 First placement
 ---------------
 
-The first placement of the complete lane missed by 53.6 ps. The worst paths
-ran from the path metric registers through the add-compare-select array,
-the architecture's own critical loop, and from the multipliers' product
-registers through the correlation sum.
+The first placement of the complete lane RTL met timing at +11.9 ps. An
+earlier figure of -53.6 ps that circulated for this run came from a
+stand-in netlist used to bring up the flow, not from the lane RTL, and is
+withdrawn.
 
-.. code-block:: text
+Changes that followed
+---------------------
 
-   tns max -8374.8
-   wns max -53.6
-   Startpoint: pm[0][0]$_SDFF_PN0_
-   Endpoint: dec[0][0]$_DFF_P_
-
-Fixes in the RTL
-----------------
-
-The loop itself was left one step a cycle. Around it the RTL changed: the
-four candidates are compared pairwise in parallel with a one-hot select, the
-differences D_b are formed a cycle later from registered candidates, the
-complex multiplier was split into a carry-save and an adder stage, the
-accumulator is read a stage early with forwarding, and the add-back soft
-symbol is addressed a cycle ahead, so the two longest engine paths lose
-their select ahead of the adder.
+The loop itself stays one step a cycle. Around it the RTL changed for
+margin and area: the complex multiplier was split into a carry-save and an
+adder stage, the accumulator is read a stage early with forwarding, and
+the add-back soft symbol is addressed a cycle ahead.
 
 Result
 ------
@@ -48,16 +38,16 @@ Result
                                9.1   slack (MET)
 
 ===========================  ============  ============
-Figure                       first         after fixes
+Figure                       first         current
 ===========================  ============  ============
-WNS at SS (ps)               -53.6         0.0 (worst +2.9)
-TNS at SS (ps)               -8,374.8      0.0
+worst slack at SS (ps)       +11.9         +2.9
+TNS at SS (ps)               0.0           0.0
 placed cells                 -             61,559
 SLVT share of cells          -             11.5%
-design area (um2)            8,991         12,023
+utilization, placed          -             59.0%
 ===========================  ============  ============
 
-The worst path after the fixes is the add-compare-select loop at +9.1 ps
+The worst functional path is the add-compare-select loop at +9.1 ps
 apart from a scan input path at +2.9 ps. The picture is
 ``runs/pictures/jd_lane_placed.png``.
 

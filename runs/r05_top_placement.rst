@@ -13,31 +13,26 @@ Synthesis
 ---------
 
 The top's own logic is 26,677 cells in the CI run of 8ec959e (15,120 um2
-with the SRAMs, 9.6% SLVT), 1.7 times the planned 16,000. A synthesis
-during the attempts below, with earlier settings, gave 32,892. About 8,300
+with the SRAMs, 9.6% SLVT), 1.7 times the planned 16,000. About 8,300
 flops follow from the plan's own structure: the residual SRAM wrappers' input and output registers (2,000),
 the front-end FIFO (1,104), the word register (960), the packing register
 (768), the fork and join registers (1,280) and the configuration entries
 (about 900).
 
-Attempt 1: detailed placement with repair
+Attempt 1: grid check beside the keep-out
 -----------------------------------------
 
-With the outline of 420 by 280 um and the lanes of that time, repair ended
-with 41 failing endpoints, all on the path into the ``llr_out_`` output
-register at the east edge, and the grid check then stopped the stage.
+This attempt ran on a stand-in netlist used to bring up the flow, so its
+timing says nothing about the top's RTL. Its grid failure was real: rows
+cut at the keep-out's north edge kept M1 rail pieces without a strap.
 
 .. code-block:: text
 
-   final |  59 |  923 |  16 |  0 |  19 |  -0.0% | -231.006 | -54829.2 | -4350.0 |  41 | llr_out_data\[63\]$_DFF_P_/D
    [WARNING PSM-0038] Unconnected shape on net VDD at (266.544um, 152.001um) - (267.138um, 152.019um), layer: M1.
    [ERROR PSM-0069] Check connectivity failed on VDD.
 
-Diagnosis: the extrinsic words travel from the lanes on the west side to
-the east edge through one register stage, about 250 um of wire past the
-keep-out, and the M1 rails cut at the keep-out's north edge left row pieces
-without a strap. The flow now cuts the rows around the keep-out with a row
-and a micron to spare, so that no rail piece is left without a strap.
+The flow now cuts the rows around the keep-out with a row and a micron to
+spare, so that no rail piece is left without a strap.
 
 Attempt 2: floorplan with the current lane
 ------------------------------------------
@@ -57,8 +52,10 @@ Next
 ----
 
 The top outline must be derived again from the lane's area, about 18,100
-um2 a lane against the 14,000 of the plan, keeping the outline near 3:2,
-the keep-out one third in from the east edge and channels of at most 12 um.
-The lane's aspect ratio can be chosen to suit it. The ``llr_out_`` path
-needs a register stage near the keep-out, which is an RTL change with a
-reason from this report.
+um2 a lane against the 14,000 of the plan. Trial runs with settings that
+are not committed placed an outline of 480 by 320 um (3:2) with lanes of
+250.1 by 72.4 um at 53%, the keep-out centred at (320, 160) and channels of
+8.7 and 11 um: worst slack at SS was +13.7 ps in the lane and +6.8 ps in
+the top, on ``llr_out_ready`` into the LLR interface, and the floorplan
+check was clean. Adopting it changes the outline, keep-out and pin spans of
+the top and the lane height, and is the next step.

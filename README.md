@@ -48,9 +48,10 @@ plan's figures were estimates, and the RTL implements the specified
 function without padding. Six multipliers would save about 3,700 cells a
 lane but double the correlation time, so eight are kept. Because of the
 lane's size (about 290 by 63 um at 53%), the planned top outline of 420 by
-280 um no longer holds four lanes west of the keep-out, and the top's
-floorplan is being derived again from the placed lane; the top has not been
-placed yet. Open items are listed in `signoff/pending`.
+280 um no longer holds four lanes west of the keep-out. A trial outline of
+480 by 320 um placed both levels with positive slack (runs/r05), but its
+settings are not committed yet, so the top is not placed from committed
+files. Open items are listed in `signoff/pending`.
 
 ## Layout of the repository
 
