@@ -56,8 +56,9 @@ endef
 # ============================================================================
 # Stages of one level
 # ============================================================================
-# $(1) level, $(2) level's extra inputs for every OpenROAD stage
-stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(VIEWS_$(1))"
+# $(1) level, $(2) block views for the stages through placement, $(3) block
+# views for the clock tree onward
+stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(abspath $(2))" BLOCK_INSERTION="$(abspath $(INSERTION_$(1)))"
 
 # OpenROAD reads its command file as it goes, so a script edited during a run
 # would be read from a shifted offset. A one-line wrapper sources it whole.
@@ -76,36 +77,90 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth/inputs.sha256
 $$($(1)_DIR)/scan/inputs.sha256: $$($(1)_DIR)/synth/netlist.v flow/scan_swap.tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/scan/$(1).odb: $$($(1)_DIR)/scan/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1)) NETLIST=../synth/netlist.v \
+	cd $$(@D) && $$(call stage_env,$(1),$(2)) NETLIST=../synth/netlist.v \
 	    $$(call run_tcl,flow/scan_swap) > scan.log 2>&1 || { tail -20 scan.log; false; }
 
 $$($(1)_DIR)/floorplan/inputs.sha256: $$($(1)_DIR)/scan/$(1).odb flow/floorplan_$(1).tcl flow/settings_$(1).tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/floorplan/$(1).odb: $$($(1)_DIR)/floorplan/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../scan/$(1).odb \
+	cd $$(@D) && $$(call stage_env,$(1),$(2)) IN_DB=../scan/$(1).odb \
 	    $$(call run_tcl,flow/floorplan_$(1)) > floorplan.log 2>&1 || { tail -20 floorplan.log; false; }
 
 $$($(1)_DIR)/pdn/inputs.sha256: $$($(1)_DIR)/floorplan/$(1).odb flow/pdn_$(1).tcl $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/pdn/$(1).odb: $$($(1)_DIR)/pdn/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../floorplan/$(1).odb \
+	cd $$(@D) && $$(call stage_env,$(1),$(2)) IN_DB=../floorplan/$(1).odb \
 	    $$(call run_tcl,flow/pdn_$(1)) > pdn.log 2>&1 || { tail -20 pdn.log; false; }
 
 $$($(1)_DIR)/place_global/inputs.sha256: $$($(1)_DIR)/pdn/$(1).odb flow/place_global.tcl flow/scan_stitch.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/place_global/$(1).odb: $$($(1)_DIR)/place_global/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../pdn/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(2)) IN_DB=../pdn/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/place_global) > place_global.log 2>&1 || { tail -20 place_global.log; false; }
 
 $$($(1)_DIR)/place_detail/inputs.sha256: $$($(1)_DIR)/place_global/$(1).odb flow/place_detail.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_DIR)/place_detail/$(1).odb: $$($(1)_DIR)/place_detail/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1)) IN_DB=../place_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(2)) IN_DB=../place_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/place_detail) > place_detail.log 2>&1 || { tail -20 place_detail.log; false; }
 
+$$($(1)_DIR)/cts/inputs.sha256: $$($(1)_DIR)/place_detail/$(1).odb flow/cts.tcl flow/clock.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) $$(INSERTION_$(1)) FORCE
+	$$(stamp)
+$$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../place_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/cts) > cts.log 2>&1 || { tail -20 cts.log; false; }
+
+$$($(1)_DIR)/route_global/inputs.sha256: $$($(1)_DIR)/cts/$(1).odb flow/route_global.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/route_global/$(1).odb: $$($(1)_DIR)/route_global/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../cts/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/route_global) > route_global.log 2>&1 || { tail -20 route_global.log; false; }
+
+$$($(1)_DIR)/route_detail/inputs.sha256: $$($(1)_DIR)/route_global/$(1).odb flow/route_detail.tcl \
+	    flow/settings_$(1).tcl $$(COMMON) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/route_detail/$(1).odb: $$($(1)_DIR)/route_detail/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_global/$(1).odb \
+	    $$(call run_tcl,flow/route_detail) > route_detail.log 2>&1 || { tail -20 route_detail.log; false; }
+
+$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/eco) > eco.log 2>&1 || { tail -20 eco.log; false; }
+
+$$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/eco/$(1).odb flow/final.tcl flow/clock.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/final) > final.log 2>&1 || { tail -20 final.log; false; }
+
+# The layout is streamed with the kit's cells and the blocks' own GDS. The
+# fakeram views have no layout.
+$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
+	cd $$(@D) && $$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
+	    --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) $$(filter %.lef,$$(abspath $(3)))
+	cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
+	    -rd in_files="$$(CELL_GDS) $$(abspath $(4))" -rd seal_file="" -rd out_file=final.gds.new \
+	    -rd tech_file=klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
+	    || { tail -20 gds.log; false; }
+	mv $$@.new $$@
+
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
+.PHONY: $(1)-cts $(1)-route-global $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts:          $$($(1)_DIR)/cts/$(1).odb
+$(1)-route-global: $$($(1)_DIR)/route_global/$(1).odb
+$(1)-route:        $$($(1)_DIR)/route_detail/$(1).odb
+$(1)-eco:          $$($(1)_DIR)/eco/$(1).odb
+$(1)-final:        $$($(1)_DIR)/final/final.odb
+$(1)-gds:          $$($(1)_DIR)/final/final.gds
 $(1)-synth:        $$($(1)_DIR)/synth/netlist.v
 $(1)-scan:         $$($(1)_DIR)/scan/$(1).odb
 $(1)-floorplan:    $$($(1)_DIR)/floorplan/$(1).odb
@@ -115,34 +170,54 @@ $(1)-place:        $$($(1)_DIR)/place_detail/$(1).odb
 endef
 
 # ============================================================================
+# Kit files for streaming
+# ============================================================================
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+TECH_LEF  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach ram,fakeram_256x64 fakeram7_64x256 fakeram_256x128,$(PLATFORM)/lef/$(ram).lef)
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# ============================================================================
 # Lane
 # ============================================================================
-$(eval $(call level_stages,jd_lane,))
+$(eval $(call level_stages,jd_lane,,,))
 
-LANE_VIEWS   := $(BUILD)/jd_lane/views/jd_lane.lef $(BUILD)/jd_lane/views/jd_lane_slow.lib \
-                $(BUILD)/jd_lane/views/jd_lane_fast.lib
-LANE_TYPICAL := $(BUILD)/jd_lane/views/jd_lane_typical.lib
-
-# Each corner's view is written in a session of its own.
-$(BUILD)/jd_lane/views/inputs.sha256: $(BUILD)/jd_lane/place_detail/jd_lane.odb flow/views.tcl \
-	    $(SDC_jd_lane) $(COMMON) FORCE
-	$(stamp)
-$(LANE_VIEWS) $(LANE_TYPICAL) &: $(BUILD)/jd_lane/views/inputs.sha256
-	cd $(@D) && for corner in slow fast typical; do \
-	    DESIGN=jd_lane OUT_DIR=. IN_DB=../place_detail/jd_lane.odb SDC=$(abspath $(SDC_jd_lane)) CORNER=$$corner \
-	    $(call run_tcl,flow/views) > views_$$corner.log 2>&1 || { tail -20 views_$$corner.log; exit 1; }; \
+# Views of the placed lane serve the top through placement, and views of the
+# routed lane from its clock tree on. Each corner's view is written in a
+# session of its own.
+define lane_views
+$(BUILD)/jd_lane/$(1)/inputs.sha256: $(2) flow/views.tcl $(SDC_jd_lane) $(COMMON) FORCE
+	$$(stamp)
+$(BUILD)/jd_lane/$(1)/jd_lane.lef $(BUILD)/jd_lane/$(1)/jd_lane_slow.lib $(BUILD)/jd_lane/$(1)/jd_lane_fast.lib \
+$(BUILD)/jd_lane/$(1)/jd_lane_typical.lib &: $(BUILD)/jd_lane/$(1)/inputs.sha256
+	cd $$(@D) && for corner in slow fast typical; do \
+	    DESIGN=jd_lane OUT_DIR=. IN_DB=$(abspath $(2)) SDC=$(abspath $(SDC_jd_lane)) CORNER=$$$$corner \
+	    $$(call run_tcl,flow/views) > views_$$$$corner.log 2>&1 || { tail -20 views_$$$$corner.log; exit 1; }; \
 	done
+endef
+
+$(eval $(call lane_views,views_placed,$(BUILD)/jd_lane/place_detail/jd_lane.odb))
+$(eval $(call lane_views,views,$(BUILD)/jd_lane/final/final.odb))
+
+LANE_PLACED_VIEWS := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views_placed/$(file))
+LANE_VIEWS        := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views/$(file))
+LANE_TYPICAL      := $(BUILD)/jd_lane/views/jd_lane_typical.lib
 
 .PHONY: jd_lane-views
 jd_lane-views: $(LANE_VIEWS)
-lane: jd_lane-place jd_lane-views
+lane: jd_lane-gds jd_lane-views
 
 # ============================================================================
 # Top
 # ============================================================================
-VIEWS_jd_top := $(abspath $(LANE_VIEWS))
-$(eval $(call level_stages,jd_top,$(LANE_VIEWS)))
-top: jd_top-place
+# The top's tree leads each lane's clock pin by the routed lane's insertion.
+INSERTION_jd_top := $(BUILD)/jd_lane/final/insertion.txt
+$(INSERTION_jd_top): $(BUILD)/jd_lane/final/final.odb ;
+
+$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds))
+top: jd_top-gds
 
 flow: lane top
 
@@ -222,6 +297,31 @@ function-top:
 # ============================================================================
 test: model-test cases-test sram-test function-lane function-top \
       jd_lane-place-global check-floorplan check-floorplan-fault check-flow-faults early-lane early-top
+
+# Own layout and simulation checks
+include $(wildcard mk/*.mk)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels to GDS, the whole sign-off run of each level and the project's
+# own checks. A failing step does not stop the others, and the target fails
+# at the end if any step failed.
+SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-lane scan-shift-top reset-x-lane reset-x-top \
+                 check-layout-lane check-layout-top flat-timing
+
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane: jd_lane-gds jd_lane-views
+	signoff run signoff/jd_lane.toml -j $(NUM_THREADS) --record
+
+signoff-top: jd_top-gds
+	signoff run signoff/jd_top.toml -j $(NUM_THREADS) --record
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD)/jd_lane $(BUILD)/jd_top

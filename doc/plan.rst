@@ -527,22 +527,32 @@ with no users is complete as soon as it is paired.
 --------
 
 The lane outline follows from a utilization of 53% of the core less the
-SRAMs. Its four SRAMs stand along the south edge, pins facing north into
-the logic. Data pins lie on the east face, toward the hub, and the scan
+SRAMs. Its four SRAMs stand upright along the south edge in two pairs, and
+the pin faces of each pair meet across an 18 um channel whose rows hold the
+buffers at the pins. The SRAM pins are reached along M4, which a macro
+turned by 90 degrees does not allow for every pin. Data pins lie on the east face, toward the hub, and the scan
 and reset pins on the west face. The lane routes on M1 to M6. It has M1
-and M2 rails, M5 straps, and M6 straps that are its supply pins.
+and M2 rails, M5 straps, which also reach the SRAMs' M4 supply pins, and
+M6 straps that are its supply pins.
 
 7.2 Top
 -------
 
-The top outline is about 420 by 280 um. The four lanes form a column along
-the west side with channels of at most 12 um between them. The eight
+The top outline is 480 by 320 um (3:2), derived from the lane. The first
+synthesis gives 7,467 um2 of lane cells after scan, which at 53% with the
+3,663 um2 of SRAMs makes a lane of 250.1 by 72.4 um. Four lanes stacked
+with an 11 um middle channel and two 8.7 um side channels fill a core of
+317.8 um, so the die is 320 um high, and 480 um wide for 3:2. A 6 um
+corridor west of the lanes and the keep-out from x = 305 um leave 49 um
+between the lanes' east faces and the keep-out for the broadcast trunk. The
+four lanes form a column along the west side with channels of at most 12 um
+between them. The eight
 residual SRAMs sit in the hub east of the lanes in two banks of four
 (antennas 0 to 3 north, 4 to 7 south), pins facing west. The broadcast
 runs as a vertical trunk along the lanes' east faces, and the corrections
 converge east onto the SRAMs. The keep-out of 30 by 24 um for the thermal
 sensor and process monitor is centred one third of the width in from the
-east edge, and holds no cells and no M1 to M4. Chip and signature pins lie
+east edge, at (320, 160) um, and holds no cells and no M1 to M4. Chip and signature pins lie
 on the west edge, in the middle channel, and LLR pins on the east edge.
 The top routes signals to M7. M8 and M9 carry power only. The top adds M7
 straps, an M8 and M9 mesh and feed points modelled as bump pads on M9, and

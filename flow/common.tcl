@@ -97,6 +97,8 @@ proc set_parasitics {} {
     source $platform_dir/setRC.tcl
     # M5 carries the clock trunks, not the platform's average of 51 ohm/um.
     set_wire_rc -clock -layer M5
+    # A level whose nets are mostly long estimates them on a mid layer.
+    if {[info exists ::signal_wire_layer]} { set_wire_rc -signal -layer $::signal_wire_layer }
 }
 
 proc load_design {odb {corners {slow fast}}} {

@@ -18,7 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # the core outside the SRAMs to standard cells.
 set cell_area 0.0
 set sram_area 0.0
-set sram_row  0.0
+set sram_row  [expr {2 * $pin_channel + 2 * $sram_gap}]
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend srams $inst
         set sram_area [expr {$sram_area + $width * $height}]
-        set sram_row  [expr {$sram_row + $height}]
+        set sram_row  [expr {$sram_row + $width}]
     } else {
         set cell_area [expr {$cell_area + $width * $height}]
     }
@@ -53,10 +53,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # SRAM row along the south edge
 # ----------------------------------------------------------------------------
-# The fakeram pins are on the west edge of the LEF. Turned R270, the pins
-# face north into the logic and the macros stand 16.7 and 33.3 um tall.
-# West to east: decisions beside the traceback, signatures under the chip
-# engine, soft symbols nearest the east face that carries ext_ and apr_.
+# The fakeram pins are on the west edge of the LEF and are reached along M4,
+# so the macros stand upright, in two pairs whose pin faces meet across a
+# channel with rows for the buffers at the pins. Turned by 90 degrees, the
+# first data pin of each macro had no access point. West to east: decisions
+# beside the traceback and a signature SRAM, then the second signature SRAM
+# and the soft symbols nearest the east face that carries ext_ and apr_.
 set decisions {}
 set soft {}
 set signatures {}
@@ -70,19 +72,36 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
         lappend signatures $inst
     }
 }
-set order [concat $decisions $signatures $soft]
 if {[llength $decisions] != 1 || [llength $soft] != 1 || [llength $signatures] != 2} {
     error "SRAMs not recognized: [lmap inst $srams { $inst getName }]"
 }
+set order [list \
+    [lindex $decisions 0]  MY $pin_channel \
+    [lindex $signatures 0] R0 $sram_gap \
+    [lindex $signatures 1] MY $pin_channel \
+    [lindex $soft 0]       R0 0]
+
+# Each macro is raised by less than a pitch so that its pin centres meet the
+# M4 tracks.
+proc next_track {layer value} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach track [$grid getGridY] {
+        if {$track >= $value} { return $track }
+    }
+    error "no $layer track above $value"
+}
 
 set core  [$block getCoreArea]
-set x     [$core xMin]
+set x     [expr {[$core xMin] + round($sram_gap * $dbu)}]
 set y     [$core yMin]
-foreach inst $order {
-    $inst setOrient $sram_orient
+foreach {inst orient space} $order {
+    $inst setOrient $orient
     $inst setLocation $x $y
+    set pin [[$inst findITerm {rd_out[0]}] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $inst setLocation $x [expr {$y + [next_track M4 $centre] - $centre}]
     $inst setPlacementStatus FIRM
-    set x [[$inst getBBox] xMax]
+    set x [expr {[[$inst getBBox] xMax] + round($space * $dbu)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -95,12 +114,16 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # ----------------------------------------------------------------------------
 # Room for hold buffers at the SRAM pins
 # ----------------------------------------------------------------------------
-# A band above each pin face is kept at half density, so that the later hold
-# repair on the SRAM inputs finds space next to the pins.
-foreach inst $order {
+# A band beside each pin face is kept at half density, so that the later
+# hold repair on the SRAM inputs finds space next to the pins.
+foreach {inst orient space} $order {
     set box [$inst getBBox]
-    set band [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
-        [expr {[$box yMax] + int($pin_band * $dbu)}]]
+    set width [expr {int($pin_band * $dbu)}]
+    if {$orient eq "R0"} {
+        set band [odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set band [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    }
     $band setMaxDensity 50
 }
 

@@ -77,7 +77,9 @@ puts [format "lanes %.2f x %.2f um, channels %.2f and %.2f um" \
 # Residual banks in the hub
 # ----------------------------------------------------------------------------
 # Antennas 0 to 3 north, 4 to 7 south, flush with the east core edge. Pins
-# face west to the hub logic, with a tap-wide gap behind each macro.
+# face west to the hub logic, with a tap-wide gap behind each macro. The
+# first data pin lies 48 nm from the macro's south edge, so each bank keeps a
+# gap to the core edge for its access.
 set residuals [instances_of fakeram_256x128]
 if {[llength $residuals] != 8} { error "expected eight residual SRAMs, found [llength $residuals]" }
 set sram_width  [expr {[[[lindex $residuals 0] getMaster] getWidth] / double($dbu)}]
@@ -87,7 +89,7 @@ foreach inst $residuals {
     regexp {u_residual(\d)} [$inst getName] -> antenna
     set column [expr {$antenna % 4}]
     set x [expr {$bank_x + $column * ($sram_width + $bank_gap)}]
-    set y [expr {$antenna < 4 ? $core_y1 - $sram_height : $core_y0}]
+    set y [expr {$antenna < 4 ? $core_y1 - $sram_height - $sram_edge_gap : $core_y0 + $sram_edge_gap}]
     place_on_grid $inst $x $y
 }
 

@@ -3,14 +3,15 @@
 # ============================================================================
 
 # Floorplan
-set lane_height   62.64
+set lane_height   72.36
 set core_margin   0.54
 set utilization   0.53
 set macro_halo    2.0
+set sram_gap      1.08
+set pin_channel   18.0
 set min_row_width 14.0
 set pin_band      4.0
-set sram_orient   R270
-set macro_orient  {fakeram_256x64 R270 fakeram7_64x256 R270}
+set macro_orient  {fakeram_256x64 {R0 MY} fakeram7_64x256 MY}
 
 # Pins
 set pin_regions {
@@ -32,3 +33,24 @@ set max_slvt_share  0.32
 
 # Scan chains by clock port
 set scan_chains {0 core_clk 1 core_clk}
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# SRAM clock pins hang on the register tree ahead of the registers (ps)
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Allowance for a pin's own branch from the clock port's net (ps)
+set root_branch       40
+set early_clock_pins  {fakeram_256x64 clk 30 fakeram7_64x256 clk 30}
+
+# Repair after the tree, with the ECO's headroom (ps)
+set slew_margin     25
+set hold_margin     11
+set setup_margin    0
+
+# Routing
+set route_adjustment 0.25
+
+# Final
+# Data ports whose registers set the insertion that the top balances against
+set boundary_ports {res_* cor_* sig_* job_* ext_* apr_*}

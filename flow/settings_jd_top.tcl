@@ -3,22 +3,23 @@
 # ============================================================================
 
 # Floorplan
-set die_size        {420.0 280.0}
+set die_size        {480.0 320.0}
 set core_margin     1.08
 set west_corridor   6.0
 set middle_channel  11.0
 set bank_gap        20.0
+set sram_edge_gap   1.08
 set macro_halo      2.0
 set min_row_width   14.0
 set pin_band        4.0
-set keepout         {265.0 128.0 295.0 152.0}
+set keepout         {305.0 148.0 335.0 172.0}
 set macro_orient    {fakeram_256x128 R0 jd_lane R0}
 
 # Pins
 set pin_regions {
-    left:134-146 {chip_* sig_*}
-    right:100-180 {llr_*}
-    bottom:215-285 {core_clk fe_clk core_rst_n fe_rst_n scan_* test_mode}
+    left:154-166 {chip_* sig_*}
+    right:120-200 {llr_*}
+    bottom:285-355 {core_clk fe_clk core_rst_n fe_rst_n scan_* test_mode}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
@@ -39,3 +40,29 @@ set max_slvt_share  0.32
 
 # Scan chains by clock port
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 fe_clk}
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Residual SRAM clock pins lead the registers by 30 ps, and each lane's clock
+# pin by the lane's own insertion, so that its registers meet the top's
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Allowance for a pin's own branch from the clock port's net (ps)
+set root_branch       40
+set early_clock_pins  {fakeram_256x128 clk 30 jd_lane core_clk insertion}
+
+# Repair after the tree, with the ECO's headroom (ps)
+set slew_margin     25
+set hold_margin     11
+set setup_margin    0
+
+# Routing
+set route_adjustment 0.25
+
+# Final
+set boundary_ports {chip_* sig_* llr_*}
+
+# Parasitic estimates
+# The top's nets run between blocks and are mostly long, so before global
+# route they are estimated on M5, the middle of its M4 to M7 signal stack.
+set signal_wire_layer M5

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of a placed block
+# views.tcl  Abstract and timing view of a block
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -11,10 +11,36 @@ set corner  $::env(CORNER)
 # clock-to-output. The model mode leaves out input drivers, which the timing
 # model would otherwise count into every arc.
 load_design $::env(IN_DB) $corner
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 read_constraints $::env(SDC) model
-estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+puts "parasitics: [expr {$routed ? {extracted} : {estimated at placement}}]"
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Every routing layer of the block is marked occupied, so that the abstract
+# blocks M1 to M6 over the whole block whether it is placed or routed.
 if {$corner eq "slow"} {
+    set core [$block getCoreArea]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+    }
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

@@ -37,7 +37,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "jd_lane"
 lef  = "build/jd_lane/views/jd_lane.lef"
 gds  = "build/jd_lane/final/final.gds"
-lib  = { slow = "build/jd_lane/views/jd_lane_slow.lib", fast = "build/jd_lane/views/jd_lane_fast.lib" }
+lib  = { slow = "build/jd_lane/views/jd_lane_slow.lib", fast = "build/jd_lane/views/jd_lane_fast.lib", typical = "build/jd_lane/views/jd_lane_typical.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

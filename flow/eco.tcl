@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.tcl  Repair on extracted parasitics of the routed block
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/settings_$design.tcl
+set out_dir $::env(OUT_DIR)
+
+load_design $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc extract {out_dir} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/extracted.spef
+    foreach corner {slow fast} { read_spef -corner $corner $out_dir/extracted.spef }
+}
+
+proc report_state {title} {
+    puts "== $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+extract $out_dir
+report_state "routed"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 5
+
+# New, moved and resized cells lose the wires of their nets, which are then
+# routed again. Unchanged cells are locked through legalization.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+global_connect
+
+if {$changed} {
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+if {![design_is_routed]} { error "unrouted nets remain" }
+check_placement -verbose
+
+extract $out_dir
+report_state "after the ECO"
+set report $out_dir/timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner slow >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $out_dir/$design.odb

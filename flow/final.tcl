@@ -1,0 +1,81 @@
+# ============================================================================
+# final.tcl  Fill, final database, netlist and DEF
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/settings_$design.tcl
+set out_dir $::env(OUT_DIR)
+
+load_design $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt_first
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }
+
+set report $out_dir/timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner slow >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -digits 1 > $out_dir/clock.rpt
+report_clock_latency -digits 1 >> $out_dir/clock.rpt
+
+# Insertion from each clock port to the mean of the port registers, late at
+# the slow corner and early at the fast one, for the level above to balance
+# its own boundary registers against
+set insertion [open $out_dir/insertion.txt w]
+set port_registers [boundary_clock_pins [get_ports $boundary_ports]]
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set port_loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    set clock_pins {}
+    foreach pin $port_registers {
+        if {$name in [lmap found [get_property $pin clocks] { get_full_name $found }]} { lappend clock_pins $pin }
+    }
+    foreach {corner side} {slow max fast min} {
+        set start [tcl::mathfunc::min {*}[lmap pin $port_loads { get_property $pin arrival_${side}_rise }]]
+        puts $insertion [format "%s %s %.1f %d" $name $corner [expr {[mean_arrival $clock_pins $side] - $start}] \
+            [llength $clock_pins]]
+    }
+}
+close $insertion
+file delete $out_dir/flavours.rpt
+report_flavours "final" $out_dir/flavours.rpt
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+save_image -resolution 0.05 $out_dir/$design.png
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_sdc $out_dir/final.sdc

@@ -1,0 +1,56 @@
+# ============================================================================
+# route_global.tcl  Global route and repair on its parasitics
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/settings_$design.tcl
+set out_dir $::env(OUT_DIR)
+
+load_design $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set report $out_dir/timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner slow >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $out_dir/$design.odb
