@@ -16,21 +16,22 @@ proc register_arrival {clock_name {side max}} {
 }
 
 # Clock pins of the registers that take data from, or give data to, the
-# given ports or block pins, through logic but no register.
-proc boundary_clock_pins {pins} {
-    set inputs  [get_pins -quiet $pins -filter "direction == output"]
-    set inputs  [concat $inputs [get_ports -quiet $pins -filter "direction == input"]]
-    set outputs [get_pins -quiet $pins -filter "direction == input"]
-    set outputs [concat $outputs [get_ports -quiet $pins -filter "direction == output"]]
+# given ports, through logic but no register.
+proc boundary_clock_pins {ports} {
+    set inputs  {}
+    set outputs {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
     set cells {}
     if {[llength $inputs]} {
-        foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
             if {[catch {get_cells -of_objects $pin} cell]} continue
             lappend cells [get_full_name $cell]
         }
     }
     if {[llength $outputs]} {
-        foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
             if {[catch {get_cells -of_objects $pin} cell]} continue
             lappend cells [get_full_name $cell]
         }
@@ -40,6 +41,40 @@ proc boundary_clock_pins {pins} {
         if {![string match *_ASAP7_* [get_property [get_cells $cell] ref_name]]} continue
         lappend clock_pins {*}[get_pins -quiet $cell/CLK]
     }
+    return $clock_pins
+}
+
+# The same for the data pins of a block instance, traced in the database
+# through buffers and logic, since the timer's fan-in search stops on the
+# block's timing model.
+proc block_clock_pins {block_inst} {
+    set registers {}
+    foreach iterm [$block_inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        set upstream [$iterm isInputSignal]
+        set pending [list [$iterm getNet]]
+        set seen {}
+        while {[llength $pending] && [llength $seen] < 64} {
+            set pending [lassign $pending net]
+            if {$net eq "NULL" || $net in $seen} continue
+            lappend seen $net
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {$upstream ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                    lappend registers [$inst getName]
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {$upstream ? [$next isInputSignal] : [$next isOutputSignal]} { lappend pending [$next getNet] }
+                }
+            }
+        }
+    }
+    set clock_pins {}
+    foreach name [lsort -unique $registers] { lappend clock_pins {*}[get_pins -quiet $name/CLK] }
     return $clock_pins
 }
 

@@ -57,6 +57,73 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates coarsely and
+# leaves some 60 ps ahead of the free registers. Buffers go in ahead of each
+# early gate until its registers come within a few picoseconds of the free
+# registers' mean.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} { return "" }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} { return [get_full_name $cell] }
+        set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+    return ""
+}
+
+proc gate_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match *_ASAP7_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        dict lappend groups [clock_gate_of $pin] $pin
+    }
+    return $groups
+}
+
+set gate_delays 0
+proc delay_gate {gate count} {
+    global clock_delay_buffer gate_delays
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $gate/CLK] \
+            -buffer_name gate_delay_$gate_delays -net_name gate_delay_net_$gate_delays
+        incr gate_delays
+    }
+}
+
+set gate_tolerance 8.0
+set groups [gate_groups]
+if {[dict exists $groups ""]} {
+    set free_mean [mean_arrival [dict get $groups ""]]
+    set step 0.0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set moved 0
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set lag [expr {$free_mean - [mean_arrival $pins]}]
+            if {$lag < $gate_tolerance} continue
+            if {$step == 0.0} {
+                delay_gate $gate 1
+                estimate_parasitics -placement
+                set step [expr {max(5.0, $lag - ($free_mean - [mean_arrival $pins]))}]
+                set lag [expr {$free_mean - [mean_arrival $pins]}]
+            }
+            set count [expr {int(round($lag / $step))}]
+            if {$count > 0} {
+                delay_gate $gate $count
+                incr moved $count
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "gated branches, pass %d: %d buffers at %.1f ps each" $pass $moved $step]
+        if {!$moved} break
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Arrival references
 # ----------------------------------------------------------------------------
 # Drivers of a net and of every net below it through tree buffers, so that a
@@ -84,16 +151,17 @@ proc subtree_drivers {net} {
 # Each lead counts from the mean arrival at the registers that the pin's
 # instance exchanges data with, or at every register of the clock for a pin
 # with no such register (an SRAM behind its wrapper's registers).
+set reference_pins [dict create]
 proc pin_reference {iterm clock_name} {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
         return [register_arrival $clock_name]
     }
-    set data_pins {}
-    foreach pin [get_pins [$inst getName]/*] {
-        if {[get_full_name $pin] ne "[$inst getName]/[[$iterm getMTerm] getName]"} { lappend data_pins $pin }
+    global reference_pins
+    if {![dict exists $reference_pins [$inst getName]]} {
+        dict set reference_pins [$inst getName] [block_clock_pins $inst]
     }
-    return [mean_arrival [boundary_clock_pins $data_pins]]
+    return [mean_arrival [dict get $reference_pins [$inst getName]]]
 }
 
 proc port_loads {net} {
@@ -130,7 +198,7 @@ foreach clock [all_clocks] {
     set added 0
     while {$added < 40 && [shortfall $name $port_net $root_branch] > 0} {
         insert_buffer -buffer_cell $clock_delay_buffer -net [$port_net getName] -load_pins $loads \
-            -buffer_name ${name}_root_delay_$added
+            -buffer_name ${name}_root_delay_$added -net_name ${name}_root_delay_net_$added
         set loads [get_pins ${name}_root_delay_$added/A]
         estimate_parasitics -placement
         incr added
@@ -142,36 +210,52 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 # Macro clock pins back on the tree
 # ----------------------------------------------------------------------------
-# Each pin goes on the nearest tree net whose driver's slow-corner arrival is
-# its lead ahead of its reference, or on the port's net when no net is early
-# enough.
+# Each pin goes on the tree net nearby whose arrival at the pin itself comes
+# nearest its lead ahead of its reference, or on the port's net when no net
+# is early enough. The few nets whose drivers come nearest are tried in turn
+# and measured, since the wire to the pin adds its own delay.
+proc pin_arrival {iterm} {
+    estimate_parasitics -placement
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
 set port_pins {}
 foreach entry $early_pins {
     lassign $entry iterm root_name clock_name lead
-    set inst [$iterm getInst]
     set root_net [$block findNet $root_name]
     set target [expr {[pin_reference $iterm $clock_name] - $lead}]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_cost 1e30
-    foreach driver [subtree_drivers $root_net] {
-        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set arrival [get_property $pin arrival_max_rise]
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        # one picosecond a micron of wire, against the arrival error
-        set cost [expr {abs($arrival + $distance - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $driver
-        }
-    }
     if {$target < $root_branch} {
         $iterm connect $root_net
         lappend port_pins $iterm
-    } else {
-        $iterm connect [$best getNet]
+        continue
     }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach reach {50 100 200 1000} {
+        set candidates {}
+        foreach driver [subtree_drivers $root_net] {
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set error [expr {$target - [get_property $pin arrival_max_rise]}]
+            if {$error > 0} { lappend candidates [list $error $driver] }
+        }
+        if {[llength $candidates] >= 4} break
+    }
+    set best ""
+    set best_error 1e30
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+        set driver [lindex $candidate 1]
+        $iterm connect [$driver getNet]
+        set error [expr {abs([pin_arrival $iterm] - $target)}]
+        $iterm disconnect
+        if {$error < $best_error} {
+            set best_error $error
+            set best $driver
+        }
+    }
+    if {$best eq ""} { error "no tree net ahead of [[$iterm getInst] getName] by its lead" }
+    $iterm connect [$best getNet]
 }
 estimate_parasitics -placement
 repair_clock_nets
@@ -200,7 +284,7 @@ dict for {name chain} $chain_heads {
     while {$added < 40 && [port_pin_excess $name $port_net] > 10} {
         set driver_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
         insert_buffer -buffer_cell $clock_delay_buffer -net $driver_net -load_pins $loads \
-            -buffer_name ${name}_root_delay_$added
+            -buffer_name ${name}_root_delay_$added -net_name ${name}_root_delay_net_$added
         set loads [get_pins ${name}_root_delay_$added/A]
         estimate_parasitics -placement
         incr added

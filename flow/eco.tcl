@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+define_process_corner -ext_model_index 0 X
 proc extract {out_dir} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

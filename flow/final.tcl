@@ -29,6 +29,7 @@ if {![design_is_routed]} { error "unrouted nets remain" }
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 foreach corner {slow fast} { read_spef -corner $corner $out_dir/final.spef }

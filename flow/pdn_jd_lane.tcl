@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Turned R270, the SRAMs' M4 supply bars run north-south beside the M5 straps,
 # so the M6 straps take them down by stacked vias.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1 1 1 1}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

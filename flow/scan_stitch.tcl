@@ -54,6 +54,30 @@ proc source_flop {flop} {
     return ""
 }
 
+# Drivers of a net, and of their inputs while nothing else reads them
+proc remove_drivers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            if {[llength [$input getBTerms]]} continue
+            set readers 0
+            foreach other [$input getITerms] {
+                if {[$other isInputSignal]} { incr readers }
+            }
+            if {!$readers} {
+                remove_drivers $input
+                odb::dbNet_destroy $input
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
@@ -133,9 +157,15 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
         }
 
         # Output buffer on its own net to the port
+        # The RTL ties each scan output low. The tie cells go, so that the
+        # port's net keeps a single driver, the chain's output buffer.
         set port [$block findBTerm "scan_out\[$chain\]"]
-        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-        $port connect $port_net
+        set port_net [$port getNet]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+            $port connect $port_net
+        }
+        remove_drivers $port_net
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net

@@ -6,9 +6,9 @@
 set lane_height   72.36
 set core_margin   0.54
 set utilization   0.53
-set macro_halo    2.0
+set macro_halo    1.0
 set sram_gap      1.08
-set pin_channel   18.0
+set pin_channel   20.0
 set min_row_width 14.0
 set pin_band      4.0
 set macro_orient  {fakeram_256x64 {R0 MY} fakeram7_64x256 MY}

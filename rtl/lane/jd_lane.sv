@@ -141,9 +141,11 @@ module jd_lane #(
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ext_valid <= 1'b0;
+      ext_last  <= 1'b0;
     end
     else if (ext_write) begin
       ext_valid <= 1'b1;
+      ext_last  <= ext_word[64];
     end
     else if (ext_ready) begin
       ext_valid <= 1'b0;
@@ -158,7 +160,6 @@ module jd_lane #(
   );
 
   always_ff @(posedge ext_clock) begin
-    ext_last <= ext_word[64];
     ext_data <= ext_word[63:0];
   end
 

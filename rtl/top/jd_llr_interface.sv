@@ -170,9 +170,20 @@ module jd_llr_interface (
   always_ff @(posedge out_clock) begin
     if (header_load) begin
       llr_out_data <= header;
-      llr_out_last <= 1'b0;
     end else begin
       llr_out_data <= ext_data[lane];
+    end
+  end
+
+  // The last flag is a control output, so it leaves reset known
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      llr_out_last <= 1'b0;
+    end
+    else if (header_load) begin
+      llr_out_last <= 1'b0;
+    end
+    else if (word_load) begin
       llr_out_last <= ext_last[lane];
     end
   end
