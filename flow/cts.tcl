@@ -210,16 +210,16 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 # Macro clock pins back on the tree
 # ----------------------------------------------------------------------------
-# Each pin goes on the tree net nearby whose arrival at the pin itself comes
-# nearest its lead ahead of its reference, or on the port's net when no net
-# is early enough. The few nets whose drivers come nearest are tried in turn
-# and measured, since the wire to the pin adds its own delay.
+# Each pin goes on the nearest tree net whose driver arrives ahead of the
+# pin's target, that is its lead ahead of its reference, by at most 150 ps,
+# or on the port's net when no net is early enough. Delay buffers ahead of
+# the pin then bring its measured arrival within 10 ps of the target.
 proc pin_arrival {iterm} {
-    estimate_parasitics -placement
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
 set port_pins {}
+set pin_delays 0
 foreach entry $early_pins {
     lassign $entry iterm root_name clock_name lead
     set root_net [$block findNet $root_name]
@@ -230,32 +230,29 @@ foreach entry $early_pins {
         continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach reach {50 100 200 1000} {
-        set candidates {}
-        foreach driver [subtree_drivers $root_net] {
-            lassign [$driver getAvgXY] found x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$distance > $reach} continue
-            set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set error [expr {$target - [get_property $pin arrival_max_rise]}]
-            if {$error > 0} { lappend candidates [list $error $driver] }
-        }
-        if {[llength $candidates] >= 4} break
-    }
     set best ""
-    set best_error 1e30
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
-        set driver [lindex $candidate 1]
-        $iterm connect [$driver getNet]
-        set error [expr {abs([pin_arrival $iterm] - $target)}]
-        $iterm disconnect
-        if {$error < $best_error} {
-            set best_error $error
+    set best_distance 1e30
+    foreach driver [subtree_drivers $root_net] {
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set ahead [expr {$target - [get_property $pin arrival_max_rise]}]
+        if {$ahead < 10 || $ahead > 150} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
             set best $driver
         }
     }
     if {$best eq ""} { error "no tree net ahead of [[$iterm getInst] getName] by its lead" }
     $iterm connect [$best getNet]
+    estimate_parasitics -placement
+    for {set count 0} {$count < 12 && [pin_arrival $iterm] < $target - 10} {incr count} {
+        insert_buffer -buffer_cell $clock_delay_buffer \
+            -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+            -buffer_name pin_delay_$pin_delays -net_name pin_delay_net_$pin_delays
+        incr pin_delays
+        estimate_parasitics -placement
+    }
 }
 estimate_parasitics -placement
 repair_clock_nets

@@ -49,7 +49,7 @@ set hold_margin     11
 set setup_margin    0
 
 # Routing
-set route_adjustment 0.25
+set route_adjustment 0.15
 
 # Final
 # Data ports whose registers set the insertion that the top balances against
