@@ -97,12 +97,17 @@ still missing says so.
      - serious
      - The top's tree is balanced to the routed lanes' insertion delay,
        with SRAM clock pins about 30 ps early.
-     - not yet covered: flat timing and hold-buffer share after routing
+     - not yet covered: flat timing and the hold-buffer share need the
+       routed top; the top's tree, which hangs each lane's clock pin at
+       the lane's insertion ahead of the top's boundary registers, was
+       tried only on the lane's clock-tree views
    * - R12
      - Base repair to 120 ps leaves too many nets over the ECO's 90 ps.
      - serious
      - Base repair to 90 ps slew and 11 ps hold over the uncertainty.
-     - not yet covered: ECO-target count on each routed database
+     - base repair at 90 ps and 11 ps in the clock-tree, global-route and
+       ECO stages; the ECO-target count of the routed databases is not yet
+       run
    * - R13
      - A packed fill word of 960 bits would cross the middle channel.
      - serious

@@ -42,13 +42,15 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 10
 
 # New, moved and resized cells lose the wires of their nets, which are then
-# routed again. Unchanged cells are locked through legalization.
+# routed again. Unchanged cells are locked through legalization. The repair
+# runs outside an incremental global route, so guides are made afresh for
+# every net and the router keeps the wires it still has.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,10 +81,10 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 global_connect
 
 if {$changed} {
+    global_route -congestion_report_file $out_dir/congestion.rpt
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1

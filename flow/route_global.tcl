@@ -27,10 +27,11 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# Hold is left to the ECO stage on extracted parasitics. Hold repair inside
+# the incremental global route made no progress in 20 minutes on the lane.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 global_connect

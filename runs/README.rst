@@ -68,6 +68,44 @@ marks a figure that the run did not measure.
      - -
      - -
      - 116,077 core
+   * - r06
+     - jd_lane
+     - global route, pin access (stopped)
+     - +14.2
+     - 0.0
+     - -
+     - -
+     - -
+     - 12,235 design
+   * - r07
+     - jd_lane
+     - clock tree
+     - +3.8
+     - 0.0
+     - +9.4
+     - -
+     - -
+     - 5,509 hold buffers
+   * - r08
+     - jd_top
+     - detailed placement
+     - +32.1
+     - 0.0
+     - -
+     - -
+     - -
+     - 92,792 design, 61%
+   * - r09
+     - jd_lane
+     - global route, repair (stopped)
+     - -155.2, +0.4 repaired
+     - -
+     - -80.2
+     - 0
+     - -
+     - 9,248 cells at the clock tree
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
-``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``.
+``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
+``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
+``r08_top_placement.rst``, ``r09_lane_routing.rst``.

@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Placed lane](runs/pictures/jd_lane_placed_small.png)
+![Placed top](runs/pictures/jd_top_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -19,39 +19,51 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, both
-testbenches, the constraints and the flow through placement are in place,
-and the lane is placed at its timing target. The top is synthesized and its
-constraints pass the early sign-off checks, but it is not placed yet. Clock
-trees, routing, GDS, the hold-and-slew ECO and the whole sign-off run have
-not been done. The table below gives each target against the
-measured result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)).
+testbenches, the constraints, an own flow from synthesis through clock
+tree, routing, an ECO stage and fill to GDS, and the project's own checks
+are in place. The lane has been taken through its clock tree and global route; its detailed route, ECO stage and GDS were not reached. The top is placed on its 480 by 320 um outline
+from committed files; its clock tree, routing and GDS, which need the
+routed lane's views, were not reached, and no whole sign-off run of either
+level has finished. The table below gives each target against the measured
+result, with the run that measured it (runs are recorded in
+[runs/](runs/README.rst)). Figures from runs with 8 or 12 threads repeat
+exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | WNS 0.0 ps after detailed placement, ideal clocks (worst path +2.9 ps, add-compare-select loop +9.1 ps) | r02 (RTL 12163e9) |
-| Core and front-end clocks, top | 900 and 491.52 MHz | not measured: the top's floorplan must be derived again for the lane's size (see below) | - |
-| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 8ec959e (RTL 12163e9) |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -155.2 ps on global-route parasitics, +0.4 ps after setup repair there | r07, r09 |
+| Hold, lane | >= 0 with 11 ps of margin in the flow | +9.4 ps after the clock tree; -80.2 ps on global-route parasitics, left to the ECO stage | r07, r09 |
+| Hold buffers | under 10% of cell area | lane 4.3% (5,509 cells) on the clock-tree database | own check, r09 |
+| SRAM clock pins | about 30 ps ahead of the registers | lane -36.3 to +35.5 ps | own check, r09 |
+| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 65 at SS and 2 at FF against 2,124, on the clock-tree database | own check, r09 |
+| Routing | lane M1 to M6, top to M7 | lane global route with no overflow at a derating of 0.15; detailed route not reached | r09 |
+| Core clock at SS, top | 900 MHz, WNS >= 0 | worst slack +32.1 ps after detailed placement, ideal clocks | r08 (commit 4aa1b24) |
+| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
-| Lane cells | about 26,000 | 51,206 synthesized at `MULTIPLIERS` = 8 (47,550 at 6) | r01 |
-| Top's own cells | about 16,000 | 26,677 synthesized | CI run of 8ec959e |
-| SLVT share | at most 32% of cells | lane 11.5% placed, top 9.6% synthesized | r02, CI run of 8ec959e |
-| Lane utilization | 53% | outline from 53.0%, 56.6% after global placement | CI run of 8ec959e |
-| Lane routing layers | M1 to M6 | signal layers M2 to M6 set, not routed | same run |
-| Scan | full scan, chains stitched | lane: 2 chains of 3,827 flops stitched by location | same run |
-| Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | same run |
-| Bench, coverage, mutants | pass | pass at both levels (lane 29 of 30 and 18 of 20, top 27 of 30 and 18 of 20; lines 99.5% and 98.9%, branches 98.6% and 96.6%) | same run, r04 |
-| Hold buffers, clock slew 60 ps, max transition 120 ps, IR drop, channels, top outline, keep-out, DRC, LVS | as specified | not measured: clock tree, routing and GDS not done | - |
+| Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
+| Top's own cells | about 16,000 | 26,649 synthesized; 88,800 placed with 45,464 long-wire buffers | same run, r08 |
+| SLVT share | at most 32% of cells | lane 10.6% placed, top 13.7% placed | r07, r08 |
+| Lane utilization | 53% | outline from 53.0%, 56.0% after global placement | CI run of 1950cbd |
+| Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.50), channels 8.68 and 11.0 um, keep-out with no cells and no M1 to M4 | r08, check of the placed top |
+| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains; shift simulation passes on the placed lane | CI run of 1950cbd, own check |
+| Reset | no control output unknown after reset | four-state simulation passes on the placed lane netlist | own check (commit 4aa1b24) |
+| Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
+| Bench, coverage, mutants | pass | pass at both levels (lines 99.5% and 98.9%, branches 98.6% and 96.6%) | same run, r04 |
+| Clock skew at the lane boundary, flat timing, IR drop, DRC, LVS | as specified | not measured: the top's clock tree and routing and the whole sign-off runs were not reached | - |
 
-The lane is about twice and the top about 1.7 times its planned cell count. The
-plan's figures were estimates, and the RTL implements the specified
+The lane is about twice and the top about 1.7 times its planned cell count.
+The plan's figures were estimates, and the RTL implements the specified
 function without padding. Six multipliers would save about 3,700 cells a
-lane but double the correlation time, so eight are kept. Because of the
-lane's size (about 290 by 63 um at 53%), the planned top outline of 420 by
-280 um no longer holds four lanes west of the keep-out. A trial outline of
-480 by 320 um placed both levels with positive slack (runs/r05), but its
-settings are not committed yet, so the top is not placed from committed
-files. Open items are listed in `signoff/pending`.
+lane but double the correlation time, so eight are kept. Open items are
+listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4aa1b24, after the four-state reset check found
+`ext_last` and `llr_out_last` unknown after reset. Later RTL changes need a
+reason from a report, a review or a failing test. The lane's utilization of
+53% gives a lane of 250.34 by 72.36 um, and the top's outline is 480 by 320
+um (plan, section 7.2).
 
 ## Layout of the repository
 
@@ -59,9 +71,10 @@ files. Open items are listed in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers in `rtl/common/`, own SRAM models in `rtl/models/` |
 | `model/` | bit-exact reference model, its tests and the case generator |
-| `tb/`, `tests/` | testbenches, generated cases, SRAM write-over-write tests |
+| `tb/`, `tests/` | testbenches, generated cases, SRAM write-over-write tests, scan shift and reset benches |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/`, `scripts/` | Yosys and OpenROAD scripts, one a stage, and the floorplan check |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
+| `scripts/`, `mk/` | the project's own checks and their make targets |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface and review |
 | `runs/` | run table, run records, layout pictures |
@@ -70,8 +83,9 @@ files. Open items are listed in `signoff/pending`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its `SIGNOFF PASS` counts as signed off. It also
-needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Python 3 with NumPy,
-and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
+KLayout, Python 3 with NumPy, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Test command
 
@@ -83,4 +97,6 @@ This runs the model tests, the SRAM write-over-write tests, the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels,
 the lane's flow through global placement with its stage checks, the
 floorplan check and its planted fault, and `signoff run --early` on both
-levels. `make flow` builds both levels through detailed placement.
+levels. `make flow` builds both levels to GDS, and `make signoff` builds
+them and runs the whole sign-off of each level and the own checks (scan
+shift, reset, routed-layout targets, flat timing).
