@@ -58,3 +58,24 @@ part of the flow's results:
 The pin placement was changed after this trial to pad each macro pin with
 measured delay buffers (r07). The top's clock tree, routing and GDS from
 committed files need the routed lane's views and were not run.
+
+Own checks on the placed top
+----------------------------
+
+``make check-layout-top LAYOUT_DB_jd_top=build/jd_top/place_detail/jd_top.odb``
+with the placed lane's views. The clock, boundary-skew and ECO-target
+lines fail because the database has no clock tree yet.
+
+.. code-block:: text
+
+   outline aspect             480.0 x 320.0 um, 1.500                      PASS
+   lane channels              10.78 um widest (u_lane2 to u_lane1)         PASS
+   keep-out                   0 cells, 0 nets, 0 supply nets, 0 pins       PASS
+   SLVT share                 15.4%, 12199 of 79033 cells                  PASS
+   routed database            no routed net, parasitics estimated          FAIL
+
+The scan shift simulation passes through all twelve chains of the placed
+top with the placed lane linked in (chains of 2,382, 2,382, 2,383 and
+1,128 flops and eight lane chains of 3,827), and the four-state reset
+simulation finds none of the top's five control outputs unknown after
+reset.
