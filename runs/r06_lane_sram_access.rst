@@ -58,5 +58,10 @@ SLVT share of cells          -             12.9%
 pins without access          2 to 3        0 in the scratch session
 ===========================  ============  ============
 
-Figures are from detailed placement with ideal clocks. Whether the upright
-macros route cleanly is for the next global and detailed route.
+Figures are from detailed placement with ideal clocks. The channels first
+held no rows, since 18 um less two 2 um halos left rows just short of the
+14 um that a row needs for its taps. With 1 um halos and 20 um channels the
+channels hold rows, and the placement that the clock tree and routing
+started from (with the RTL of 4aa1b24) met timing at +6.8 ps with 65,413
+cells, 10.6% of them SLVT. Global route then found an access point for
+every SRAM pin (r09).

@@ -31,13 +31,13 @@ exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps, top +32.1 ps after detailed placement | r06, r08 (commit 4aa1b24) |
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -155.2 ps on global-route parasitics, +0.4 ps after setup repair there | r07, r09 |
 | Hold, lane | >= 0 with 11 ps of margin in the flow | +9.4 ps after the clock tree; -80.2 ps on global-route parasitics, left to the ECO stage | r07, r09 |
 | Hold buffers | under 10% of cell area | lane 4.3% (5,509 cells) on the clock-tree database | own check, r09 |
 | SRAM clock pins | about 30 ps ahead of the registers | lane -36.3 to +35.5 ps | own check, r09 |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 65 at SS and 2 at FF against 2,124, on the clock-tree database | own check, r09 |
 | Routing | lane M1 to M6, top to M7 | lane global route with no overflow at a derating of 0.15; detailed route not reached | r09 |
-| Core clock at SS, top | 900 MHz, WNS >= 0 | worst slack +32.1 ps after detailed placement, ideal clocks | r08 (commit 4aa1b24) |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
