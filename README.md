@@ -21,8 +21,9 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The RTL, the reference model, both
 testbenches, the constraints, an own flow from synthesis through clock
 tree, routing, an ECO stage and fill to GDS, and the project's own checks
-are in place. The lane has been taken through its clock tree and global route; its detailed route, ECO stage and GDS were not reached. The top is placed on its 480 by 320 um outline
-from committed files; its clock tree, routing and GDS, which need the
+are in place. The lane has been taken through its clock tree and global
+route, and its detailed route, ECO stage and GDS were not reached. The top
+is placed on its 480 by 320 um outline from committed files; its clock tree, routing and GDS, which need the
 routed lane's views, were not reached, and no whole sign-off run of either
 level has finished. The table below gives each target against the measured
 result, with the run that measured it (runs are recorded in
@@ -42,13 +43,13 @@ exactly only at that thread count.
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,649 synthesized; 88,800 placed with 45,464 long-wire buffers | same run, r08 |
-| SLVT share | at most 32% of cells | lane 10.6% placed, top 13.7% placed | r07, r08 |
+| SLVT share | at most 32% of cells | lane 10.6% placed, top 13.7% placed | r06, r08 |
 | Lane utilization | 53% | outline from 53.0%, 56.0% after global placement | CI run of 1950cbd |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.50), channels 8.68 and 11.0 um, keep-out with no cells and no M1 to M4 | r08, check of the placed top |
-| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains; shift simulation passes on the placed lane | CI run of 1950cbd, own check |
-| Reset | no control output unknown after reset | four-state simulation passes on the placed lane netlist | own check (commit 4aa1b24) |
+| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of the placed netlists | CI run of 1950cbd, own check (commit 4aa1b24) |
+| Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels | own check (commit 4aa1b24) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
-| Bench, coverage, mutants | pass | pass at both levels (lines 99.5% and 98.9%, branches 98.6% and 96.6%) | same run, r04 |
+| Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Clock skew at the lane boundary, flat timing, IR drop, DRC, LVS | as specified | not measured: the top's clock tree and routing and the whole sign-off runs were not reached | - |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
