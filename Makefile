@@ -57,7 +57,8 @@ endef
 # Stages of one level
 # ============================================================================
 # $(1) level, $(2) block views for the stages through placement, $(3) block
-# views for the clock tree onward
+# views for the clock tree and routing, $(4) block layouts, $(5) block views
+# for the ECO and final stages
 stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(abspath $(2))" BLOCK_INSERTION="$(abspath $(INSERTION_$(1)))"
 
 # OpenROAD reads its command file as it goes, so a script edited during a run
@@ -113,11 +114,18 @@ $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../place_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/cts) > cts.log 2>&1 || { tail -20 cts.log; false; }
 
-$$($(1)_DIR)/route_global/inputs.sha256: $$($(1)_DIR)/cts/$(1).odb flow/route_global.tcl \
+$$($(1)_DIR)/repair_global/inputs.sha256: $$($(1)_DIR)/cts/$(1).odb flow/repair_global.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/repair_global/$(1).odb: $$($(1)_DIR)/repair_global/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../cts/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/repair_global) > repair_global.log 2>&1 || { tail -20 repair_global.log; false; }
+
+$$($(1)_DIR)/route_global/inputs.sha256: $$($(1)_DIR)/repair_global/$(1).odb flow/route_global.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
 	$$(stamp)
 $$($(1)_DIR)/route_global/$(1).odb: $$($(1)_DIR)/route_global/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../cts/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../repair_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/route_global) > route_global.log 2>&1 || { tail -20 route_global.log; false; }
 
 $$($(1)_DIR)/route_detail/inputs.sha256: $$($(1)_DIR)/route_global/$(1).odb flow/route_detail.tcl \
@@ -128,17 +136,17 @@ $$($(1)_DIR)/route_detail/$(1).odb: $$($(1)_DIR)/route_detail/inputs.sha256
 	    $$(call run_tcl,flow/route_detail) > route_detail.log 2>&1 || { tail -20 route_detail.log; false; }
 
 $$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl \
-	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/eco) > eco.log 2>&1 || { tail -20 eco.log; false; }
 
 $$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/eco/$(1).odb flow/final.tcl flow/clock.tcl \
-	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) FORCE
+	    flow/boundary.tcl flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/final) > final.log 2>&1 || { tail -20 final.log; false; }
 
 # The layout is streamed with the kit's cells and the blocks' own GDS. The
@@ -146,7 +154,7 @@ $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha256
 $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
 	cd $$(@D) && $$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
-	    --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) $$(filter %.lef,$$(abspath $(3)))
+	    --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) $$(filter %.lef,$$(abspath $(5)))
 	cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
 	    -rd in_files="$$(CELL_GDS) $$(abspath $(4))" -rd seal_file="" -rd out_file=final.gds.new \
 	    -rd tech_file=klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
@@ -154,8 +162,9 @@ $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
 	mv $$@.new $$@
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
-.PHONY: $(1)-cts $(1)-route-global $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:          $$($(1)_DIR)/cts/$(1).odb
+$(1)-repair-global: $$($(1)_DIR)/repair_global/$(1).odb
 $(1)-route-global: $$($(1)_DIR)/route_global/$(1).odb
 $(1)-route:        $$($(1)_DIR)/route_detail/$(1).odb
 $(1)-eco:          $$($(1)_DIR)/eco/$(1).odb
@@ -182,10 +191,12 @@ PYTHON_EXE ?= python3
 # ============================================================================
 # Lane
 # ============================================================================
-$(eval $(call level_stages,jd_lane,,,))
+$(eval $(call level_stages,jd_lane,,,,))
 
-# Views of the placed lane serve the top through placement, and views of the
-# routed lane from its clock tree on. Each corner's view is written in a
+# Views of the placed lane serve the top through placement, views of the
+# lane's clock-tree database its clock tree and routing, so that the top is
+# built while the lane routes, and views of the final lane its ECO and final
+# stages, where boundary timing is judged. Each corner's view is written in a
 # session of its own.
 define lane_views
 $(BUILD)/jd_lane/$(1)/inputs.sha256: $(2) flow/views.tcl $(SDC_jd_lane) $(COMMON) FORCE
@@ -199,9 +210,24 @@ $(BUILD)/jd_lane/$(1)/jd_lane_typical.lib &: $(BUILD)/jd_lane/$(1)/inputs.sha256
 endef
 
 $(eval $(call lane_views,views_placed,$(BUILD)/jd_lane/place_detail/jd_lane.odb))
+$(eval $(call lane_views,views_cts,$(BUILD)/jd_lane/cts/jd_lane.odb))
 $(eval $(call lane_views,views,$(BUILD)/jd_lane/final/final.odb))
 
+# The lane's port-register insertion on its clock-tree database, one corner a
+# session
+$(BUILD)/jd_lane/views_cts/insertion.sha256: $(BUILD)/jd_lane/cts/jd_lane.odb flow/insertion.tcl \
+	    flow/boundary.tcl flow/clock.tcl flow/settings_jd_lane.tcl $(SDC_jd_lane) $(COMMON) FORCE
+	$(stamp)
+$(BUILD)/jd_lane/views_cts/insertion.txt: $(BUILD)/jd_lane/views_cts/insertion.sha256
+	cd $(@D) && for corner in slow fast; do \
+	    DESIGN=jd_lane OUT_DIR=. IN_DB=$(abspath $(BUILD)/jd_lane/cts/jd_lane.odb) \
+	    SDC=$(abspath $(SDC_jd_lane)) CORNER=$$corner \
+	    $(call run_tcl,flow/insertion) > insertion_$$corner.log 2>&1 || { tail -20 insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/insertion_slow.txt $(@D)/insertion_fast.txt > $@
+
 LANE_PLACED_VIEWS := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views_placed/$(file))
+LANE_CTS_VIEWS    := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views_cts/$(file))
 LANE_VIEWS        := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views/$(file))
 LANE_TYPICAL      := $(BUILD)/jd_lane/views/jd_lane_typical.lib
 
@@ -212,11 +238,12 @@ lane: jd_lane-gds jd_lane-views
 # ============================================================================
 # Top
 # ============================================================================
-# The top's tree leads each lane's clock pin by the routed lane's insertion.
-INSERTION_jd_top := $(BUILD)/jd_lane/final/insertion.txt
-$(INSERTION_jd_top): $(BUILD)/jd_lane/final/final.odb ;
+# The top's tree leads each lane's clock pin by the lane's insertion. The
+# lane's routing does not touch its tree, and the final lane's insertion is
+# written by its final stage for comparison.
+INSERTION_jd_top := $(BUILD)/jd_lane/views_cts/insertion.txt
 
-$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds))
+$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_CTS_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
 top: jd_top-gds
 
 flow: lane top

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/boundary.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
 
@@ -47,25 +48,7 @@ report_clock_latency -digits 1 >> $out_dir/clock.rpt
 # Insertion from each clock port to the mean of the port registers, late at
 # the slow corner and early at the fast one, for the level above to balance
 # its own boundary registers against
-set insertion [open $out_dir/insertion.txt w]
-set port_registers [boundary_clock_pins [get_ports $boundary_ports]]
-foreach clock [all_clocks] {
-    set name [get_full_name $clock]
-    set port_loads {}
-    foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-    }
-    set clock_pins {}
-    foreach pin $port_registers {
-        if {$name in [lmap found [get_property $pin clocks] { get_full_name $found }]} { lappend clock_pins $pin }
-    }
-    foreach {corner side} {slow max fast min} {
-        set start [tcl::mathfunc::min {*}[lmap pin $port_loads { get_property $pin arrival_${side}_rise }]]
-        puts $insertion [format "%s %s %.1f %d" $name $corner [expr {[mean_arrival $clock_pins $side] - $start}] \
-            [llength $clock_pins]]
-    }
-}
-close $insertion
+write_insertion $out_dir/insertion.txt $boundary_ports {slow fast}
 file delete $out_dir/flavours.rpt
 report_flavours "final" $out_dir/flavours.rpt
 report_design_area
