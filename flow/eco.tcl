@@ -85,9 +85,7 @@ global_connect
 
 if {$changed} {
     global_route -congestion_report_file $out_dir/congestion.rpt
-    lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer -verbose 1
+    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 }
 if {![design_is_routed]} { error "unrouted nets remain" }
 check_placement -verbose

@@ -11,9 +11,7 @@ load_design $::env(IN_DB)
 if {![grt::have_routes]} { error "no global routes in $::env(IN_DB)" }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $out_dir/antennas.rpt

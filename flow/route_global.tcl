@@ -15,10 +15,20 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global route of the repaired placement
 # ----------------------------------------------------------------------------
-# Overflow left after 20 rounds (and 20 more with the clock nets' non-default
-# rules dropped, which the router does by itself) is reported and left to the
-# detailed router, so that a first pass reaches the layout and its sign-off.
-# The congestion report lists each overflowing cell of the grid.
+# The tree's non-default rules (double spacing) are taken off first. Under
+# congestion the router drops them itself, one net for each further 20 rounds,
+# and the lane's tree has 146 such nets. Overflow left after 20 rounds is
+# reported and left to the detailed router, so that a first pass reaches the
+# layout and its sign-off. The congestion report lists each overflowing cell
+# of the grid.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr dropped
+    }
+}
+puts "non-default rules taken off $dropped nets"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
