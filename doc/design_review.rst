@@ -99,8 +99,9 @@ still missing says so.
        with SRAM clock pins about 30 ps early.
      - not yet covered: flat timing and the hold-buffer share need the
        routed top; the top's tree, which hangs each lane's clock pin at
-       the lane's insertion ahead of the top's boundary registers, was
-       tried only on the lane's clock-tree views
+       the lane's insertion ahead of the top's boundary registers, has
+       been built only on the lane's clock-tree views (runs/r11: lane pins
+       3 to 41 ps after their targets), since the lane is not yet routed
    * - R12
      - Base repair to 120 ps leaves too many nets over the ECO's 90 ps.
      - serious
@@ -112,7 +113,10 @@ still missing says so.
      - A packed fill word of 960 bits would cross the middle channel.
      - serious
      - Packing in the hub, so the channel carries the 128-bit beat.
-     - global route of the top (not yet run)
+     - not yet covered: a three-round scratch global route of the top
+       (runs/r11) left 13 to 320 overflow in each 40 um square along the
+       lane column, against up to 13,304 at the lanes' east faces; the top
+       has not been routed clean
    * - R14
      - The top's own area had no power grid.
      - minor

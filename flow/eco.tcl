@@ -84,7 +84,7 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 global_connect
 
 if {$changed} {
-    global_route -congestion_report_file $out_dir/congestion.rpt
+    global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -congestion_iterations 20
     detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 }
 if {![design_is_routed]} { error "unrouted nets remain" }

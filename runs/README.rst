@@ -105,7 +105,27 @@ marks a figure that the run did not measure.
      - -
      - 9,248 cells at the clock tree
 
+   * - r10
+     - jd_lane
+     - global route of the repaired placement, detailed route (stopped)
+     - +0.4 after repair
+     - 0.0
+     - -78.3
+     - 4,617, in the south-east corner
+     - see record
+     - 13,097 design, 74%
+   * - r11
+     - jd_top
+     - clock tree, global route (stopped)
+     - -18.4
+     - -354.5
+     - +4.6
+     - 118,823 after 3 rounds (scratch)
+     - -
+     - 107,876 cells, 16,832 hold buffers
+
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
-``r08_top_placement.rst``, ``r09_lane_routing.rst``.
+``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
+``r11_top_clock_tree.rst``. Pictures are in ``pictures/``.

@@ -66,12 +66,82 @@ the north end of the same column. A lower derating adds capacity on every
 layer and does not relieve that corner, which is why 0.10 did not converge
 either.
 
-The cause is the pin placement, and the fix is to spread the east pins over
-the whole face, so that the port registers spread with them. That needs a
-new placement of the lane and was not made in this run.
+Cause: hold buffers on the input ports
+--------------------------------------
+
+The crowding in that corner is made of hold buffers. Of the 5,509 hold
+buffers that the clock-tree stage's hold repair inserted (r07), 942 stand in
+the 20 by 24 um at x > 230 um, y < 24 um, and tracing each back through
+other hold buffers to its source gives (scratch script on
+``build/jd_lane/repair_global/jd_lane.odb``):
+
+.. code-block:: text
+
+   hold buffers 5509, in x>230 y<24: 942
+     port:res_data 545
+     port:apr_data 195
+     (flops and others) 202
+
+So 740 of them delay the input ports ``res_data`` (160 bits) and
+``apr_data`` (64 bits) to their port registers, three to four buffers a
+bit. The lane's port budget gives each input a minimum delay of 0 after the
+clock's mean arrival, so every input bit needs the register's hold time,
+the 5 ps hold uncertainty and the flow's 11 ps margin in wire and buffers,
+and hold repair builds those chains next to the pins. This is the port
+over-repair already seen in r07, now found to be what stops the route.
+
+A trial with the east pins held 4 tracks apart (``-min_distance 4`` in a
+scratch worktree, ``make jd_lane-route-global NUM_THREADS=6`` from
+synthesis) spread the pins over the whole face (``res_data`` from y = 0.7
+to 71.0 um, ``cor_data`` 1.2 to 69.6 um), but 398 hold buffers still
+gathered at x > 240 um, y < 16 um, and the route of the repaired placement
+ended with 2,222 overflow, 2,175 of it in that corner:
+
+.. code-block:: text
+
+   M2              402260        214206           53.25%             7 /  0 / 334
+   M3              536318        330682           61.66%             0 / 13 / 842
+   Total          2151346        924145           42.96%            23 / 22 / 2222
+
+So spreading the pins alone does not cure it, and the pin change was not
+kept. The next step is the input ports' hold: a minimum input delay for
+the lane's inputs that stands for the top's launching register (its
+clock-to-output at the fast corner) rather than 0, given with its reason in
+the lane's constraints and sign-off port entries, and hold buffers spread
+along each port path rather than in chains at the pin.
+
+Detailed route on the overflowing global route
+----------------------------------------------
 
 The stage now takes the tree's non-default rules off first, since the
 router drops them one net for every further 20 iterations under congestion
 and the lane has 146 such nets, and leaves the overflow that remains after
-20 iterations to the detailed router, so that the first pass reaches the
-layout and its sign-off.
+20 iterations to the detailed router. With the pins 2 tracks apart, the
+route of the repaired placement ended with 4,617 overflow:
+
+.. code-block:: text
+
+   M2              402200        217571           54.10%            14 /  1 / 1321
+   M3              536318        331253           61.76%             1 / 26 / 1153
+   M4              427234        186786           43.72%            13 /  1 / 981
+   M5              452654        119450           26.39%             1 / 24 / 764
+   M6              332880          79358           23.84%             5 /  1 / 398
+   Total          2151286        934418           43.44%            34 / 53 / 4617
+
+Detailed route of it (``route_detail``, 8 threads) started against the
+rule of routing only a clean global route, to learn how the corner behaves
+in the detailed router:
+
+.. code-block:: text
+
+   iteration 0   56815 violations
+   iteration 1   42249 violations
+   iteration 2   41153 violations
+
+DRT_PROGRESS
+
+Not done
+--------
+
+The ECO stage, fill, GDS, the lane's final views and the lane's whole
+sign-off run were not reached in this run.

@@ -96,5 +96,36 @@ Global route
 Global route of this database at a derating of 0.25 (``make
 jd_top-route-global NUM_THREADS=6``) was still removing overflow in its 19th
 round after about 40 minutes, at over three minutes a round, and was stopped
-so that the lane's routing could use the cores. A diagnosis of the top's
-congestion is in r10.
+so that the lane's routing could use the cores.
+
+A scratch route of the same database with the tree's non-default rules
+taken off and three iterations shows where the overflow lies:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1925586        433326           22.50%             9 /  2 / 15019
+   M3             2419044        963726           39.84%             1 / 13 / 68924
+   M4             1859751        351423           18.90%             8 /  2 / 8550
+   M5             1921083        569623           29.65%             1 /  7 / 18343
+   M6             1338919        189086           14.12%             6 /  1 / 3122
+   M7             1338695        156020           11.65%             0 /  5 / 4865
+
+Overflow summed over 40 by 40 um squares (x across, y up; um):
+
+.. code-block:: text
+
+   y\x    0    40    80   120   160   200   240   280   320 ...
+   200   40    15    91   297   306  1758  2324    15     0
+   160   43    13    94   259   255  4077 13304  2952     0
+   120    0    36   170   249   320  3453 12405  2101     0
+    80    0    27   180   318   350  2459  3899    57     0
+
+Almost all of it lies in the strip from x = 200 to 320 um, y = 80 to 240
+um: the lanes' east faces, where each lane's data pins sit, and the top's
+logic next to them around the keep-out. Each lane's pins crowd the lower
+two thirds of its face (r10), and the top's own logic packs against that
+face, so the four lanes' buses and the top's logic meet in about a sixth of
+the die while the rest of the top's layers are under 40% used. Spreading
+each lane's pins over its whole face, as r10 calls for, and keeping the
+top's logic back from the faces are the next steps.

@@ -20,25 +20,29 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The RTL, the reference model, both
 testbenches, the constraints, an own flow from synthesis through clock
-tree, routing, an ECO stage and fill to GDS, and the project's own checks
-are in place. The lane has been taken through its clock tree and global
-route, and its detailed route, ECO stage and GDS were not reached. The top
-is placed on its 480 by 320 um outline from committed files; its clock tree, routing and GDS, which need the
-routed lane's views, were not reached, and no whole sign-off run of either
-level has finished. The table below gives each target against the measured
-result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)). Figures from runs with 8 or 12 threads repeat
+tree, repair on global-route parasitics, routing, an ECO stage and fill to
+GDS, and the project's own checks are in place. Neither level has a GDS
+yet, and no whole sign-off run of either level has been made. The lane's
+global route of its repaired placement overflows in its south-east corner,
+where hold buffers on the `res_data` and `apr_data` inputs crowd
+(runs/r10); detailed route was started on that route to learn the corner's
+behaviour. The top's clock tree was built on the lane's clock-tree views;
+its registers spread over 418 ps and its global route overflows at the
+lanes' east faces (runs/r11). The table below gives each target against the
+measured result, with the run that measured it (runs are recorded in
+[runs/](runs/README.rst)). Figures from runs with 6, 8 or 12 threads repeat
 exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps, top +32.1 ps after detailed placement | r06, r08 (commit 4aa1b24) |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -155.2 ps on global-route parasitics, +0.4 ps after setup repair there | r07, r09 |
-| Hold, lane | >= 0 with 11 ps of margin in the flow | +9.4 ps after the clock tree; -80.2 ps on global-route parasitics, left to the ECO stage | r07, r09 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -155.2 ps on global-route parasitics, +0.4 ps after repair there | r07, r10 |
+| Hold, lane | >= 0 with 11 ps of margin in the flow | +9.4 ps after the clock tree; -78.3 ps on the global route of the repaired placement, left to the ECO stage | r07, r10 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views: lane pins 3 to 41 ps after their targets, top registers 242 to 660 ps (418 ps of skew), -18.4 ps setup and +4.6 ps hold with 16,832 hold buffers | r11 |
 | Hold buffers | under 10% of cell area | lane 4.3% (5,509 cells) on the clock-tree database | own check, r09 |
 | SRAM clock pins | about 30 ps ahead of the registers | lane -36.3 to +35.5 ps | own check, r09 |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 65 at SS and 2 at FF against 2,124, on the clock-tree database | own check, r09 |
-| Routing | lane M1 to M6, top to M7 | lane global route with no overflow at a derating of 0.15; detailed route not reached | r09 |
+| Routing | lane M1 to M6, top to M7 | lane: 4,617 global-route overflow in its south-east corner after repair, detailed route started on it; top: 118,823 overflow after three rounds at the lanes' east faces (scratch) | r10, r11 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
@@ -50,7 +54,7 @@ exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels | own check (commit 4aa1b24) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Clock skew at the lane boundary, flat timing, IR drop, DRC, LVS | as specified | not measured: the top's clock tree and routing and the whole sign-off runs were not reached | - |
+| Clock skew at the lane boundary, flat timing, IR drop, DRC, LVS | as specified | not measured: neither level has a GDS and no whole sign-off run was made | - |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
