@@ -313,6 +313,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+# Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
+# general ban on *xp* cells bars elsewhere. With buffers alone, hold repair
+# built chains of three to four BUFx2 on every lane input bit next to its
+# pin, and 942 of them crowded one corner until global route overflowed
+# there (runs/r10).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

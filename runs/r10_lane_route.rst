@@ -104,11 +104,7 @@ ended with 2,222 overflow, 2,175 of it in that corner:
    Total          2151346        924145           42.96%            23 / 22 / 2222
 
 So spreading the pins alone does not cure it, and the pin change was not
-kept. The next step is the input ports' hold: a minimum input delay for
-the lane's inputs that stands for the top's launching register (its
-clock-to-output at the fast corner) rather than 0, given with its reason in
-the lane's constraints and sign-off port entries, and hold buffers spread
-along each port path rather than in chains at the pin.
+kept. The input ports' hold is what has to change (below).
 
 Detailed route on the overflowing global route
 ----------------------------------------------
@@ -138,7 +134,42 @@ in the detailed router:
    iteration 1   42249 violations
    iteration 2   41153 violations
 
-DRT_PROGRESS
+The third iteration was under way at about 11 minutes an iteration when
+detailed route was stopped, since a converged route of this placement was
+out of reach in the session and the cause had been found (below).
+
+Test of the cause
+-----------------
+
+In a scratch session on the repaired database, the 1,274 hold buffers whose
+chains start at an input port were removed (``remove_buffers`` on the
+listed names), the placement legalized, the tree's non-default rules taken
+off and the design routed globally at the lane's derating of 0.15:
+
+.. code-block:: text
+
+   port hold buffers: 1274
+   [INFO RSZ-0026] Removed 1274 buffers.
+   M2              402200        218049           54.21%             0 /  0 /  0
+   M3              536318        320795           59.81%             0 /  0 /  0
+   M4              427234        160362           37.53%             0 /  0 /  0
+   M5              452654        104937           23.18%             0 /  0 /  0
+   M6              332880          66887           20.09%             0 /  0 /  0
+   Total          2151286        871030           40.49%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:00:39
+
+Without the input ports' hold chains the repaired placement routes with no
+overflow, in 39 seconds. The chains are the cause.
+
+Fix taken
+---------
+
+Hold repair now may use the kit's delay cells HB1xp67 to HB4xp67, which the
+general ban on ``*xp*`` cells had barred, in the clock-tree and ECO stages.
+At FF, RVT, with the smallest load and input slew of the tables, HB4xp67
+(0.102 um2) rises in 33.8 ps and BUFx2 (0.073 um2) in 12.8 ps, so one delay
+cell does the work of two or three buffers in less area. The result is in
+r12.
 
 Not done
 --------
