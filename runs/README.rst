@@ -123,9 +123,18 @@ marks a figure that the run did not measure.
      - 118,823 after 3 rounds (scratch)
      - -
      - 107,876 cells, 16,832 hold buffers
+   * - r12
+     - jd_lane
+     - delay cells for hold; detailed route at 40 violations after 20 iterations (stopped)
+     - -16.7 at global route
+     - -307.5
+     - -51.0
+     - 0
+     - 40 after 20 iterations
+     - 12,986 design, 73%; 1,055 hold buffers
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
-``r11_top_clock_tree.rst``. Pictures are in ``pictures/``.
+``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``. Pictures are in ``pictures/``.

@@ -171,6 +171,10 @@ At FF, RVT, with the smallest load and input slew of the tables, HB4xp67
 cell does the work of two or three buffers in less area. The result is in
 r12.
 
+Picture: ``pictures/jd_lane_repaired.png``, the repaired placement of this
+run (SRAMs upright, west to east: the decision SRAM, the two tap SRAMs, the
+soft-symbol SRAM; the east face carries the data pins).
+
 Not done
 --------
 

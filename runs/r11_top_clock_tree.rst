@@ -24,6 +24,10 @@ lane had not been routed when this tree was built, so this tree stands on
 the clock-tree views, and the pending item ``top_tree_on_routed_lane``
 stays open until it is built again on the routed lane.
 
+Picture: ``pictures/jd_top_clock_tree.png`` (the four lanes in the west
+column, the top's logic and the eight residual SRAMs east of them, the
+keep-out in the middle of the east half).
+
 Macro clock pins
 ----------------
 

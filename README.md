@@ -23,10 +23,11 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place. Neither level has a GDS
 yet, and no whole sign-off run of either level has been made. The lane's
-global route of its repaired placement overflows in its south-east corner,
-where hold buffers on the `res_data` and `apr_data` inputs crowd
-(runs/r10); detailed route was started on that route to learn the corner's
-behaviour. The top's clock tree was built on the lane's clock-tree views;
+global route overflowed in its south-east corner, where chains of hold
+buffers on the `res_data` and `apr_data` inputs crowded (runs/r10); with
+the kit's delay cells allowed for hold, its repaired placement now routes
+globally with no overflow, and detailed route was down to 40 violations
+after 20 iterations, still running, at this writing (runs/r12). The top's clock tree was built on the lane's clock-tree views;
 its registers spread over 418 ps and its global route overflows at the
 lanes' east faces (runs/r11). The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
@@ -36,13 +37,13 @@ exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps, top +32.1 ps after detailed placement | r06, r08 (commit 4aa1b24) |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -155.2 ps on global-route parasitics, +0.4 ps after repair there | r07, r10 |
-| Hold, lane | >= 0 with 11 ps of margin in the flow | +9.4 ps after the clock tree; -78.3 ps on the global route of the repaired placement, left to the ECO stage | r07, r10 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -59.1 ps on global-route parasitics, 0.0 ps after repair there, -16.7 ps on the global route of the repaired placement | r12 |
+| Hold, lane | >= 0 with 11 ps of margin in the flow | +8.5 ps after the clock tree; -51.0 ps on the global route of the repaired placement, left to the ECO stage | r12 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views: lane pins 3 to 41 ps after their targets, top registers 242 to 660 ps (418 ps of skew), -18.4 ps setup and +4.6 ps hold with 16,832 hold buffers | r11 |
-| Hold buffers | under 10% of cell area | lane 4.3% (5,509 cells) on the clock-tree database | own check, r09 |
+| Hold buffers | under 10% of cell area | lane 1,055 cells after the clock tree with delay cells allowed (5,509 with buffers alone, 4.3% of cell area, own check in r09) | r12, r09 |
 | SRAM clock pins | about 30 ps ahead of the registers | lane -36.3 to +35.5 ps | own check, r09 |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 65 at SS and 2 at FF against 2,124, on the clock-tree database | own check, r09 |
-| Routing | lane M1 to M6, top to M7 | lane: 4,617 global-route overflow in its south-east corner after repair, detailed route started on it; top: 118,823 overflow after three rounds at the lanes' east faces (scratch) | r10, r11 |
+| Routing | lane M1 to M6, top to M7 | lane: global route of the repaired placement with no overflow (4,617 before delay cells were allowed for hold), detailed route at 40 violations after 20 iterations and not finished; top: 118,823 overflow after three rounds at the lanes' east faces (scratch) | r12, r10, r11 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
