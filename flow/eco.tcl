@@ -91,7 +91,17 @@ global_connect
 
 if {$changed} {
     global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -congestion_iterations 20
-    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+    # The detailed router can stop on a pin of an untouched net that it finds
+    # no access to (DRT-1231). The nets' wires are then all taken off and
+    # routed again along the guides just made.
+    if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1} message]} {
+        puts "eco: detailed route stopped ($message); every signal net is routed again"
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+    }
 }
 if {![design_is_routed]} { error "unrouted nets remain" }
 check_placement -verbose

@@ -146,6 +146,30 @@ foreach inst $residuals {
     $band setMaxDensity 50
 }
 
+# ----------------------------------------------------------------------------
+# Room for the lanes' buses at their east faces
+# ----------------------------------------------------------------------------
+# Each lane brings some 570 pins out on its east face, and global placement
+# packed the hub registers that they meet against the faces. Global route
+# then overflowed in the 20 um in front of the middle two lanes and spilled
+# into the lanes' blocked area behind them (runs/r13). A band of low
+# density in front of every face keeps the hub's logic back from the pins.
+# The channels between the lanes and the corridor west of them keep their
+# rows for the repeaters of the nets that cross the column, but the placer is
+# kept out of them: at the hub's low density it moved hub registers into the
+# channels, and the nets between neighbouring channels then crossed the
+# lanes' blocked area (runs/r13).
+lassign $face_band face_width face_density
+set column_band [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [[[lindex $lanes 0] getBBox] xMax] [expr {round($core_y1 * $dbu)}]]
+$column_band setMaxDensity $column_density
+foreach inst $lanes {
+    set box [$inst getBBox]
+    set band [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+        [expr {[$box xMax] + int($face_width * $dbu)}] [$box yMax]]
+    $band setMaxDensity $face_density
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_macros
 write_db $out_dir/$design.odb

@@ -13,6 +13,10 @@ set macro_halo      2.0
 set min_row_width   14.0
 set pin_band        4.0
 set keepout         {305.0 148.0 335.0 172.0}
+# Low-density band in front of each lane's east face: width (um), density (%)
+set face_band       {16.0 10}
+# Placement density in the lanes' channels and west corridor (%)
+set column_density  2
 set macro_orient    {fakeram_256x128 R0 jd_lane R0}
 
 # Pins
@@ -28,9 +32,12 @@ set pin_layers_vertical   {M5 M7}
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
-# Placement, with no utilization target for the top's own area
+# Placement, with no utilization target for the top's own area. The hub
+# east of the lanes holds under 5,000 um2 of movable cells before repair in
+# some 55,000 um2 of rows; at a target density of 0.55 the placer packed them
+# against the lanes' faces, where global route then overflowed (runs/r13).
 set utilization     0.0
-set place_density   0.55
+set place_density   0.20
 # Congestion is estimated over bounding boxes, so nets that cross the lane
 # column through its channels read as overflow over the lanes. Placement is
 # not routability driven here.

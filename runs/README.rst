@@ -132,9 +132,19 @@ marks a figure that the run did not measure.
      - 0
      - 40 after 20 iterations
      - 12,986 design, 73%; 1,055 hold buffers
+   * - r13
+     - jd_top
+     - detailed placement, scratch global route of 3 rounds
+     - -6.3
+     - -6.3
+     - -
+     - 1,021 (106,173 in r08)
+     - -
+     - 9,624 cells; 49,896 repair buffers
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
-``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``. Pictures are in ``pictures/``.
+``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
+``r13_top_congestion.rst``. Pictures are in ``pictures/``.
