@@ -259,7 +259,8 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # Pins on a port's net are trimmed against their measured arrival: the chain
-# grows while they arrive more than 10 ps after their targets on average.
+# grows while they arrive more than 10 ps after their targets on average,
+# also for a clock that needed no root delay for its leads.
 proc port_pin_excess {clock port_net} {
     global early_pins port_pins
     set sum 0.0
@@ -277,7 +278,6 @@ proc port_pin_excess {clock port_net} {
 
 dict for {name chain} $chain_heads {
     lassign $chain port_net loads added
-    if {!$added} continue
     while {$added < 40 && [port_pin_excess $name $port_net] > 10} {
         set driver_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
         insert_buffer -buffer_cell $clock_delay_buffer -net $driver_net -load_pins $loads \

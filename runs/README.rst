@@ -140,7 +140,7 @@ marks a figure that the run did not measure.
      - -
      - 1,021 (106,173 in r08)
      - -
-     - 9,624 cells; 49,896 repair buffers
+     - 9,624 of cells; 49,896 repair buffers
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
