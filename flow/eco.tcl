@@ -36,13 +36,24 @@ proc report_state {title} {
 extract $out_dir
 report_state "routed"
 
+# Each instance's place and master, and each net's pins, before the repair
+proc instance_state {inst} {
+    list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
+}
 set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+foreach inst [$block getInsts] { dict set before [$inst getName] [instance_state $inst] }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
@@ -53,15 +64,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 10
 
-# New, moved and resized cells lose the wires of their nets, which are then
-# routed again. Unchanged cells are locked through legalization. The repair
-# runs outside an incremental global route, so guides are made afresh for
-# every net and the router keeps the wires it still has.
+# Unchanged cells are locked through legalization, so that only new and
+# resized cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
@@ -70,12 +79,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
+# Nets whose pins changed (a buffer put in or taken out, pins swapped) or
+# whose cells are new, resized, moved or turned are counted for the report.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -83,25 +93,31 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets changed"
 global_connect
 
-if {$changed} {
-    global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -congestion_iterations 20
-    # The detailed router can stop on a pin of an untouched net that it finds
-    # no access to (DRT-1231). The nets' wires are then all taken off and
-    # routed again along the guides just made.
-    if {[catch {detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1} message]} {
-        puts "eco: detailed route stopped ($message); every signal net is routed again"
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+# The block is routed again from its global route. The detailed router broke
+# down on a routed block whose changed nets alone had lost their wires: with
+# a fresh global route it reported guides that missed pins and broken wires
+# and crashed, and with the repair inside an incremental global route its
+# first round rose to 2.5 million violations before it crashed (runs/r14).
+if {$changed || [dict size $touched]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    pin_access
+    global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -congestion_iterations 20 -verbose
+    detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 if {![design_is_routed]} { error "unrouted nets remain" }
 check_placement -verbose
