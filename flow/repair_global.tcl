@@ -19,7 +19,19 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
-global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+# A level whose settings set repair_route_relaxed takes the tree's
+# non-default rules off before this route, as the route stage does, and
+# leaves overflow after 20 rounds to that stage. On the top the router
+# otherwise ran 50 rounds without clearing its overflow, dropped one rule and
+# began 50 more (runs/r15).
+set route_options {}
+if {[info exists repair_route_relaxed] && $repair_route_relaxed} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+    set route_options {-allow_congestion -congestion_iterations 20}
+}
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -65,6 +65,9 @@ set setup_margin    0
 
 # Routing
 set route_adjustment 0.25
+# The repair stage's route drops the tree's non-default rules and leaves
+# residual overflow to the route stage
+set repair_route_relaxed 1
 
 # Final
 set boundary_ports {chip_* sig_* llr_*}

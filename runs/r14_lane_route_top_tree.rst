@@ -40,13 +40,22 @@ The first ECO run (``make jd_lane-eco NUM_THREADS=12``) repaired slew
 (448 buffers on 359 nets), setup (25 endpoints) and hold (493 endpoints,
 22 delay cells, -39.6 to -1.75 ps), and took the wires off 1,925 nets of
 1,017 new, resized or moved cells. Its global route then ran afresh for
-every net outside an incremental session and reported congestion, and the
-detailed router reported thousands of nets whose guides missed a pin
-(``pin not visited``) and broken wires on nets such as ``_00007_`` before
-it ended with a segmentation fault. The stage now runs the repair inside
-``global_route -start_incremental`` and ``-end_incremental``, so that only
-the changed nets get new guides, and it takes the wires off every net
-whose pins changed as well as those of changed cells.
+every net and reported congestion, and the detailed router reported
+thousands of nets whose guides missed a pin (``pin not visited``) and
+broken wires on nets such as ``_00007_`` before it ended with a
+segmentation fault.
+
+A second run put the repair inside ``global_route -start_incremental``
+and ``-end_incremental``, so that only the changed nets got new guides,
+and took the wires off every net whose pins changed as well. The same
+1,925 nets lost their wires. The detailed router's first round then rose
+from no violations at 20% to 2,517,967 at 100%, reported guides that
+missed pins again, and crashed on a broken wire of ``cor_data[83]``.
+
+The stage now takes every signal wire off after the repair and routes the
+repaired lane again from a fresh global route, as the route stages do.
+That costs a full detailed route (about 1 hour 35 minutes at 12 threads)
+for each ECO round.
 
 Top clock tree
 --------------
