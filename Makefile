@@ -161,10 +161,10 @@ $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
 	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
 	    --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) $$(filter %.lef,$$(abspath $(5)))
 	cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
-	    -rd in_files="$$(CELL_GDS) $$(abspath $(4))" -rd seal_file="" -rd out_file=final.gds.new \
+	    -rd in_files="$$(CELL_GDS) $$(abspath $(4))" -rd seal_file="" -rd out_file=final.part.gds \
 	    -rd tech_file=klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
 	    || { tail -20 gds.log; false; }
-	mv $$@.new $$@
+	mv $$(@D)/final.part.gds $$@
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
 .PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-eco $(1)-final $(1)-gds

@@ -17,9 +17,13 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# The placer fills each gap with cells of its neighbours' flavour, so every
+# flavour's fill is offered (with only the first, it stopped on DPL-0050).
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt_first
+foreach vt $vt_list {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fill_cells
 global_connect

@@ -141,10 +141,29 @@ marks a figure that the run did not measure.
      - 1,021 (106,173 in r08)
      - -
      - 9,624 of cells; 49,896 repair buffers
+   * - r14
+     - jd_lane, jd_top
+     - lane detailed route (14 violations), ECO not converged; top clock tree
+     - lane -9.4 extracted; top -1.7
+     - lane -93.8
+     - lane -39.6; top +7.8
+     - lane 0; top 423 (scratch, 20 rounds)
+     - lane 14
+     - top 3,451 hold cells
+   * - r15
+     - jd_lane
+     - GDS before the ECO, whole sign-off run (FAIL, 19 passed, 8 failed), own checks
+     - -16.4 (sign-off, SS)
+     - -
+     - -32.8 (sign-off, FF)
+     - -
+     - 15,293 min-area and 10,751 corner-spacing markers (sign-off routing)
+     - 9,266 of cells, 65.7% routed
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
-``r13_top_congestion.rst``. Pictures are in ``pictures/``.
+``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
+``r15_lane_signoff.rst``. Pictures are in ``pictures/``.

@@ -52,10 +52,30 @@ and took the wires off every net whose pins changed as well. The same
 from no violations at 20% to 2,517,967 at 100%, reported guides that
 missed pins again, and crashed on a broken wire of ``cor_data[83]``.
 
-The stage now takes every signal wire off after the repair and routes the
+A third run took every signal wire off after the repair and routed the
 repaired lane again from a fresh global route, as the route stages do.
-That costs a full detailed route (about 1 hour 35 minutes at 12 threads)
-for each ECO round.
+The global route had no overflow, but the detailed route converged far
+more slowly than the lane's first route:
+
+.. code-block:: text
+
+   round                  0       1       2      3      4      5      6      7
+   route stage (r12)  33,197  10,274   9,311  2,431  1,466    889    728    676
+   ECO, third run     37,904  15,168  14,613  7,373  5,855  5,363  5,101  4,945
+
+Of the 5,363 violations after round 5, 5,340 lay in x = 225 to 250 um,
+y = 12 to 48 um: the lane's south-east corner beside the input pins, where
+the slew repair's 448 buffers and the hold cells went in (end-of-line
+keep-out 2,389, shorts 1,336, spacing 559, on M2 to M5). The run was
+stopped after 55 minutes of detailed route, since it could not have ended
+in time for a sign-off run of its result.
+
+The lane's GDS and sign-off run of this session are therefore made from
+the routed database before the ECO (``make ... ECO=0``), with its 14
+violations, -9.4 ps setup and -39.6 ps hold. The ECO stage as committed
+(full reroute after the repair) is the one of the third run; for the
+next round it needs the repair kept out of the congested corner, or an
+incremental detailed route that works on this kit.
 
 Top clock tree
 --------------

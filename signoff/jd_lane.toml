@@ -34,6 +34,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# The lane takes its reset already synchronised from the top, and its clock
+# gates take scan_en as their test enable, so the lane's test_mode port,
+# kept for the same test interface as the top's, is read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is part of the lane's test interface and has no use inside the lane: its reset comes synchronised from the top and its clock gates are enabled by scan_en"
+
 # Lane port budgets
 # Every lane port is registered on both sides of the boundary, so the top's
 # share of a path is its flop and the wire. Two thirds of the period is left
