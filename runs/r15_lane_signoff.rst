@@ -93,6 +93,24 @@ gatesim, ir, mutants. The failures, with their cause as far as found:
   than the RTL, so this is a register correspondence that the proof does
   not find. Keeping the flops' names through synthesis is the next step.
 
+Second run
+----------
+
+With the failing items entered in ``signoff/pending`` and ``test_mode``
+listed under ``[[allow]]``, the whole run was made again on the same
+layout (``make signoff-lane ECO=0 NUM_THREADS=4``, 18 minutes at ``-j 4``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+           note: unread inputs that are listed: 1
+   SIGNOFF OPEN jd_lane (not signed off): 20 passed; open: rtl, routing, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+Every failing item is on the pending list; nothing is signed off. The
+figures equal those of the first run.
+
 Own checks on the final lane
 ----------------------------
 

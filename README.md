@@ -21,41 +21,51 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The RTL, the reference model, both
 testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
-GDS, and the project's own checks are in place. Neither level has a GDS
-yet, and no whole sign-off run of either level has been made. The lane's
-global route overflowed in its south-east corner, where chains of hold
-buffers on the `res_data` and `apr_data` inputs crowded (runs/r10); with
-the kit's delay cells allowed for hold, its repaired placement now routes
-globally with no overflow, and detailed route was down to 40 violations
-after 20 iterations, still running, at this writing (runs/r12). The top's clock tree was built on the lane's clock-tree views;
-its registers spread over 418 ps and its global route overflows at the
-lanes' east faces (runs/r11). The table below gives each target against the
+GDS, and the project's own checks are in place.
+
+The lane has a GDS and one whole sign-off run, both **before its ECO**
+(`make ... ECO=0`): the ECO stage did not converge in time (runs/r14), so
+the routed database went to the final stage as it was. The first run
+ended `SIGNOFF FAIL`; with structure's one item (the unread `test_mode`)
+listed with its reason and every other failing item entered as a row of
+`signoff/pending` with its figure and cause, the second ends `SIGNOFF OPEN`:
+20 checks pass, and rtl, routing, drc, lvs, slack, clocks and electrical
+fail (runs/r15). The lane's own scan,
+reset and routed-layout checks pass except the SRAM clock lead.
+
+The top has no GDS. Its placement was spread away from the lanes' faces,
+which took its global-route overflow from 106,173 to about 1,000
+(runs/r13); its clock tree (runs/r14) needs 3,451 hold cells but leaves
+428.7 ps of register skew and lane clock pins up to 113 ps late, and its
+repair stage was still running at this writing. Flat timing across both
+levels has not run. The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)). Figures from runs with 6, 8 or 12 threads repeat
-exactly only at that thread count.
+[runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
+repeat exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps, top +32.1 ps after detailed placement | r06, r08 (commit 4aa1b24) |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | +3.8 ps after the clock tree (placement parasitics); -59.1 ps on global-route parasitics, 0.0 ps after repair there, -16.7 ps on the global route of the repaired placement | r12 |
-| Hold, lane | >= 0 with 11 ps of margin in the flow | +8.5 ps after the clock tree; -51.0 ps on the global route of the repaired placement, left to the ECO stage | r12 |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views: lane pins 3 to 41 ps after their targets, top registers 242 to 660 ps (418 ps of skew), -18.4 ps setup and +4.6 ps hold with 16,832 hold buffers | r11 |
-| Hold buffers | under 10% of cell area | lane 1,055 cells after the clock tree with delay cells allowed (5,509 with buffers alone, 4.3% of cell area, own check in r09) | r12, r09 |
-| SRAM clock pins | about 30 ps ahead of the registers | lane -36.3 to +35.5 ps | own check, r09 |
-| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 65 at SS and 2 at FF against 2,124, on the clock-tree database | own check, r09 |
-| Routing | lane M1 to M6, top to M7 | lane: global route of the repaired placement with no overflow (4,617 before delay cells were allowed for hold), detailed route at 40 violations after 20 iterations and not finished; top: 118,823 overflow after three rounds at the lanes' east faces (scratch) | r12, r10, r11 |
+| Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off before the ECO: -16.4 ps (55 endpoints, from the input `cor_ready`); -9.4 ps in the flow on extracted parasitics | r15, r14 |
+| Hold, lane | >= 0 | sign-off before the ECO: -25.4 ps at SS, -32.8 ps at FF on scan inputs (100 endpoints at FF); the ECO repair reached -1.75 ps but its route did not converge | r15, r14 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views (the routed lane's insertion is 45 ps longer at SS): lane pins -8 to +113 ps from their targets, top registers 230.6 to 659.3 ps (428.7 ps of skew), -1.7 ps setup and +7.8 ps hold with 3,451 hold cells | r14, r15 |
+| Hold buffers | under 10% of cell area | lane 3.4% (3,138 cells, routed); top 3,451 cells after its tree | own check r15, r14 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -37.8 to +42.9 ps at SS (fails) | own check, r15 |
+| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 458 at SS and 179 at FF against 2,086, on the final database before the ECO | own check, r15 |
+| Routing | lane M1 to M6, top to M7 | lane routed with 14 router violations (M6 pins against the supply pins on its east edge); sign-off routing, drc and lvs fail (runs/r15); top: global route of its repair stage leaves 429 overflow, not yet routed | r14, r15 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
-| Top's own cells | about 16,000 | 26,649 synthesized; 88,800 placed with 45,464 long-wire buffers | same run, r08 |
-| SLVT share | at most 32% of cells | lane 10.6% placed, top 13.7% placed | r06, r08 |
+| Top's own cells | about 16,000 | 26,649 synthesized; 94,350 placed with 49,896 repair buffers, 102,948 after its tree | same run, r13, r14 |
+| SLVT share | at most 32% of cells | lane 10.5% routed; top 14.8% after its tree | own check r15, r14 |
 | Lane utilization | 53% | outline from 53.0%, 56.0% after global placement | CI run of 1950cbd |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.50), channels 8.68 and 11.0 um, keep-out with no cells and no M1 to M4 | r08, check of the placed top |
-| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of the placed netlists | CI run of 1950cbd, own check (commit 4aa1b24) |
-| Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels | own check (commit 4aa1b24) |
+| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of the placed netlists and of the final lane netlist | CI run of 1950cbd, own check (commit 4aa1b24), r15 |
+| Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels and on the final lane netlist | own check (commit 4aa1b24), r15 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Clock skew at the lane boundary, flat timing, IR drop, DRC, LVS | as specified | not measured: neither level has a GDS and no whole sign-off run was made | - |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN before the ECO: 20 passed; rtl, routing, drc, lvs, slack, clocks, electrical fail and are pending | r15 |
+| Top sign-off, flat timing, top IR drop, top DRC and LVS | as specified | not measured: the top has no GDS | - |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
@@ -106,3 +116,8 @@ floorplan check and its planted fault, and `signoff run --early` on both
 levels. `make flow` builds both levels to GDS, and `make signoff` builds
 them and runs the whole sign-off of each level and the own checks (scan
 shift, reset, routed-layout targets, flat timing).
+`ECO=0` on any of these leaves the ECO stage out and takes each routed
+database to the final stage as it is, as the lane's run of r15 did.
+`make signoff` has not yet been run from a clean checkout: the top does not
+reach its GDS yet, and the lane's layout takes about three hours at 12
+threads from synthesis to the final stage.
