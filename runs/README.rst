@@ -159,6 +159,15 @@ marks a figure that the run did not measure.
      - -
      - 15,293 min-area and 10,751 corner-spacing markers (sign-off routing)
      - 9,266 of cells, 65.7% routed
+   * - r16
+     - jd_top
+     - repair on global-route parasitics (not finished)
+     - -461.6 on global route
+     - -99,233.7
+     - -262.3
+     - 429 after 20 rounds
+     - -
+     - -
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -166,4 +175,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``. Pictures are in ``pictures/``.
