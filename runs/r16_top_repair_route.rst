@@ -64,10 +64,12 @@ not part of the flow) gives the cause of the -461.6 ps:
 A few nets carry 48 to 54 fF on global-route wires where placement
 estimated far less, driven by BUFx3 and BUFx6f: the ``sig_data`` path from
 the west pins crosses the lane column and the hub, and the residual SRAMs'
-top write-data bits see 1.8 ns of slew. These are the repair's work: the
-stage's ``repair_design`` was still on its first pass over 95,431 nets
-after 100 minutes at 3 threads when this session ended, so the stage did
-not finish and the top's route stage was not reached.
+top write-data bits see 1.8 ns of slew. These are the repair's work. The
+stage's ``repair_design`` took about an hour at 3 threads and found 1,239
+slew violations, resized 265 cells and put 2,162 buffers on 1,200 nets;
+setup repair then started at -634.7 ps with 773 endpoints failing, and
+was still on its first pass 20 minutes later, when this session landed.
+The stage did not finish, and the top's route stage was not reached.
 
 Hold on the same parasitics reads -238.1 ps at FF inside
 ``u_llr_interface`` (``packet_index[1]`` to ``apr_address[2]``), with the

@@ -36,8 +36,10 @@ reset and routed-layout checks pass except the SRAM clock lead.
 The top has no GDS. Its placement was spread away from the lanes' faces,
 which took its global-route overflow from 106,173 to about 1,000
 (runs/r13); its clock tree (runs/r14) needs 3,451 hold cells but leaves
-428.7 ps of register skew and lane clock pins up to 113 ps late, and its
-repair stage was still running at this writing. Flat timing across both
+428.7 ps of register skew and lane clock pins up to 113 ps late. Its
+repair stage routes globally with 429 overflow and reads -461.6 ps setup
+and -262.3 ps hold on those parasitics; the repair had not finished at
+landing (runs/r16). Flat timing across both
 levels has not run. The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
