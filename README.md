@@ -23,15 +23,15 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-The lane has a GDS and one whole sign-off run, both **before its ECO**
+The lane has a GDS and two whole sign-off runs, all **before its ECO**
 (`make ... ECO=0`): the ECO stage did not converge in time (runs/r14), so
 the routed database went to the final stage as it was. The first run
 ended `SIGNOFF FAIL`; with structure's one item (the unread `test_mode`)
 listed with its reason and every other failing item entered as a row of
 `signoff/pending` with its figure and cause, the second ends `SIGNOFF OPEN`:
 20 checks pass, and rtl, routing, drc, lvs, slack, clocks and electrical
-fail (runs/r15). The lane's own scan,
-reset and routed-layout checks pass except the SRAM clock lead.
+fail (runs/r15). The lane's own scan, reset and routed-layout checks pass
+except the SRAM clock lead.
 
 The top has no GDS. Its placement was spread away from the lanes' faces,
 which took its global-route overflow from 106,173 to about 1,000
@@ -39,8 +39,7 @@ which took its global-route overflow from 106,173 to about 1,000
 428.7 ps of register skew and lane clock pins up to 113 ps late. Its
 repair stage routes globally with 429 overflow and reads -461.6 ps setup
 and -262.3 ps hold on those parasitics; the repair had not finished at
-landing (runs/r16). Flat timing across both
-levels has not run. The table below gives each target against the
+landing (runs/r16). Flat timing across both levels has not run. The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
 repeat exactly only at that thread count.
