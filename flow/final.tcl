@@ -32,6 +32,19 @@ check_supplies
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Written before extraction: extract_parasitics rewrites the routed wires in
+# the session's database (one net went from 98 wire entries to 16), and a
+# database written after it carried 15,293 M2 minimum-area markers, shorts
+# and non-rectangular shapes that the router had not left (runs/r17).
+save_image -resolution 0.05 $out_dir/$design.png
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_sdc $out_dir/final.sdc
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
@@ -59,11 +72,3 @@ report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# ----------------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------------
-save_image -resolution 0.05 $out_dir/$design.png
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-write_sdc $out_dir/final.sdc
