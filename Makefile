@@ -140,7 +140,7 @@ $$($(1)_DIR)/route_detail/$(1).odb: $$($(1)_DIR)/route_detail/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_global/$(1).odb \
 	    $$(call run_tcl,flow/route_detail) > route_detail.log 2>&1 || { tail -20 route_detail.log; false; }
 
-$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl \
+$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl flow/extract.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
@@ -243,12 +243,14 @@ lane: jd_lane-gds jd_lane-views
 # ============================================================================
 # Top
 # ============================================================================
-# The top's tree leads each lane's clock pin by the lane's insertion. The
-# lane's routing does not touch its tree, and the final lane's insertion is
-# written by its final stage for comparison.
-INSERTION_jd_top := $(BUILD)/jd_lane/views_cts/insertion.txt
+# The top's tree leads each lane's clock pin by the routed lane's insertion,
+# which its final stage writes, and the top's tree and routing read the
+# routed lane's views: a top balanced to the lane's clock-tree views would
+# meet lanes whose routed insertion is some 45 ps longer at SS (runs/r15).
+INSERTION_jd_top := $(BUILD)/jd_lane/final/insertion.txt
+$(BUILD)/jd_lane/final/insertion.txt: $(BUILD)/jd_lane/final/final.odb ;
 
-$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_CTS_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
+$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
 top: jd_top-gds
 
 flow: lane top

@@ -60,9 +60,10 @@ estimate_parasitics -placement
 # Gated branches
 # ----------------------------------------------------------------------------
 # The tree builder balances the branches behind clock gates coarsely and
-# leaves some 60 ps ahead of the free registers. Buffers go in ahead of each
-# early gate until its registers come within a few picoseconds of the free
-# registers' mean.
+# leaves some 60 ps ahead of the free registers, or, on the top, up to
+# 190 ps behind them (runs/r17). Buffers go in ahead of each early gate until
+# its registers come within a few picoseconds of the mean of their clock's
+# free registers, and a late gate first moves up its clock's tree.
 proc clock_gate_of {pin} {
     set net [get_nets -of_objects $pin]
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -94,38 +95,6 @@ proc delay_gate {gate count} {
     }
 }
 
-set gate_tolerance 8.0
-set groups [gate_groups]
-if {[dict exists $groups ""]} {
-    set free_mean [mean_arrival [dict get $groups ""]]
-    set step 0.0
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set moved 0
-        dict for {gate pins} $groups {
-            if {$gate eq ""} continue
-            set lag [expr {$free_mean - [mean_arrival $pins]}]
-            if {$lag < $gate_tolerance} continue
-            if {$step == 0.0} {
-                delay_gate $gate 1
-                estimate_parasitics -placement
-                set step [expr {max(5.0, $lag - ($free_mean - [mean_arrival $pins]))}]
-                set lag [expr {$free_mean - [mean_arrival $pins]}]
-            }
-            set count [expr {int(round($lag / $step))}]
-            if {$count > 0} {
-                delay_gate $gate $count
-                incr moved $count
-            }
-        }
-        estimate_parasitics -placement
-        puts [format "gated branches, pass %d: %d buffers at %.1f ps each" $pass $moved $step]
-        if {!$moved} break
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Arrival references
-# ----------------------------------------------------------------------------
 # Drivers of a net and of every net below it through tree buffers, so that a
 # pin never moves across a clock gate.
 proc subtree_drivers {net} {
@@ -148,6 +117,119 @@ proc subtree_drivers {net} {
     return $drivers
 }
 
+set gate_tolerance 8.0
+
+# Mean arrival at the free registers of each clock, the reference of that
+# clock's gated branches.
+proc free_means {groups} {
+    set sums [dict create]
+    foreach pin [dict get $groups ""] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend sums [get_full_name $clock] [get_property $pin arrival_max_rise]
+        }
+    }
+    set means [dict create]
+    dict for {clock values} $sums {
+        dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc gate_clock {gate} {
+    get_full_name [lindex [get_property [get_pins $gate/CLK] clocks] 0]
+}
+
+# A gate whose registers arrive late goes on an earlier net of its clock's
+# tree: the nearest net whose driver arrives 10 to 150 ps ahead of the
+# gate's own target, the port's net when none does. The early-gate buffers
+# then bring it back to its reference.
+proc pull_gate {gate lag} {
+    global block dbu
+    set clk_pin [get_pins $gate/CLK]
+    set target [expr {[get_property $clk_pin arrival_max_rise] + $lag}]
+    set inst [sta::sta_to_db_inst [get_cells $gate]]
+    if {$inst eq "NULL" || $inst eq ""} { error "clock gate $gate not in the database" }
+    set iterm [$inst findITerm CLK]
+    set root_net [[$block findBTerm [gate_clock $gate]] getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best $root_net
+    set best_distance 1e30
+    foreach driver [subtree_drivers $root_net] {
+        if {[$driver getNet] eq [$iterm getNet]} continue
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set ahead [expr {$target - [get_property $pin arrival_max_rise]}]
+        if {$ahead < 10 || $ahead > 150} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$driver getNet]
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+}
+
+set groups [gate_groups]
+if {[dict exists $groups ""]} {
+    set step 0.0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set means [free_means $groups]
+        set moved 0
+        set pulled 0
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set clock [gate_clock $gate]
+            if {![dict exists $means $clock]} continue
+            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            # A gate behind another gate stays where it is.
+            if {$lag < -$gate_tolerance && [clock_gate_of [get_pins $gate/CLK]] eq ""} {
+                pull_gate $gate $lag
+                incr pulled
+            }
+        }
+        if {$pulled} {
+            estimate_parasitics -placement
+            repair_clock_nets
+            estimate_parasitics -placement
+            set means [free_means $groups]
+        }
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set clock [gate_clock $gate]
+            if {![dict exists $means $clock]} continue
+            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            if {$lag < $gate_tolerance} continue
+            if {$step == 0.0} {
+                delay_gate $gate 1
+                estimate_parasitics -placement
+                set step [expr {max(5.0, $lag - ([dict get $means $clock] - [mean_arrival $pins]))}]
+                set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            }
+            set count [expr {int(round($lag / $step))}]
+            if {$count > 0} {
+                delay_gate $gate $count
+                incr moved $count
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "gated branches, pass %d: %d gates moved up the tree, %d buffers at %.1f ps each" \
+            $pass $pulled $moved $step]
+        if {!$moved && !$pulled} break
+    }
+    set means [free_means $groups]
+    dict for {gate pins} $groups {
+        if {$gate eq ""} continue
+        set clock [gate_clock $gate]
+        if {![dict exists $means $clock]} continue
+        puts [format "gate %-60s %4d registers, %+.1f ps from the free registers of %s" $gate \
+            [llength $pins] [expr {[mean_arrival $pins] - [dict get $means $clock]}] $clock]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Arrival references
+# ----------------------------------------------------------------------------
 # Each lead counts from the mean arrival at the registers that the pin's
 # instance exchanges data with, or at every register of the clock for a pin
 # with no such register (an SRAM behind its wrapper's registers).

@@ -45,8 +45,13 @@ report_worst_slack -min -digits 1
 # session, after the repairs, with or without incremental mode, the lane's
 # route did not converge in three times 50 rounds, and a second whole route
 # of the unchanged tree database in one session ended the program.
+# A level whose settings clear repair_global_setup leaves setup to the tree
+# stage's repair on placement parasitics: on the top, setup repair on
+# global-route parasitics had not ended its first pass after an hour (runs/r16).
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+if {![info exists repair_global_setup] || $repair_global_setup} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -68,6 +68,9 @@ set route_adjustment 0.25
 # The repair stage's route drops the tree's non-default rules and leaves
 # residual overflow to the route stage
 set repair_route_relaxed 1
+# Setup is repaired on placement parasitics in the tree stage only: on
+# global-route parasitics its repair had not ended a pass in an hour (runs/r16)
+set repair_global_setup 0
 
 # Final
 set boundary_ports {chip_* sig_* llr_*}
