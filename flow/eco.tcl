@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 
 load_design $::env(IN_DB)
 set ::clock_tree_built 1
@@ -14,11 +15,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
+# The routed database is extracted in a session of its own, which saves
+# nothing: extract_parasitics rewrites the routed wires of the database it
+# runs on (runs/r17).
 proc extract {out_dir} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/extracted.spef
+    global num_threads flow_dir
+    set ::env(SPEF) [file normalize $out_dir/extracted.spef]
+    exec [info nameofexecutable] -exit -no_init -threads $num_threads \
+        $flow_dir/extract.tcl > $out_dir/extract.log 2>@1
     foreach corner {slow fast} { read_spef -corner $corner $out_dir/extracted.spef }
 }
 
@@ -54,6 +58,9 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
@@ -103,25 +110,49 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets changed"
 global_connect
 
-# The block is routed again from its global route. The detailed router broke
-# down on a routed block whose changed nets alone had lost their wires: with
-# a fresh global route it reported guides that missed pins and broken wires
-# and crashed, and with the repair inside an incremental global route its
-# first round rose to 2.5 million violations before it crashed (runs/r14).
-if {$changed || [dict size $touched]} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $route_adjustment
-    pin_access
-    global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -congestion_iterations 20 -verbose
-    detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Only the changed nets lose their wires, and the incremental global route
+# gives them guides. Earlier versions of this stage extracted the database in
+# the same session first, and the detailed router then met wires that the
+# extraction had rewritten: it crashed twice, and a full reroute did not
+# converge (runs/r14).
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+global_route -end_incremental -allow_congestion
+
+# The detailed router can stop on a pin that has lost its access point next
+# to a new cell (DRT-1231), on a net that the repair did not touch. That
+# net's wires come off too, and the route starts again.
+proc route_with_retries {out_dir} {
+    global block
+    for {set round 0} {$round < 8} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        set freed 0
+        foreach {all inst_name pin_name} [regexp -all -inline -- {Pin (\S+)/([^/\s]+) does not have access point} $output] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            puts "eco: pin $inst_name/$pin_name without access point, wires of [$net getName] taken off"
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+        if {!$freed} { error "detailed route failed: $message" }
+    }
+    error "detailed route still failed after $round rounds"
+}
+if {$changed || [dict size $touched]} { route_with_retries $out_dir }
 if {![design_is_routed]} { error "unrouted nets remain" }
 check_placement -verbose
+write_db $out_dir/$design.odb
 
+# Reports on the saved database, extracted in its own session
+set ::env(IN_DB) [file normalize $out_dir/$design.odb]
 extract $out_dir
 report_state "after the ECO"
 set report $out_dir/timing.rpt
@@ -131,5 +162,3 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner slow >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner fast >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-write_db $out_dir/$design.odb

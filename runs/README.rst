@@ -168,6 +168,15 @@ marks a figure that the run did not measure.
      - 429 after 20 rounds
      - -
      - -
+   * - r17
+     - both
+     - lane final and whole run again; top tree, route, final, GDS
+     - top -397.9 extracted
+     - top -54,694.3
+     - top -171.0
+     - top 327
+     - top 56
+     - top 94,461 design
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -175,4 +184,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``. Pictures are in ``pictures/``.

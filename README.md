@@ -23,23 +23,21 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-The lane has a GDS and two whole sign-off runs, all **before its ECO**
-(`make ... ECO=0`): the ECO stage did not converge in time (runs/r14), so
-the routed database went to the final stage as it was. The first run
-ended `SIGNOFF FAIL`; with structure's one item (the unread `test_mode`)
-listed with its reason and every other failing item entered as a row of
-`signoff/pending` with its figure and cause, the second ends `SIGNOFF OPEN`:
-20 checks pass, and rtl, routing, drc, lvs, slack, clocks and electrical
-fail (runs/r15). The lane's own scan, reset and routed-layout checks pass
-except the SRAM clock lead.
+The lane has a GDS and whole sign-off runs, all **before its ECO**
+(`make ... ECO=0`). Its final database had been written after extraction,
+which rewrote the routed wires; written before it, the lane's latest whole
+run (runs/r17) keeps only the east-edge M6 pin shorts and spacing faults in
+routing and lvs, passes drc, and leaves rtl, slack, clocks and electrical
+open. Its ECO stage now extracts in a session of its own and routes
+incrementally, but did not converge (runs/r17).
 
-The top has no GDS. Its placement was spread away from the lanes' faces,
-which took its global-route overflow from 106,173 to about 1,000
-(runs/r13); its clock tree (runs/r14) needs 3,451 hold cells but leaves
-428.7 ps of register skew and lane clock pins up to 113 ps late. Its
-repair stage routes globally with 429 overflow and reads -461.6 ps setup
-and -262.3 ps hold on those parasitics; the repair had not finished at
-landing (runs/r16). Flat timing across both levels has not run. The table below gives each target against the
+The top has a GDS (runs/r17): its tree now moves late clock gates up the
+tree (register skew 93.6 ps after the tree stage, 428.7 ps before), it
+routed with 56 detailed-route violations, and on extracted parasitics it
+reads -397.9 ps setup and -171.0 ps hold. Its first whole sign-off run had
+not ended at landing; crossings, macros, electrical, slack and clocks fail
+in it so far. Scan shift and reset pass on its final netlist. Flat timing
+and the top's routed-layout targets have not run. The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
 repeat exactly only at that thread count.
@@ -66,7 +64,8 @@ repeat exactly only at that thread count.
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN before the ECO: 20 passed; rtl, routing, drc, lvs, slack, clocks, electrical fail and are pending | r15 |
-| Top sign-off, flat timing, top IR drop, top DRC and LVS | as specified | not measured: the top has no GDS | - |
+| Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail | r17 |
+| Flat timing, top IR drop, top DRC and LVS | as specified | not measured | - |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
