@@ -372,6 +372,26 @@ dict for {name chain} $chain_heads {
         $name $added [port_pin_excess $name $port_net]]
 }
 
+# A level that names clock port buffers puts one at each such port, so that
+# the port drives a single short net. The lane's port drove the wire to the
+# tree's root buffer at the centre, and the root's input read 225 ps of slew
+# at sign-off (runs/r15). Every sink of the clock gains the same delay.
+if {[info exists clock_port_buffers]} {
+    set core [$block getCoreArea]
+    foreach {port_name cell} $clock_port_buffers {
+        set port [$block findBTerm $port_name]
+        if {$port eq "NULL"} { error "no clock port $port_name" }
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 3 * $dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+        insert_buffer -buffer_cell $cell -net [[$port getNet] getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port_net
+        puts "clock port buffer on $port_name"
+    }
+    estimate_parasitics -placement
+}
+
 set early_report {}
 foreach entry $early_pins {
     lassign $entry iterm root_name clock_name lead

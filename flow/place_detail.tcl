@@ -17,6 +17,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Slew is repaired to 90 ps, under the 120 ps limit, so that later stages
 # start with headroom.
+# Every data input drives one buffer at its pin: five lane inputs (valids and
+# readies) met logic directly, which sign-off's electrical check fails
+# (runs/r15), and a ready's fanout to 160 registers then hung on the port.
+buffer_ports -inputs
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 

@@ -24,8 +24,43 @@ foreach {region patterns} $pin_regions {
     }
     set_io_pin_constraint -pin_names $names -region $region
 }
+# Signal pins stay off the tracks of supply straps that end on the die's
+# edge: the lane's M6 straps end on its east and west edges as supply pins,
+# and signal pins placed on their tracks shorted to them (runs/r17). Each
+# strap's interval of the edge, widened by a spacing, takes no pin on any
+# layer.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set margin [expr {round(0.2 * $dbu)}]
+set excludes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $pin_layers_horizontal} {
+                set low  [expr {([$box yMin] - $margin) / double($dbu)}]
+                set high [expr {([$box yMax] + $margin) / double($dbu)}]
+                if {[$box xMin] <= [$die xMin]} { lappend excludes [format "left:%.3f-%.3f" $low $high] }
+                if {[$box xMax] >= [$die xMax]} { lappend excludes [format "right:%.3f-%.3f" $low $high] }
+            }
+            if {$layer in $pin_layers_vertical} {
+                set low  [expr {([$box xMin] - $margin) / double($dbu)}]
+                set high [expr {([$box xMax] + $margin) / double($dbu)}]
+                if {[$box yMin] <= [$die yMin]} { lappend excludes [format "bottom:%.3f-%.3f" $low $high] }
+                if {[$box yMax] >= [$die yMax]} { lappend excludes [format "top:%.3f-%.3f" $low $high] }
+            }
+        }
+    }
+}
+set excludes [lsort -unique $excludes]
+puts "pin intervals kept clear of supply straps: [llength $excludes]"
+set exclude_args {}
+foreach interval $excludes { lappend exclude_args -exclude $interval }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance 2 -min_distance_in_tracks {*}$exclude_args
 
 global_placement -density $place_density -timing_driven {*}$place_options
 

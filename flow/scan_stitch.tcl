@@ -169,7 +169,14 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net
-        lassign [[lindex $members end] getLocation] x y
+        # The buffer stands at the port, so that the long wire from the
+        # chain's last flop is an inner net that repair can buffer; placed at
+        # the flop, it drove the wire to the port itself, and scan_out[1]
+        # read 410 ps of slew at sign-off (runs/r15).
+        set pin_box [$port getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
 

@@ -36,6 +36,8 @@ set scan_chains {0 core_clk 1 core_clk}
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# One buffer at each clock port drives the tree (cts.tcl)
+set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # SRAM clock pins hang on the register tree ahead of the registers (ps)
 set clock_delay_buffer BUFx4_ASAP7_75t_L

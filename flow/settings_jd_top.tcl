@@ -50,6 +50,8 @@ set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 fe_clk}
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# One buffer at each clock port drives the tree (cts.tcl)
+set clock_port_buffers {core_clk BUFx12f_ASAP7_75t_L fe_clk BUFx12f_ASAP7_75t_L}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Residual SRAM clock pins lead the registers by 30 ps, and each lane's clock
 # pin by the lane's own insertion, so that its registers meet the top's

@@ -43,6 +43,12 @@ synth -flatten -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:
 chformal -remove
 delete t:\$print
+# Each flop takes the name of the bit it drives, as the RTL register's, so
+# that sign-off's rtl check can pair them: without splitnets a flop on one
+# bit of a vector kept a generated name, and 1,532 of 6,770 final registers
+# were left unmatched (runs/r15). (renames is Yosys's rename under Tcl.)
+splitnets
+renames -wire t:*DFF*
 renames -wire
 opt -purge
 

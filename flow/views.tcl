@@ -35,11 +35,15 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/$
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Every routing layer of the block is marked occupied, so that the abstract
-# blocks M1 to M6 over the whole block whether it is placed or routed.
+# Every layer that the finished block occupies is marked occupied, so that
+# the abstract is the same whether the block is placed or routed: the routing
+# layers M1 to M6, their vias V1 to V5, and all three threshold flavours'
+# implants, which fill cells of every flavour cover. The top's layout keeps
+# the abstract it was placed with, and the placed lane's abstract differed
+# from the final one on the implant and via layers (sign-off macros, runs/r17).
 if {$corner eq "slow"} {
     set core [$block getCoreArea]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
+    foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 LVTN LVTP RVTN RVTP SLVTN SLVTP} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [$core xMin] [$core yMin] [$core xMax] [$core yMax]
     }

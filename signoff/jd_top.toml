@@ -44,3 +44,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Clock-domain crossings and asynchronous inputs (plan, section on clocks and
+# resets). The front-end clock fe_clk and the core clock core_clk are
+# unrelated; both resets are asynchronous.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fe_rst_n"]
+modes  = ["func"]
+reason = "each reset is synchronized into each clock domain by jd_reset_sync: two flops cleared by the reset, then two plain flops that drive every synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fe_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode test_mode holds every synchronized reset inactive at the output of jd_reset_sync, so the raw resets reach only the synchronizers' first stages; shifting is tested by the project's scan shift simulation"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_receiver.u_fifo.write_gray", "u_receiver.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the front-end FIFO, each bit through a two-flop jd_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_receiver.u_fifo.g_entry*.stored"]
+reason = "FIFO words held in the write clock's entries; the read side selects an entry only once the synchronized write pointer shows it written"
