@@ -62,10 +62,18 @@ reason = "in shift mode test_mode holds every synchronized reset inactive at the
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_receiver.u_fifo.write_gray", "u_receiver.u_fifo.read_gray"]
-reason = "Gray-coded pointers of the front-end FIFO, each bit through a two-flop jd_sync into the other clock"
+from   = ["u_receiver.u_fifo.write_gray", "u_receiver.u_fifo.read_gray",
+          "u_receiver.u_fifo.read_pointer[3]", "u_receiver.u_fifo.write_pointer[3]"]
+reason = "Gray-coded pointers of the front-end FIFO, each bit through a two-flop jd_sync into the other clock; synthesis merges each Gray pointer's top bit with the equal top bit of its binary pointer, so that bit leaves from the binary register"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_receiver.u_fifo.g_entry*.stored"]
 reason = "FIFO words held in the write clock's entries; the read side selects an entry only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs run straight into the lanes' chains; in func mode scan_en is 0 and the chains carry nothing, and shifting is tested by the project's scan shift simulation"
