@@ -128,6 +128,23 @@ foreach {inst orient space} $order {
 }
 
 # ----------------------------------------------------------------------------
+# Room at the pin face
+# ----------------------------------------------------------------------------
+# The east face carries some 570 pins, each with an input buffer or an output
+# driver, hold cells and a port register. In runs/r18 the router's last
+# violations all lay within 17 um of that face (M3 against the supply via
+# stacks), and an input buffer was legalized 19 um from its pin. A band of
+# lower density in front of the face keeps other logic back during global
+# placement; like the bands above it is taken off before legalization.
+if {[info exists face_band]} {
+    lassign $face_band face_width face_density
+    set core [$block getCoreArea]
+    set band [odb::dbBlockage_create $block [expr {[$core xMax] - int($face_width * $dbu)}] [$core yMin] \
+        [$core xMax] [$core yMax]]
+    $band setMaxDensity $face_density
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers

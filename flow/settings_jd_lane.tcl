@@ -11,6 +11,8 @@ set sram_gap      1.08
 set pin_channel   20.0
 set min_row_width 14.0
 set pin_band      4.0
+# Low-density band in front of the east pin face: width (um), density (%)
+set face_band     {16.0 50}
 set macro_orient  {fakeram_256x64 {R0 MY} fakeram7_64x256 MY}
 
 # Pins
@@ -52,6 +54,10 @@ set setup_margin    0
 
 # Routing
 set route_adjustment 0.15
+# Detailed route stops after this many rounds and leaves what remains to the
+# ECO: in runs/r18 the lane stood at 8 violations after round 43, and round 44
+# alone took over 45 minutes.
+set route_end_iteration 40
 
 # Final
 # Data ports whose registers set the insertion that the top balances against
