@@ -177,6 +177,15 @@ marks a figure that the run did not measure.
      - top 327
      - top 56
      - top 94,461 design
+   * - r18
+     - both
+     - rebuild from synthesis; lane detailed route stopped at round 44; top placed; top tree on trial
+     - lane -195.1 at global route
+     - lane -385.9
+     - lane -49.2
+     - lane 0
+     - lane 5 (stopped)
+     - lane 12,958 design, 73%
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -184,4 +193,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``. Pictures are in ``pictures/``.

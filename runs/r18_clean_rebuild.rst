@@ -1,0 +1,149 @@
+.. ============================================================================
+.. r18_clean_rebuild.rst  Lane rebuilt from synthesis with its pin and port fixes
+.. ============================================================================
+
+r18: lane rebuilt from synthesis, top crossings, top tree on trial
+==================================================================
+
+The build folder of r17 was lost with its machine, so every result here
+was built again from committed files, starting at synthesis. The lane was
+built at 12 threads through placement and at 10 threads from its tree on
+(``make NUM_THREADS=12 jd_lane-place``, then ``make ECO=0 NUM_THREADS=10
+jd_lane-gds jd_lane-views``), and the top through placement at 4 threads
+(``make NUM_THREADS=4 jd_top-place``), all at commit 0415e03.
+
+A first attempt ran a lane make and a top make side by side from an empty
+folder: both makes found the lane's placement stages stale and ran them at
+the same time. Those results were deleted and the lane's placement was
+built again by one make. Two makes are started side by side only once the
+prerequisites they share are built.
+
+Changes of commit 0415e03
+-------------------------
+
+- **Pins off the supply straps' tracks.** The lane's M6 straps end on its
+  east and west edges as supply pins, and r17's routing and lvs failures
+  were signal pins on their tracks. ``place_global.tcl`` now gives
+  ``place_pins`` an ``-exclude`` interval for each strap that ends on the
+  die edge, widened by 0.2 um: 56 intervals on the lane. A scratch check on
+  the placed lane found none of its 575 pins within 64 nm of a strap's
+  track.
+- **Flop names.** Synthesis splits the nets and names each flop after the
+  bit it drives before mapping (``splitnets``, ``rename -wire``): 7,653 of
+  the lane's 7,654 flops now carry their RTL register's name, for
+  sign-off's rtl check, which left 1,532 final registers unmatched in r17.
+  The lane has 51,388 cells (51,236 before).
+- **Input buffers.** ``buffer_ports -inputs`` before the placement repair
+  (273 buffers on the lane, 4 on the top), for r15's five lane inputs that
+  met logic directly.
+- **Scan-out buffers at their ports**, so that the wire from a chain's
+  last flop is an inner net that repair buffers (r15: ``scan_out[1]`` at
+  410 ps).
+- **A buffer at each clock port**, so that the port drives one short net
+  (r15: the lane's clock root input at 225 ps). Every sink gains the same
+  delay.
+- **Abstracts** obstruct M1 to M6 and all six threshold implant layers at
+  every stage, so that the placed lane's abstract that the top is made with
+  lists the same layers as the final one (r17's macros failure).
+
+Lane
+----
+
+.. code-block:: text
+
+   synthesis         51,388 cells, 10,511.8 um2
+   placement         12,197 um2 design (69%), worst setup +2.8 ps (SS, ideal clocks);
+                     7,129 buffers on 2,468 nets for 2,490 slew violations
+   clock tree        mean register arrival 400.6 ps (SS); SRAM clock pins 11.2 to
+                     32.7 ps ahead of it (targets 27.5 ps); 435 hold buffers
+                     (3,493 endpoints); setup +4.8 ps, hold +8.7 ps (placement)
+                     insertion at the ports 384.1 ps SS, 201.5 ps FF
+   repair            global route without overflow: setup -30.4, hold -27.4 ps;
+                     1,000 buffers on 359 nets; setup +0.8 ps after repair
+   global route      no overflow; setup -195.1 ps, hold -49.2 ps
+
+The route of the repaired placement loses 196 ps on the lane's ``apr_data``
+inputs. On ``apr_data[61]`` the hold cell (``HB4xp67``) stands at the pin,
+but the input buffer that follows it was legalized 19 um south of the pin,
+and the buffer drives a long wire to the port register: 313.9 ps in the
+hold cell and 165.5 ps in the buffer. Input pins, their buffers, their hold
+cells and the port registers crowd the east face.
+
+Detailed route (10 threads, from 17:05): 33,926 violations after round 0,
+11,075 after round 1, 182 after round 14, 17 after round 30 and 8 after
+round 43, three hours in. The rest are M3 shorts and spacing faults
+against the supply via stacks at x = 233.1, 238.5 and 243.9 um, y = 17 to
+35 um, within 17 um of the east face. Round 44 was still at 90% with 5
+violations after 45 minutes, and the route was stopped: the stage saves
+nothing before its last round, so this lane has no routed database, no
+GDS and no views, and neither level's whole run could be made.
+
+Changes for the next run (commit c113db4), each from this run's reports:
+
+- The lane's detailed route stops after 40 rounds
+  (``route_end_iteration``), leaving what remains to the ECO.
+- A band of 50% density, 16 um wide, in front of the lane's east face
+  during global placement (``face_band``), as the top has in front of the
+  lanes' faces. It keeps other logic back from the pins, their buffers,
+  hold cells and port registers.
+
+Top
+---
+
+Placement (4 threads): 49,524 repair buffers on 6,350 nets, worst setup
+-4.8 ps (SS, ideal clocks) on the front-end FIFO's word into the core
+clock's ``u_receiver.chip[4]``.
+
+Crossings
+---------
+
+With ``[[crossing]]`` entries for both resets (``reset`` in func, ``other``
+in shift, where ``test_mode`` holds the synchronized resets inactive), the
+front-end FIFO's Gray pointers, its words (``qualified``) and the scan
+inputs into the lanes (func), the crossings check passes 7 of 7 items on
+the placed top's netlist (1,256 crossings). That run used a scratch copy
+of the top's configuration that points at the placed database and the
+placed lane's views; the final netlist is judged by the next whole run.
+The first such run found 10 crossings without an entry: synthesis had
+merged each Gray pointer's top bit with the binary pointer's equal top
+bit, and the scan inputs go straight into the lanes' chains.
+
+Top tree on trial
+-----------------
+
+To see the top's tree before the lane was routed, the top's tree stage
+ran in a scratch folder on the placed top with the lane's clock-tree views
+and insertion (384.1 ps), at 4 threads. It is not a flow result:
+
+.. code-block:: text
+
+   core_clk mean register arrival 506.4 ps, fe_clk 304.2 ps (SS)
+   gated branches: 72 gates moved up the tree, 60 buffers; gates -9.0 to +18.0 ps
+   lane clock pins: +84.4, +68.0, +31.5, -12.7 ps from their targets
+   residual SRAM pins: -9.2 to +101.6 ps from their targets
+   setup +1.9 ps, hold +6.2 ps on placement parasitics
+
+The lane pins land late because the tree net chosen for each pin is judged
+by its own arrival, without the long wire to the lane's clock pin, which
+the clock-net repair then buffers. A second trial added a pass that sheds
+a late pin's delay buffers, moves it to a tree net earlier by its lateness
+and repairs the wires again (scratch copy of the tree script, not
+committed). After three rounds the lane pins stood at +81.5, +65.1, +28.5
+and +12.3 ps, and the SRAM pins at -8.4 to +39.7 ps: no better for lanes 0
+to 2, whose pins lie some 300 um from the clock port, so the wire alone
+takes more than the lead leaves. A third trial with a larger allowance for
+a pin's own branch (``root_branch`` 150 ps), meant to put root delay into
+the register tree, inserted no root delay buffer; the cause was not found
+before the session ended.
+
+A trial of the lane's placement with the face band ran at landing
+(6 threads); its outcome is in the section below if it ended in time.
+
+What was not run
+----------------
+
+No level reached detailed route's end, so there is no GDS, no whole
+sign-off run, no scan shift or reset simulation of a final netlist, no
+routed-layout check and no flat timing in this run. The continuous
+integration test ran on a clean checkout of 0415e03 with an empty home
+folder and passed in about 26 minutes.

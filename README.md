@@ -23,21 +23,20 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-The lane has a GDS and whole sign-off runs, all **before its ECO**
-(`make ... ECO=0`). Its final database had been written after extraction,
-which rewrote the routed wires; written before it, the lane's latest whole
-run (runs/r17) keeps only the east-edge M6 pin shorts and spacing faults in
-routing and lvs, passes drc, and leaves rtl, slack, clocks and electrical
-open. Its ECO stage now extracts in a session of its own and routes
-incrementally, but did not converge (runs/r17).
-
-The top has a GDS (runs/r17): its tree now moves late clock gates up the
-tree (register skew 93.6 ps after the tree stage, 428.7 ps before), it
-routed with 56 detailed-route violations, and on extracted parasitics it
-reads -397.9 ps setup and -171.0 ps hold. Its first whole sign-off run had
-not ended at landing; crossings, macros, electrical, slack and clocks fail
-in it so far. Scan shift and reset pass on its final netlist. Flat timing
-and the top's routed-layout targets have not run. The table below gives each target against the
+The build results of runs r15 to r17 were lost with their machine, and
+both levels were built again from synthesis in runs/r18. **At this
+commit no level has a GDS**: the lane's detailed route stood at 5
+violations in its 44th round after three hours (M3 against the supply via
+stacks by its east pin face) and was stopped, so no whole sign-off run
+could be made. Earlier results (runs/r15 to r17) are kept below with their
+runs. Since r17 the lane's pins stay off its supply straps' tracks, its
+flops keep their RTL names, every input port has a buffer, scan outputs
+and clock ports have their own buffers, and the top's clock-domain and
+reset crossings are listed (the crossings check passes on the placed top).
+The lane's next run places a low-density band at its east face and caps
+detailed route at 40 rounds. The top is placed; a trial of its tree on the
+lane's clock-tree views leaves lane clock pins up to 84 ps after their
+targets (runs/r18). The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
 repeat exactly only at that thread count.
@@ -63,8 +62,8 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels and on the final lane netlist | own check (commit 4aa1b24), r15 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN before the ECO: 20 passed; rtl, routing, drc, lvs, slack, clocks, electrical fail and are pending | r15 |
-| Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail | r17 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN before the ECO: 20 passed; rtl, routing, drc, lvs, slack, clocks, electrical fail and are pending (layout lost; the rebuild of r18 did not finish routing) | r15, r18 |
+| Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail; its verdict was never read. Crossings pass on the placed top of r18 | r17, r18 |
 | Flat timing, top IR drop, top DRC and LVS | as specified | not measured | - |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
