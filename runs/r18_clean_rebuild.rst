@@ -69,6 +69,9 @@ and the buffer drives a long wire to the port register: 313.9 ps in the
 hold cell and 165.5 ps in the buffer. Input pins, their buffers, their hold
 cells and the port registers crowd the east face.
 
+Picture of the lane after its tree stage: ``pictures/jd_lane_tree_r18.png``
+(east pin face on the right).
+
 Detailed route (10 threads, from 17:05): 33,926 violations after round 0,
 11,075 after round 1, 182 after round 14, 17 after round 30 and 8 after
 round 43, three hours in. The rest are M3 shorts and spacing faults
