@@ -179,13 +179,13 @@ marks a figure that the run did not measure.
      - top 94,461 design
    * - r18
      - both
-     - rebuild from synthesis; lane detailed route stopped at round 44; top placed; top tree on trial
-     - lane -195.1 at global route
-     - lane -385.9
-     - lane -49.2
+     - rebuild from synthesis; lane detailed route stopped at round 44; lane with a face band to global route; top placed; top tree on trial
+     - lane -195.1 at global route; -8.2 with the face band
+     - lane -385.9; -33.0 with the band
+     - lane -49.2; +0.6 with the band
      - lane 0
      - lane 5 (stopped)
-     - lane 12,958 design, 73%
+     - lane 12,958 design, 73%; 12,906 with the band
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,

@@ -139,8 +139,30 @@ a pin's own branch (``root_branch`` 150 ps), meant to put root delay into
 the register tree, inserted no root delay buffer; the cause was not found
 before the session ended.
 
-A trial of the lane's placement with the face band ran at landing
-(6 threads); its outcome is in the section below if it ended in time.
+Lane with the face band, to global route
+-----------------------------------------
+
+``make NUM_THREADS=6 jd_lane-route-global`` at commit c113db4 (floorplan
+to global route again, with the band and the same netlist):
+
+.. code-block:: text
+
+                      r18 without band          with band (6 threads)
+   placement          +2.8 ps, 7,129 buffers     +5.4 ps, 7,442 buffers
+   clock tree         mean register 400.6 ps     mean register 372.1 ps
+                      SRAM leads 11.2 to 32.7    SRAM leads 23.5 to 40.6 ps (15 to 45 asked)
+                      setup +4.8, hold +8.7      setup +15.3, hold +9.1; 2,990 hold buffers
+   repair stage       setup -30.4, hold -27.4    setup -17.3, hold -4.1 before repair;
+                      1,000 buffers              375 buffers; setup +0.8 after
+   global route       0 overflow                 0 overflow
+                      setup -195.1, hold -49.2   setup -8.2 ps (TNS -33.0), hold +0.6 ps
+
+The apr_data inputs no longer lead the list: the worst path is the ACS
+loop (``u_sova.u_bmu.metric_u2[210]`` to ``u_sova.u_acs.metric[1][20]``).
+All four SRAM clock pins now lie within the 15 to 45 ps lead. Picture:
+``pictures/jd_lane_tree_band_r18.png``. Detailed route was not started,
+since it takes more than the two hours that were left; the global-route
+database is the next run's start if its build folder survives.
 
 What was not run
 ----------------

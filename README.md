@@ -33,8 +33,10 @@ runs. Since r17 the lane's pins stay off its supply straps' tracks, its
 flops keep their RTL names, every input port has a buffer, scan outputs
 and clock ports have their own buffers, and the top's clock-domain and
 reset crossings are listed (the crossings check passes on the placed top).
-The lane's next run places a low-density band at its east face and caps
-detailed route at 40 rounds. The top is placed; a trial of its tree on the
+With a low-density band at its east face, the lane reached global route
+with no overflow, -8.2 ps setup and +0.6 ps hold (-195.1 and -49.2 ps
+without it), and its SRAM clock pins within their 15 to 45 ps lead; its
+detailed route, now capped at 40 rounds, has not been run. The top is placed; a trial of its tree on the
 lane's clock-tree views leaves lane clock pins up to 84 ps after their
 targets (runs/r18). The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
