@@ -272,6 +272,14 @@ proc shortfall {clock port_net allowance} {
     return $worst
 }
 
+# The input of the buffer that insert_buffer has just put ahead of the
+# given loads. The buffer's name carries a number that insert_buffer appends,
+# so it is found through the loads' new driver, not by the name it was given.
+proc buffer_input {loads} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+
 set chain_heads [dict create]
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
@@ -281,7 +289,7 @@ foreach clock [all_clocks] {
     while {$added < 40 && [shortfall $name $port_net $root_branch] > 0} {
         insert_buffer -buffer_cell $clock_delay_buffer -net [$port_net getName] -load_pins $loads \
             -buffer_name ${name}_root_delay_$added -net_name ${name}_root_delay_net_$added
-        set loads [get_pins ${name}_root_delay_$added/A]
+        set loads [buffer_input $loads]
         estimate_parasitics -placement
         incr added
     }
@@ -364,7 +372,7 @@ dict for {name chain} $chain_heads {
         set driver_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
         insert_buffer -buffer_cell $clock_delay_buffer -net $driver_net -load_pins $loads \
             -buffer_name ${name}_root_delay_$added -net_name ${name}_root_delay_net_$added
-        set loads [get_pins ${name}_root_delay_$added/A]
+        set loads [buffer_input $loads]
         estimate_parasitics -placement
         incr added
     }

@@ -136,8 +136,30 @@ and +12.3 ps, and the SRAM pins at -8.4 to +39.7 ps: no better for lanes 0
 to 2, whose pins lie some 300 um from the clock port, so the wire alone
 takes more than the lead leaves. A third trial with a larger allowance for
 a pin's own branch (``root_branch`` 150 ps), meant to put root delay into
-the register tree, inserted no root delay buffer; the cause was not found
-before the session ended.
+the register tree, inserted no root delay buffer: at that point of the
+stage the lanes' targets read about 200 ps, since the clock port's buffer
+comes later and the port's own driver still drives the long net.
+
+A fourth trial at 300 ps found a fault in the tree stage: the root delay
+chain looked each new buffer up by the name it had asked for, but
+``insert_buffer`` appends a number to it, so the chain broke after its
+first buffer (``STA-0363``, ``RSZ-3015``). The stage now finds the buffer
+through the loads' new driver (``buffer_input``); the lane and the top's
+committed settings never needed the chain, so no earlier result used it.
+With the fix and 300 ps (8 threads, scratch, not committed as a setting):
+
+.. code-block:: text
+
+   root delay of core_clk: 6 buffers
+   core_clk mean register arrival 780.5 ps (506.4 in the first trial)
+   lane clock pins: -101.9, -22.2, -0.7, +26.2 ps from their targets
+   residual SRAM pins: -6.1 to +89.9 ps from their targets
+   setup -4.1 ps, hold +6.2 ps on placement parasitics; 1,919 hold buffers
+
+Lanes 1 to 3 come closer, lane 0 lands 102 ps early, and every register's
+insertion grows by 274 ps, so the setting was not adopted. Placing each
+lane pin by its measured arrival, with delay buffers for early pins and a
+tap nearer the lanes for late ones, remains to be done.
 
 Lane with the face band, to global route
 -----------------------------------------
