@@ -67,8 +67,11 @@ run_tcl = $(OPENROAD) $$(echo 'source $(abspath $(1)).tcl' > $(notdir $(1)).run.
 
 # ECO=0 leaves the ECO stage out: the final stage then takes the routed
 # database as it is. A sign-off run of such a layout is a run before the ECO.
+# ECO_jd_lane or ECO_jd_top sets it for one level.
 ECO ?= 1
-FINAL_FROM := $(if $(filter 0,$(ECO)),route_detail,eco)
+ECO_jd_lane ?= $(ECO)
+ECO_jd_top  ?= $(ECO)
+final_from = $(if $(filter 0,$(ECO_$(1))),route_detail,eco)
 
 define level_stages
 $(1)_DIR := $(BUILD)/$(1)
@@ -147,11 +150,11 @@ $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/eco) > eco.log 2>&1 || { tail -20 eco.log; false; }
 
-$$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/$$(FINAL_FROM)/$(1).odb flow/final.tcl flow/clock.tcl \
+$$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/$(call final_from,$(1))/$(1).odb flow/final.tcl flow/clock.tcl \
 	    flow/boundary.tcl flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../$$(FINAL_FROM)/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../$(call final_from,$(1))/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/final) > final.log 2>&1 || { tail -20 final.log; false; }
 
 # The layout is streamed with the kit's cells and the blocks' own GDS. The

@@ -304,12 +304,128 @@ foreach clock [all_clocks] {
 # pin's target, that is its lead ahead of its reference, by at most 150 ps,
 # or on the port's net when no net is early enough. Delay buffers ahead of
 # the pin then bring its measured arrival within 10 ps of the target.
+#
+# A partition's clock pin may lie far from every net that is early enough:
+# the top's lane clock pins landed 31 to 84 ps after their targets on the
+# wire to them, whose delay the placement estimate overstates until the
+# clock nets' repair buffers it (runs/r18). The wire to such a pin is
+# therefore a chain of the root's buffer cell, at most 100 um apart on the
+# line from the driver, so that its delay is known when the pin is hung. A
+# pin that lands late measures its chain's delay per micron and chooses
+# again, counting its wire at that rate, up to four times. SRAM pins, and
+# every pin of a level without partitions (the lane), keep their first
+# choice and no chain: on the top's residual SRAMs, which lie near the
+# tree's leaves, a second choice went to far nets (runs/r19).
+set wire_chains 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} { set wire_chains 1; break }
+}
+set chain_pitch 100.0
+
 proc pin_arrival {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
-set port_pins {}
+proc driver_arrival {driver} {
+    get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+
+proc driver_distance {driver pin_x pin_y} {
+    global dbu
+    lassign [$driver getAvgXY] found x y
+    return [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+}
+
+# The nearest driver whose arrival, with the pin's wire counted at the given
+# rate, is 10 to 150 ps ahead of the target. At a rate above zero and no
+# such driver, the driver that comes closest to 10 ps ahead from earlier,
+# or the earliest when every driver is later.
+proc nearest_ahead {root_net target pin_x pin_y rate} {
+    set best ""
+    set best_distance 1e30
+    set closest ""
+    set closest_ahead 1e30
+    set earliest ""
+    set earliest_ahead -1e30
+    foreach driver [subtree_drivers $root_net] {
+        set distance [driver_distance $driver $pin_x $pin_y]
+        set ahead [expr {$target - [driver_arrival $driver] - $rate * $distance}]
+        if {$ahead > $earliest_ahead} {
+            set earliest_ahead $ahead
+            set earliest $driver
+        }
+        if {$ahead < 10} continue
+        if {$ahead < $closest_ahead} {
+            set closest_ahead $ahead
+            set closest $driver
+        }
+        if {$ahead > 150} continue
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $driver
+        }
+    }
+    if {$best ne "" || $rate == 0.0} { return $best }
+    if {$closest ne ""} { return $closest }
+    return $earliest
+}
+
+# Buffers of the tree's root cell on the line from the driver to the pin, at
+# most chain_pitch apart, each put in ahead of the one nearer the pin.
+# Returns the buffers' instances in the database.
+set chain_buffers 0
+proc wire_chain {iterm driver} {
+    global clock_root_buffer chain_pitch chain_buffers dbu
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set count [expr {int(ceil($distance / $chain_pitch)) - 1}]
+    set loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set buffers {}
+    for {set k 1} {$k <= $count} {incr k} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set location [list [expr {($pin_x + ($x - $pin_x) * $fraction) / double($dbu)}] \
+                           [expr {($pin_y + ($y - $pin_y) * $fraction) / double($dbu)}]]
+        insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $location \
+            -buffer_name pin_chain_$chain_buffers -net_name pin_chain_net_$chain_buffers
+        incr chain_buffers
+        set loads [buffer_input $loads]
+        lappend buffers [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+    }
+    return $buffers
+}
+
+# A chain comes off again: its buffers and the nets between them go, and
+# the pin is left unconnected.
+proc remove_chain {iterm chain} {
+    $iterm disconnect
+    set nets {}
+    foreach inst $chain {
+        foreach buffer_iterm [$inst getITerms] {
+            if {[$buffer_iterm isOutputSignal] && [$buffer_iterm getNet] ne "NULL"} { lappend nets [$buffer_iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets { odb::dbNet_destroy $net }
+}
+
+# Delay buffers ahead of a pin until it arrives within 10 ps of its target
 set pin_delays 0
+proc delay_pin {iterm target} {
+    global clock_delay_buffer pin_delays
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set added 0
+    for {} {$added < 20 && [pin_arrival $iterm] < $target - 10} {incr added} {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+            -buffer_name pin_delay_$pin_delays -net_name pin_delay_net_$pin_delays
+        incr pin_delays
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+set port_pins {}
 foreach entry $early_pins {
     lassign $entry iterm root_name clock_name lead
     set root_net [$block findNet $root_name]
@@ -320,33 +436,55 @@ foreach entry $early_pins {
         continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 1e30
-    foreach driver [subtree_drivers $root_net] {
-        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set ahead [expr {$target - [get_property $pin arrival_max_rise]}]
-        if {$ahead < 10 || $ahead > 150} continue
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $driver
+    set rate 0.0
+    set chosen ""
+    set chain {}
+    set master [[$iterm getInst] getMaster]
+    set partition [expr {$wire_chains && [$master isBlock] && ![string match fakeram* [$master getName]]}]
+    for {set attempt 0} {$attempt < ($partition ? 4 : 1)} {incr attempt} {
+        set best [nearest_ahead $root_net $target $pin_x $pin_y $rate]
+        if {$best eq "" || $best eq $chosen} break
+        if {$chosen ne ""} {
+            remove_chain $iterm $chain
+            estimate_parasitics -placement
         }
-    }
-    if {$best eq ""} { error "no tree net ahead of [[$iterm getInst] getName] by its lead" }
-    $iterm connect [$best getNet]
-    estimate_parasitics -placement
-    for {set count 0} {$count < 12 && [pin_arrival $iterm] < $target - 10} {incr count} {
-        insert_buffer -buffer_cell $clock_delay_buffer \
-            -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-            -buffer_name pin_delay_$pin_delays -net_name pin_delay_net_$pin_delays
-        incr pin_delays
+        set chosen $best
+        $iterm connect [$best getNet]
         estimate_parasitics -placement
+        if {$partition} {
+            set chain [wire_chain $iterm $best]
+            estimate_parasitics -placement
+        }
+        set wire [expr {[pin_arrival $iterm] - [driver_arrival $best]}]
+        puts [format "%s: attempt %d on %s, %.1f ps from its target, wire %.1f ps over %.1f um, %d chain buffers" \
+            [[$iterm getInst] getName] $attempt [[$best getNet] getName] [expr {[pin_arrival $iterm] - $target}] \
+            $wire [driver_distance $best $pin_x $pin_y] [llength $chain]]
+        if {[pin_arrival $iterm] <= $target + 10} break
+        set rate [expr {max($rate, $wire / max(20.0, [driver_distance $best $pin_x $pin_y]))}]
     }
+    if {$chosen eq ""} { error "no tree net ahead of [[$iterm getInst] getName] by its lead" }
+    delay_pin $iterm $target
 }
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# On a level with partitions, pins that the clock nets' repair left early
+# get more delay buffers, and the nets are repaired once more.
+if {$wire_chains} {
+    set trimmed 0
+    foreach entry $early_pins {
+        lassign $entry iterm root_name clock_name lead
+        if {$iterm in $port_pins} continue
+        set target [expr {[pin_reference $iterm $clock_name] - $lead}]
+        incr trimmed [delay_pin $iterm $target]
+    }
+    if {$trimmed} {
+        repair_clock_nets
+        estimate_parasitics -placement
+    }
+    puts "chain buffers $chain_buffers; delay buffers after the clock nets' repair: $trimmed"
+}
 
 # Pins on a port's net are trimmed against their measured arrival: the chain
 # grows while they arrive more than 10 ps after their targets on average,

@@ -123,12 +123,15 @@ global_route -end_incremental -allow_congestion
 # The detailed router can stop on a pin that has lost its access point next
 # to a new cell (DRT-1231), on a net that the repair did not touch. That
 # net's wires come off too, and the route starts again.
+# The route keeps the level's round cap of the detailed route stage.
 proc route_with_retries {out_dir} {
-    global block
+    global block route_end_iteration
+    set round_args {}
+    if {[info exists route_end_iteration]} { set round_args [list -droute_end_iter $route_end_iteration] }
     for {set round 0} {$round < 8} {incr round} {
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+            detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$round_args
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} return
