@@ -186,6 +186,15 @@ marks a figure that the run did not measure.
      - lane 0
      - lane 5 (stopped)
      - lane 12,958 design, 73%; 12,906 with the band
+   * - r19
+     - jd_lane
+     - routed, ECO, final, GDS, whole sign-off run (SIGNOFF OPEN)
+     - -16.3 after the ECO (sign-off, SS)
+     - -19.05
+     - -3.2 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 12,965 design; 9,243.9 cells
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -193,4 +202,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``. Pictures are in ``pictures/``.

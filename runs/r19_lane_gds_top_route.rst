@@ -1,0 +1,117 @@
+.. ============================================================================
+.. r19_lane_gds_top_route.rst  Lane to GDS with its whole run; top tree with wire chains
+.. ============================================================================
+
+r19: lane routed to GDS, its whole run, and the top's tree with wire chains
+============================================================================
+
+The build folder of r18 survived. Its tree-stage fix (commit faa54de) made
+the lane's tree stage stale, so the lane was built again from its tree
+stage with the low-density band at its east face of r18:
+``make NUM_THREADS=10 jd_lane-route``, then ``make NUM_THREADS=10
+jd_lane-gds jd_lane-views`` (ECO stage included). The top was placed again
+on the lane's new placed views at 4 threads (``make NUM_THREADS=4
+jd_top-place``). The lane's tree stage ran with the script of commit
+946b86e less its partition branch (below); the two give the lane the same
+tree, since that branch runs only on a level with partitions.
+
+Lane
+----
+
+.. code-block:: text
+
+   clock tree        mean register arrival 372.1 ps (SS); SRAM clock pins 23.5 to
+                     40.6 ps ahead of it (targets 27.8 ps); 2,990 hold buffers;
+                     setup +15.3 ps, hold +9.1 ps (placement parasitics)
+   repair            375 buffers on 184 nets; setup -8.2 ps (TNS -33.0), hold +0.6 ps
+                     on global-route parasitics, no overflow
+   detailed route    22,585 violations after round 0, then 6,330, 5,319, 471, 32,
+                     5, 5 and 0: no violation after 8 rounds, 29 minutes at 10
+                     threads, 21.6 GB peak (r18 without the band: 8 left after
+                     round 43, three hours)
+   ECO, routed       setup -23.7 ps (TNS -177.0), hold -1.9 ps on extracted
+                     parasitics; 344 slew violations, 21 setup and 261 hold endpoints
+   ECO               765 cells new, resized or moved, 1,394 nets changed (1.1% of
+                     the instances); route 4,481 violations after round 0, then 425,
+                     284, 18, 8 and 0, 12 minutes
+   after the ECO     setup -16.3 ps (TNS -19.0), hold -3.2 ps
+   final             design area 12,965 um2; insertion at the ports 376.9 ps SS,
+                     198.5 ps FF (354.1 and 187.1 ps on the tree-stage database)
+
+The band at the east face, which costs no outline, took the route from
+three hours and an unfinished route to 29 minutes and none left. The ECO's
+route, which stood at 17,049 violations after five rounds in r17, converged
+in 12 minutes, since it rerouted only the 1,394 changed nets of a layout
+that had routed clean.
+
+.. image:: pictures/jd_lane_routed_r19.png
+   :width: 100%
+
+Lane whole run
+--------------
+
+``signoff run signoff/jd_lane.toml -j 4 --record`` on the final lane (21
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL jd_lane (not signed off): 21 passed; failed: routing, lvs; open: rtl,
+   slack, clocks, electrical
+   FAIL routing, lvs   pass, but the pending rows jd_lane:routing and jd_lane:lvs
+                       remained: nothing fails under them (rows removed)
+   PASS drc            3 of 3 items (42 of 208 windows)
+   OPEN electrical     32 pins over 120 ps at every corner, up to 299 ps: wd_in[224]
+                       to [255] of the decision SRAM, held low by one tie cell
+   OPEN slack          setup -16.3 ps at SS (3 of 15,826 endpoints, TNS -19.05 ps),
+                       u_sova.u_best_state.phase[1] to picked_metric[11]; hold -3.2 ps
+                       at FF on u_sova.u_decision_sram.u_macro/wd_in[15]
+   OPEN clocks         clock slew 80.7 ps at TT against 60 ps, 30 of 7,654 pins
+   OPEN rtl            1,529 of 6,767 registers and 9 SRAM inputs differ from the RTL
+   PASS lock, placement, size, grid, structure, design, crossings, macros, equiv,
+        parasitics, corners, coverage, bench, power, exceptions, constrained, sdc,
+        ir, gatesim, mutants
+   figures: synth_cells=51384 cell_area_um2=9243.9 power_mw=34.787
+            setup_slack_ns=-0.016265 hold_slack_ns=-0.003176
+
+The routing, drc and lvs failures of r15 and r17 (supply pins against
+signal pins on the east edge, and the unfinished route of r18) are gone.
+The 32 slew violations are one net: synthesis ties the decision SRAM's
+upper write-data bits low, and a single tie cell drives all 32 pins across
+the SRAM's pin row. The placement repair now gives each tied pin a tie cell
+of its own (``repair_tie_fanout``); in a scratch session on the lane's
+placement this turned the one tie cell into 32 with one load each. It is
+not yet in a built lane.
+
+With the rows ``jd_lane:routing`` and ``jd_lane:lvs`` removed from
+``signoff/pending``, the whole run was made again on the same layout (20
+minutes at ``-j 4``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN jd_lane (not signed off): 23 passed; open: rtl, slack, clocks,
+   electrical
+
+The rtl item is unchanged by the flops' names of r18: the check reads
+arrays such as ``u_sova.u_acs.held_candidate`` as memories in the RTL,
+while the netlist has them as flops.
+
+Lane own checks
+---------------
+
+On the final netlist and database: ``scripts/scan_shift.sh`` and
+``scripts/reset_x.sh`` run directly (the make targets would have rebuilt
+the lane's tree stage, whose script changed in this run), and ``make
+NUM_THREADS=2 check-layout-lane``:
+
+.. code-block:: text
+
+   PASS scan shift: 2 chains of 3,827 flops; no synchronizer first stage on a chain
+   PASS reset X: 8 control outputs, 0 unknown after reset, 300 cycles checked
+   utilization floorplan   53.0% of 14136 um2 free            53.0 +/- 0.5%   PASS
+   utilization routed      65.4%, 9244 um2 of cells           at most 70.0%   PASS
+   SLVT share              13.1%, 9069 of 69300 cells         at most 32.0%   PASS
+   hold buffers            3.6%, 3251 cells, 330.0 um2        under 10.0%     PASS
+   register skew core_clk  66.3 ps (SS), 59.7 ps (FF)                         reported
+   SRAM clock lead         25.2 to 39.2 ps before registers   15 to 45 ps     PASS
+   port registers          571 ports, 334.9 to 364.6 ps after the clock port (SS)
+   ECO targets             37 (SS), 5 (FF), 37 and 2 in shift  at most 2,079  PASS

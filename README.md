@@ -23,48 +23,42 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-The build results of runs r15 to r17 were lost with their machine, and
-both levels were built again from synthesis in runs/r18. **At this
-commit no level has a GDS**: the lane's detailed route stood at 5
-violations in its 44th round after three hours (M3 against the supply via
-stacks by its east pin face) and was stopped, so no whole sign-off run
-could be made. Earlier results (runs/r15 to r17) are kept below with their
-runs. Since r17 the lane's pins stay off its supply straps' tracks, its
-flops keep their RTL names, every input port has a buffer, scan outputs
-and clock ports have their own buffers, and the top's clock-domain and
-reset crossings are listed (the crossings check passes on the placed top).
-With a low-density band at its east face, the lane reached global route
-with no overflow, -8.2 ps setup and +0.6 ps hold (-195.1 and -49.2 ps
-without it), and its SRAM clock pins within their 15 to 45 ps lead; its
-detailed route, now capped at 40 rounds, has not been run. The top is placed; a trial of its tree on the
-lane's clock-tree views leaves lane clock pins up to 84 ps after their
-targets (runs/r18). The table below gives each target against the
+In run r19 the lane was routed with no violation (29 minutes, with a
+low-density band at its east pin face), repaired by its ECO stage, filled
+and streamed to GDS, and its whole sign-off run was made: routing, drc and
+lvs pass, and four items stay open (setup -16.3 ps and hold -3.2 ps, 32
+SRAM write-data pins over the slew limit behind one tie cell, clock slew
+80.7 ps at TT on 30 pins, and the rtl register match). The lane's own
+checks (scan shift, reset, routed-layout targets) pass on its final
+database. The top was built on the final lane's views; its state at this
+commit is given in the table and in [runs/r19](runs/r19_lane_gds_top_route.rst).
+The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)). Figures from runs with 3, 6, 8 or 12 threads
+[runs/](runs/README.rst)). Figures from runs with 3, 4, 6, 8, 10 or 12 threads
 repeat exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off before the ECO: -16.4 ps (55 endpoints, from the input `cor_ready`); -9.4 ps in the flow on extracted parasitics | r15, r14 |
-| Hold, lane | >= 0 | sign-off before the ECO: -25.4 ps at SS, -32.8 ps at FF on scan inputs (100 endpoints at FF); the ECO repair reached -1.75 ps but its route did not converge | r15, r14 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: -16.3 ps (3 endpoints, u_sova.u_best_state); -8.2 ps on global-route parasitics | r19 |
+| Hold, lane | >= 0 | sign-off after the ECO: -3.2 ps at FF on one decision SRAM write-data pin | r19 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views (the routed lane's insertion is 45 ps longer at SS): lane pins -8 to +113 ps from their targets, top registers 230.6 to 659.3 ps (428.7 ps of skew), -1.7 ps setup and +7.8 ps hold with 3,451 hold cells | r14, r15 |
-| Hold buffers | under 10% of cell area | lane 3.4% (3,138 cells, routed); top 3,451 cells after its tree | own check r15, r14 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -37.8 to +42.9 ps at SS (fails) | own check, r15 |
-| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane 458 at SS and 179 at FF against 2,086, on the final database before the ECO | own check, r15 |
+| Hold buffers | under 10% of cell area | lane 3.6% (3,251 cells, final); top 2,799 cells after its tree | own check r19, r19 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 25.2 to 39.2 ps at SS on the final database (passes) | own check r19 |
+| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 37 at SS and 5 at FF against 2,079 (passes); the ECO changed 765 cells | own check r19 |
 | Routing | lane M1 to M6, top to M7 | lane routed with 14 router violations (M6 pins against the supply pins on its east edge); sign-off routing, drc and lvs fail (runs/r15); top: global route of its repair stage leaves 429 overflow, not yet routed | r14, r15 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,649 synthesized; 94,350 placed with 49,896 repair buffers, 102,948 after its tree | same run, r13, r14 |
-| SLVT share | at most 32% of cells | lane 10.5% routed; top 14.8% after its tree | own check r15, r14 |
-| Lane utilization | 53% | outline from 53.0%, 56.0% after global placement | CI run of 1950cbd |
+| SLVT share | at most 32% of cells | lane 13.1% final; top 15.4% after its tree | own check r19, r19 |
+| Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r19 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.50), channels 8.68 and 11.0 um, keep-out with no cells and no M1 to M4 | r08, check of the placed top |
 | Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of the placed netlists and of the final lane netlist | CI run of 1950cbd, own check (commit 4aa1b24), r15 |
 | Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels and on the final lane netlist | own check (commit 4aa1b24), r15 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN before the ECO: 20 passed; rtl, routing, drc, lvs, slack, clocks, electrical fail and are pending (layout lost; the rebuild of r18 did not finish routing) | r15, r18 |
+| Lane sign-off, whole run | SIGNOFF PASS | not signed off: routing, drc, lvs and 18 more pass; slack, electrical, clocks, rtl open (see Status) | r19 |
 | Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail; its verdict was never read. Crossings pass on the placed top of r18 | r17, r18 |
 | Flat timing, top IR drop, top DRC and LVS | as specified | not measured | - |
 
