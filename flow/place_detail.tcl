@@ -21,6 +21,12 @@ estimate_parasitics -placement
 # readies) met logic directly, which sign-off's electrical check fails
 # (runs/r15), and a ready's fanout to 160 registers then hung on the port.
 buffer_ports -inputs
+# Each tied input gets a tie cell of its own beside it: one tie cell held 32
+# write-data pins of the lane's decision SRAM low, at 299 ps of slew at
+# sign-off (runs/r19).
+foreach cell [list $tie_cell_lo $tie_cell_hi] {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$cell/*] 0]
+}
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 
