@@ -115,3 +115,99 @@ NUM_THREADS=2 check-layout-lane``:
    SRAM clock lead         25.2 to 39.2 ps before registers   15 to 45 ps     PASS
    port registers          571 ports, 334.9 to 364.6 ps after the clock port (SS)
    ECO targets             37 (SS), 5 (FF), 37 and 2 in shift  at most 2,079  PASS
+
+Top's tree with wire chains
+---------------------------
+
+Scratch trials of the tree stage on the lane's clock-tree views and the
+top's new placement (trial scripts stop before the stage's repair):
+
+.. code-block:: text
+
+   trial                                      lane pins from their targets (SS)
+   first choice by the driver's own arrival   +86.5  -14.0   -3.8   -6.2
+   choose again at the unbuffered wire rate   lane 0: no earlier net; residual SRAM 3
+                                              went to a net 227 um away
+   chains of BUFx4 every 60 um                lane 0: 180 ps over 229 um (45 ps a stage)
+   chains of BUFx12f every 100 um             +20.7   +8.3  +16.6   -3.4
+                                              (SRAMs also chained: residual 5 +63.6)
+
+Adopted (commit 946b86e): chains of the root cell at most 100 um apart, up
+to four choices for partition pins only; SRAM pins keep their first
+choice. A first trial passed sta objects to ``remove_buffers``, which did
+not find them and removed every buffer of the design (57,927); the stage
+takes a chain off through the database instead.
+
+Top built on the final lane
+---------------------------
+
+``make NUM_THREADS=10 ECO_jd_top=0 -o build/jd_lane/cts/jd_lane.odb
+jd_top-gds``: the top's tree, repair, route and final stages on the final
+lane's views and insertion (376.9 ps SS), without the top's ECO stage. The
+lane's tree-stage database was held with ``-o``, since the tree script's
+change leaves a level without partitions unchanged; a build from a clean
+checkout builds the lane's tree again.
+
+.. code-block:: text
+
+   tree              core_clk registers mean 561.3 ps (SS); lane clock pins +32.4,
+                     +24.9, +14.4 and -7.8 ps from their targets (r18's trial:
+                     +84.4, +68.0, +31.5, -12.7); residual SRAM pins -1.5 to +42.6 ps
+                     from theirs; 6 chain buffers; 2,799 hold buffers; setup +1.2 ps,
+                     hold +6.5 ps on placement parasitics
+   repair            global route 829 overflow after 20 rounds, then repair_design
+                     (1,202 slew violations, 433 resized, 1,713 buffers, 40 minutes
+                     at one core); setup -141.0 ps on global-route parasitics (setup
+                     repair is left out at this stage on the top)
+   route stage       936 overflow; setup -168.2 ps, hold -152.9 ps
+   detailed route    15,181 violations after round 0 ... 17 after round 9, 0 after
+                     round 11; 42 minutes at 10 threads, 42.6 GB peak
+   final             349,907 cells with fill (58,524.9 um2); setup -172.1 ps,
+                     TNS -6,113.6 ps, hold -147.0 ps on extracted parasitics; GDS
+
+Causes read from the reports:
+
+- **Setup**: ``u_scheduler.job_buffer`` fans out to the four lanes and the
+  LLR interface (-172.1 ps), and ``u_config_parser.word`` reaches the
+  configuration buffers' clock-gate enables (-155.9 ps). The top's repair
+  stage leaves setup repair out (it ran over an hour in r16), and the top's
+  ECO stage was not run.
+- **Hold**: lane 0 and lane 1 outputs into ``u_broadcast.g_join[*].correction``
+  (-107.6 ps at FF). A session on the route stage's database traced one
+  path: the capture clock reaches the correction registers at 406.1 ps at
+  FF, 95 ps after the registers' mean of 311.5 ps, through a delay buffer
+  ahead of the ``held_gate`` clock gate whose stage takes 84.4 ps on routed
+  wires, while the tree stage had put that gate within 15 ps of its
+  clock's free registers on placement parasitics. The gated branches'
+  balance does not survive routing, as r17 saw for the whole tree.
+- **Overflow**: 781 of the 829 overflow lie in two places: 3,464 repair
+  buffers with the configuration parser at x 320 to 360 um, y 140 to 180
+  um, east of the lane column where the buses to the lanes' east faces
+  converge, and the lane channels.
+
+Top own checks
+--------------
+
+On the final top (``scripts/scan_shift.sh`` and ``scripts/reset_x.sh``
+run directly, ``make NUM_THREADS=2 check-layout-top``):
+
+.. code-block:: text
+
+   PASS scan shift: 12 chains, 7669 shift cycles
+   PASS reset X: 5 control outputs, 0 unknown after reset, 400 cycles checked
+   utilization routed      14.9%, 10116 um2 of cells               at most 70.0%   PASS
+   outline aspect          480.0 x 320.0 um, 1.500                 1.45 to 1.55    PASS
+   lane channels           10.78 um widest                          at most 12.0 um PASS
+   keep-out                0 cells, 0 nets, 0 supply nets, 0 pins                   PASS
+   SLVT share              17.0%, 15384 of 90642 cells              at most 32.0%   PASS
+   hold buffers            4.2%, 4283 cells, 421.6 um2              under 10.0%     PASS
+   register skew core_clk  501.1 ps (SS), 326.4 ps (FF); fe_clk 74.6 and 67.8 ps
+   SRAM clock lead         -22.4 to 49.3 ps before registers        15 to 45 ps     FAIL
+   lane boundary skew      117.1 ps (SS), 77.8 ps (FF), worst of 7,084 pairs
+                           (u_broadcast.g_join[0].correction[122] and u_lane0)
+                                                                    within 20 ps    FAIL
+   ECO targets             2041 (SS), 1604 (FF), 1107 and 295 in shift
+                                                                    at most 2719    PASS
+
+.. image:: pictures/jd_top_routed_r19.png
+   :width: 100%
