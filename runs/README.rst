@@ -195,6 +195,15 @@ marks a figure that the run did not measure.
      - 0
      - 0 (router); sign-off drc passes
      - 12,965 design; 9,243.9 cells
+   * - r19
+     - jd_top
+     - tree with wire chains to the lanes, repair, routed, final without ECO, GDS, whole sign-off run, flat timing
+     - -172.1 (extracted, SS)
+     - -6,113.6
+     - -147.0 (SS), -107.6 (FF)
+     - 829 at repair, 936 at route
+     - 0 (router)
+     - 349,907 cells with fill, 58,524.9 um2
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,

@@ -211,3 +211,57 @@ run directly, ``make NUM_THREADS=2 check-layout-top``):
 
 .. image:: pictures/jd_top_routed_r19.png
    :width: 100%
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_FROM=checks``: the final top's netlist and
+parasitics with the final lane's in all four lane instances, as the
+layout checks wrote them, in both modes at SS and FF:
+
+.. code-block:: text
+
+   func   slow   setup worst   -172.1 ps  TNS   -56495.9 ps    1026 failing endpoints  FAIL
+   func   slow   hold  worst    -87.0 ps  TNS   -14050.6 ps     498 failing endpoints  FAIL
+   func   slow   lane boundary skew 113.3 ps worst of 9268 pairs, at u_lane0/cor_data[122]  FAIL
+   func   fast   setup worst    200.9 ps  TNS        0.0 ps       0 failing endpoints  PASS
+   func   fast   hold  worst    -77.3 ps  TNS   -11891.1 ps     800 failing endpoints  FAIL
+   func   fast   lane boundary skew 76.2 ps worst of 9268 pairs, at u_lane3/apr_data[59]  FAIL
+   shift  slow   setup worst    474.1 ps  TNS        0.0 ps       0 failing endpoints  PASS
+   shift  slow   hold  worst     23.3 ps  TNS        0.0 ps       0 failing endpoints  PASS
+   shift  fast   setup worst    726.2 ps  TNS        0.0 ps       0 failing endpoints  PASS
+   shift  fast   hold  worst    -49.0 ps  TNS     -622.1 ps     109 failing endpoints  FAIL
+
+Top whole run
+-------------
+
+``signoff run signoff/jd_top.toml -j 11 --record`` on the final top (31
+minutes), before the top's rows were entered in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jd_top (not signed off): 22 passed; failed: rtl, macros, lvs, slack,
+   clocks, electrical; open: levels
+   PASS  drc, routing, crossings (7 of 7), equiv, gatesim, ir, power, grid, design,
+         placement, size, structure, bench, coverage, mutants, parasitics, corners,
+         exceptions, constrained, sdc, lock, goals
+   FAIL  slack       setup -172.1 ps at SS, 178 of 19,003 endpoints; hold -147.0 ps at
+                     SS, -107.6 ps at FF (855 to 1,270 endpoints)
+   FAIL  electrical  349 pins over 120 ps at SS, worst u_residual0.u_macro/wd_in[127]
+                     1,485 ps: one tie cell holds 65 residual SRAM write-data pins
+   FAIL  clocks      clock slew 207.8 ps at TT, 72 of 8,283 pins
+   FAIL  macros      lef/jd_lane: 12 differences (the obstructions of 12 layers)
+   FAIL  lvs         2 shorts, one into u_lane2
+   FAIL  rtl         3,477 of 8,386 registers and 85 SRAM inputs differ from the RTL
+   OPEN  levels      the lane's run is OPEN
+   figures: synth_cells=26837 cell_area_um2=10116 power_mw=200.25
+            setup_slack_ns=-0.17212 hold_slack_ns=-0.14702
+
+The macros and lvs items have one cause. The lane's abstract obstructs
+its layers from y 0.517 to 71.843 um, the extent of its supply rails, but
+the lane's router also uses the margin between its core and its die: the
+lane's DEF has 326 routed points below y 0.517 um, down to 0.045 um, and
+the sign-off's own view of the lane spans 0.031 to 72.221 um. The top's
+router, seeing the margins open, put top wires there, and two of them meet
+lane wires. The abstract must obstruct every routed shape of the lane; this
+is the next change to ``flow/views.tcl``, not made in this run.

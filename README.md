@@ -30,8 +30,14 @@ lvs pass, and four items stay open (setup -16.3 ps and hold -3.2 ps, 32
 SRAM write-data pins over the slew limit behind one tie cell, clock slew
 80.7 ps at TT on 30 pins, and the rtl register match). The lane's own
 checks (scan shift, reset, routed-layout targets) pass on its final
-database. The top was built on the final lane's views; its state at this
-commit is given in the table and in [runs/r19](runs/r19_lane_gds_top_route.rst).
+database. The top was built on the final lane's views to GDS, without its
+ECO stage: it routes with no router violation, and its whole run, flat
+timing and own checks are recorded in
+[runs/r19](runs/r19_lane_gds_top_route.rst). Its open items are setup
+(-172.1 ps) and hold (-147.0 ps), lane boundary pairs 117 ps apart when
+routed, tie-held SRAM pins over the slew limit, clock slew, and an abstract
+of the lane that leaves the lane's routed margin open, which gives two lvs
+shorts. Causes and next steps are in `signoff/pending`.
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 6, 8, 10 or 12 threads
@@ -42,25 +48,25 @@ repeat exactly only at that thread count.
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: -16.3 ps (3 endpoints, u_sova.u_best_state); -8.2 ps on global-route parasitics | r19 |
 | Hold, lane | >= 0 | sign-off after the ECO: -3.2 ps at FF on one decision SRAM write-data pin | r19 |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the lane's clock-tree views (the routed lane's insertion is 45 ps longer at SS): lane pins -8 to +113 ps from their targets, top registers 230.6 to 659.3 ps (428.7 ps of skew), -1.7 ps setup and +7.8 ps hold with 3,451 hold cells | r14, r15 |
-| Hold buffers | under 10% of cell area | lane 3.6% (3,251 cells, final); top 2,799 cells after its tree | own check r19, r19 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 25.2 to 39.2 ps at SS on the final database (passes) | own check r19 |
-| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 37 at SS and 5 at FF against 2,079 (passes); the ECO changed 765 cells | own check r19 |
-| Routing | lane M1 to M6, top to M7 | lane routed with 14 router violations (M6 pins against the supply pins on its east edge); sign-off routing, drc and lvs fail (runs/r15); top: global route of its repair stage leaves 429 overflow, not yet routed | r14, r15 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the final lane: lane pins +32.4 to -7.8 ps from their targets at the tree stage; routed, boundary pairs 117.1 ps (SS) and 77.8 ps (FF) apart, registers 142.2 to 643.2 ps at SS (fails) | r19, own check r19 |
+| Hold buffers | under 10% of cell area | lane 3.6% (3,251 cells), top 4.2% (4,283 cells), final | own check r19 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 25.2 to 39.2 ps at SS (passes); top -22.4 to 49.3 ps (fails) | own check r19 |
+| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 37 at SS and 5 at FF against 2,079; top without its ECO: 2,041 at SS against 2,719 (both pass) | own check r19 |
+| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation; lane sign-off routing, drc and lvs pass; top global route leaves 829 to 936 overflow | r19 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,649 synthesized; 94,350 placed with 49,896 repair buffers, 102,948 after its tree | same run, r13, r14 |
-| SLVT share | at most 32% of cells | lane 13.1% final; top 15.4% after its tree | own check r19, r19 |
+| SLVT share | at most 32% of cells | lane 13.1%, top 17.0%, final | own check r19 |
 | Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r19 |
-| Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.50), channels 8.68 and 11.0 um, keep-out with no cells and no M1 to M4 | r08, check of the placed top |
-| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of the placed netlists and of the final lane netlist | CI run of 1950cbd, own check (commit 4aa1b24), r15 |
-| Reset | no control output unknown after reset | four-state simulation passes on the placed netlists of both levels and on the final lane netlist | own check (commit 4aa1b24), r15 |
+| Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r19 |
+| Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of both final netlists | own check r19 |
+| Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r19 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | not signed off: routing, drc, lvs and 18 more pass; slack, electrical, clocks, rtl open (see Status) | r19 |
 | Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail; its verdict was never read. Crossings pass on the placed top of r18 | r17, r18 |
-| Flat timing, top IR drop, top DRC and LVS | as specified | not measured | - |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -172.1 ps at SS, hold -87.0 ps at SS and -77.3 ps at FF, boundary pairs 113.3 ps apart; shift: hold -49.0 ps at FF (fails) | own check r19 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
