@@ -265,3 +265,11 @@ the sign-off's own view of the lane spans 0.031 to 72.221 um. The top's
 router, seeing the margins open, put top wires there, and two of them meet
 lane wires. The abstract must obstruct every routed shape of the lane; this
 is the next change to ``flow/views.tcl``, not made in this run.
+
+With the top's rows entered in ``signoff/pending``, the whole run was made
+again on the same layout (``-j 8``, 50 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN jd_top (not signed off): 22 passed; open: rtl, macros, lvs, slack,
+   clocks, electrical, levels

@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Placed top](runs/pictures/jd_top_placed.png)
+![Routed top with its four lanes, run r19](runs/pictures/jd_top_routed_r19.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -37,7 +37,9 @@ timing and own checks are recorded in
 (-172.1 ps) and hold (-147.0 ps), lane boundary pairs 117 ps apart when
 routed, tie-held SRAM pins over the slew limit, clock slew, and an abstract
 of the lane that leaves the lane's routed margin open, which gives two lvs
-shorts. Causes and next steps are in `signoff/pending`.
+shorts. Causes and next steps are in `signoff/pending`. Since r19 the
+placement repair gives each tied pin its own tie cell, which neither built
+level has yet.
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 6, 8, 10 or 12 threads
@@ -56,7 +58,7 @@ repeat exactly only at that thread count.
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
-| Top's own cells | about 16,000 | 26,649 synthesized; 94,350 placed with 49,896 repair buffers, 102,948 after its tree | same run, r13, r14 |
+| Top's own cells | about 16,000 | 26,837 synthesized; 90,642 cells in the final top without fill | r19 |
 | SLVT share | at most 32% of cells | lane 13.1%, top 17.0%, final | own check r19 |
 | Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r19 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r19 |
@@ -64,8 +66,8 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r19 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | not signed off: routing, drc, lvs and 18 more pass; slack, electrical, clocks, rtl open (see Status) | r19 |
-| Top sign-off | SIGNOFF PASS | first whole run not ended at landing: setup -303.9 ps, hold -170.9 ps, 406 slew violations, crossings and lane LEF items fail; its verdict was never read. Crossings pass on the placed top of r18 | r17, r18 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: routing, drc, lvs and 18 more pass; slack, electrical, clocks, rtl open (see Status) | r19 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: drc, routing, crossings and 19 more pass; slack, electrical, clocks, macros, lvs, rtl and levels open (see Status) | r19 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -172.1 ps at SS, hold -87.0 ps at SS and -77.3 ps at FF, boundary pairs 113.3 ps apart; shift: hold -49.0 ps at FF (fails) | own check r19 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
@@ -119,6 +121,7 @@ them and runs the whole sign-off of each level and the own checks (scan
 shift, reset, routed-layout targets, flat timing).
 `ECO=0` on any of these leaves the ECO stage out and takes each routed
 database to the final stage as it is, as the lane's run of r15 did.
-`make signoff` has not yet been run from a clean checkout: the top does not
-reach its GDS yet, and the lane's layout takes about three hours at 12
-threads from synthesis to the final stage.
+`make signoff` has not yet been run from a clean checkout. In run r19 the
+lane took about 75 minutes at 10 threads from its tree stage to its views,
+and the top about 2.5 hours from its tree stage to its GDS; each level's
+whole run took 20 to 31 minutes.
