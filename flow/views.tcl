@@ -41,8 +41,13 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/$
 # implants, which fill cells of every flavour cover. The top's layout keeps
 # the abstract it was placed with, and the placed lane's abstract differed
 # from the final one on the implant and via layers (sign-off macros, runs/r17).
+# The obstruction covers the whole die, not the core: the block's router uses
+# the margin between core and die, so the routed block's bloated abstract
+# reached 0.031 to 72.221 um against the placed one's 0.517 to 71.843 um, and
+# the top's router put two wires against the lane's own in that margin
+# (sign-off macros and lvs, runs/r19).
 if {$corner eq "slow"} {
-    set core [$block getCoreArea]
+    set core [$block getDieArea]
     foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 LVTN LVTP RVTN RVTP SLVTN SLVTP} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [$core xMin] [$core yMin] [$core xMax] [$core yMax]
