@@ -156,6 +156,11 @@ proc pull_gate {gate lag} {
     set best_distance 1e30
     foreach driver [subtree_drivers $root_net] {
         if {[$driver getNet] eq [$iterm getNet]} continue
+        # Another gate's delay buffers are no tree nets: in runs/r19 the top
+        # hung three gates and the delay buffers of four more on one such
+        # buffer, which then took 89 ps at FF on routed wires and left the
+        # registers behind it 95 ps late.
+        if {[string match gate_delay_* [[$driver getInst] getName]]} continue
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         set ahead [expr {$target - [get_property $pin arrival_max_rise]}]
         if {$ahead < 10 || $ahead > 150} continue
