@@ -52,6 +52,54 @@ puts "macro clock pins off the tree: [llength $early_pins]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
+
+# The tree builder places the leaf buffers of a gated clock's H-tree at the
+# tree's tap points, which can lie far from the registers that the leaf
+# drives. In runs/r19 such leaves stood 40 to 65 um from their registers, in
+# the lane (u_sova.u_traceback.competitor_clock, u_sig_port.data_clock) and
+# at the top (u_llr_interface.apr_clock), and their wires gave the registers
+# a clock slew of 80.7 and 207.8 ps at TT against 60 ps. A leaf buffer, one
+# that drives no other tree buffer, moves to the centre of its loads when it
+# stands more than leaf_distance from it; the legalization below finds it a
+# site, and the gated branches are balanced after the move.
+set leaf_distance 15.0
+proc tree_buffer_loads {inst} {
+    set loads {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+    }
+    return $loads
+}
+set leaves_moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [tree_buffer_loads $inst]
+    if {![llength $loads]} continue
+    set leaf 1
+    foreach iterm $loads {
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} { set leaf 0; break }
+    }
+    if {!$leaf} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set box [$inst getBBox]
+    set inst_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set inst_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {(abs($centre_x - $inst_x) + abs($centre_y - $inst_y)) / double($dbu) <= $leaf_distance} continue
+    $inst setLocation [expr {int($centre_x - [$box getDX] / 2.0)}] [expr {int($centre_y - [$box getDY] / 2.0)}]
+    incr leaves_moved
+}
+puts "leaf buffers moved to the centre of their loads: $leaves_moved"
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
