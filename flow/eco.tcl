@@ -62,7 +62,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+# Setup is repaired with 15 ps over the level's margin: in runs/r19 the
+# lane's repair ended at +1.8 ps on its estimates, and the changed nets,
+# rerouted and extracted, left -16.3 ps on the same endpoints.
+set eco_setup_margin [expr {$setup_margin + 15}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
 # general ban on *xp* cells bars elsewhere. With buffers alone, hold repair
 # built chains of three to four BUFx2 on every lane input bit next to its
