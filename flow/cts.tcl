@@ -239,9 +239,10 @@ if {[dict exists $groups ""]} {
             if {$lag < -$gate_tolerance && [clock_gate_of [get_pins $gate/CLK]] eq ""} {
                 pull_gate $gate $lag
                 incr pulled
+                incr pulled_now
             }
         }
-        if {$pulled} {
+        if {$pulled_now} {
             estimate_parasitics -placement
             repair_clock_nets
             estimate_parasitics -placement
@@ -608,6 +609,110 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Gated branches once more, on a level with partitions
+# ----------------------------------------------------------------------------
+# The partition pins' chains, the clock nets' repair and the port buffers
+# come after the gated branches were balanced, and on the top they left the
+# gates 18 ps early to 52 ps late against their clock's free registers
+# (scratch trial of this stage on the placement of runs/r20). An early gate
+# gets delay buffers again; a late gate sheds the delay buffers that stand
+# directly ahead of it, one at a time, while that leaves it later than half
+# a buffer's delay.
+proc shed_gate {gate lag} {
+    global block
+    set shed 0
+    while {$lag > 0} {
+        set inst [sta::sta_to_db_inst [get_cells $gate]]
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} break
+        set buffer [$driver getInst]
+        if {![string match gate_delay_* [$buffer getName]]} break
+        set input ""
+        foreach candidate [$buffer getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set input $candidate }
+        }
+        if {$input eq ""} break
+        set stage [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] -
+                         [get_property [get_pins [$buffer getName]/[[$input getMTerm] getName]] arrival_max_rise]}]
+        if {$lag < $stage / 2.0} break
+        set upstream [$input getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $iterm connect $upstream
+        set lag [expr {$lag - $stage}]
+        incr shed
+        estimate_parasitics -placement
+    }
+    return $shed
+}
+
+if {$wire_chains && [dict exists $groups ""]} {
+    set shed 0
+    set pulled 0
+    set added 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set means [free_means $groups]
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set clock [gate_clock $gate]
+            if {![dict exists $means $clock]} continue
+            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            if {$lag < -$gate_tolerance} { incr shed [shed_gate $gate [expr {-$lag}]] }
+        }
+        # A gate still late with no delay buffer left to shed moves up the tree.
+        set means [free_means $groups]
+        set pulled_now 0
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set clock [gate_clock $gate]
+            if {![dict exists $means $clock]} continue
+            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            if {$lag < -$gate_tolerance && [clock_gate_of [get_pins $gate/CLK]] eq ""} {
+                pull_gate $gate $lag
+                incr pulled
+                incr pulled_now
+            }
+        }
+        if {$pulled_now} {
+            estimate_parasitics -placement
+            repair_clock_nets
+            estimate_parasitics -placement
+        }
+        set means [free_means $groups]
+        dict for {gate pins} $groups {
+            if {$gate eq ""} continue
+            set clock [gate_clock $gate]
+            if {![dict exists $means $clock]} continue
+            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            if {$lag > $gate_tolerance && $step > 0} {
+                set count [expr {int(round($lag / $step))}]
+                if {$count > 0} { delay_gate $gate $count; incr added $count }
+            }
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set means [free_means $groups]
+    set worst_early 0.0
+    set worst_late 0.0
+    dict for {gate pins} $groups {
+        if {$gate eq ""} continue
+        set clock [gate_clock $gate]
+        if {![dict exists $means $clock]} continue
+        set offset [expr {[mean_arrival $pins] - [dict get $means $clock]}]
+        if {abs($offset) > 2 * $gate_tolerance} { puts [format "gate %s %+.1f ps from the free registers of %s" $gate $offset $clock] }
+        set worst_early [expr {min($worst_early, $offset)}]
+        set worst_late [expr {max($worst_late, $offset)}]
+    }
+    puts [format "gated branches after the partition pins: %d delay buffers shed, %d gates moved up the tree, %d delay buffers added; gates %+.1f to %+.1f ps from their free registers" \
+        $shed $pulled $added $worst_early $worst_late]
+}
 
 # ----------------------------------------------------------------------------
 # Repair with the ECO's headroom
