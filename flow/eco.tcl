@@ -73,7 +73,10 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utiliz
 # pin, and 942 of them crowded one corner until global route overflowed
 # there (runs/r10).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 10
+# Hold repair keeps the same setup headroom: in runs/r20 the lane's hold
+# repair put a delay cell (HB4xp67, 151.5 ps when routed) ahead of the whole
+# fanout of the input cor_ready, which left -30.6 ps of setup there.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_utilization 85 -max_buffer_percent 10
 
 # Unchanged cells are locked through legalization, so that only new and
 # resized cells move.
