@@ -77,6 +77,10 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # repair put a delay cell (HB4xp67, 151.5 ps when routed) ahead of the whole
 # fanout of the input cor_ready, which left -30.6 ps of setup there.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_utilization 85 -max_buffer_percent 10
+# Delay cells drive weakly: in runs/r20 the lane's hold cells left 8 pins
+# over the slew limit (up to 175.3 ps at SS on wire26911/A). The slew repair
+# runs once more over the new cells.
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # Unchanged cells are locked through legalization, so that only new and
 # resized cells move.
