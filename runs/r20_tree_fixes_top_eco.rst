@@ -1,0 +1,131 @@
+.. ============================================================================
+.. r20_tree_fixes_top_eco.rst  Tree fixes, whole-die abstract, lane and top rebuilt
+.. ============================================================================
+
+r20: tree fixes, whole-die abstract, both levels rebuilt
+========================================================
+
+The build folder of r19 survived. Both levels were built again from their
+placement repair, which since r19 gives each tied pin a tie cell of its own.
+
+Changes, each from a report of r19
+----------------------------------
+
+- **Abstract over the whole die** (``views.tcl``, commit 13b8da9). The
+  routed lane's abstract reached y 0.031 to 72.221 um, since the lane's
+  router uses the margin between core and die, while the placed abstract
+  that the top was made with covered the core only (0.517 to 71.843 um).
+  The top's router put two wires against the lane's own there: the top's
+  macros and lvs failures of r19. Every abstract now obstructs the die.
+- **Gates move only onto tree nets** (``cts.tcl``). A late clock gate moved
+  up the tree could land on another gate's delay buffer. In the top of r19
+  one such buffer drove three gates and the delay chains of four more (7
+  loads), took 89 ps at FF when routed, and left
+  ``u_broadcast.g_join[0]``'s registers 95 ps late: the hold misses of
+  -107.6 ps at FF from lanes 0 and 1.
+- **Leaf buffers at their loads** (``cts.tcl``). The tree builder puts the
+  leaves of a gated clock's H-tree on the tree's tap points. In r19 such
+  leaves stood 40 to 65 um from their registers, and their wires gave 80.7
+  ps (lane, ``u_sova.u_traceback.competitor_clock``) and 207.8 ps (top,
+  ``u_llr_interface.apr_clock``) of clock slew at TT against 60 ps. A leaf
+  more than 15 um from the centre of its loads now moves there before
+  legalization: 26 leaves in the lane, 111 in the top.
+- **Gated branches again after the partition pins** (``cts.tcl``, levels
+  with partitions only). The partition pins' chains, the clock nets' repair
+  and the port buffers came after the gated branches were balanced, and
+  left the top's gates 18 ps early to 52 ps late against their free
+  registers (scratch trial of the tree stage on this run's top placement,
+  r19's lane views). A last pass sheds delay buffers ahead of late gates,
+  moves gates that stay late up the tree, and gives early ones delay
+  buffers: -21 to +38 ps on the same scratch database.
+- **ECO setup headroom** (``eco.tcl``). The lane's ECO of r19 repaired setup
+  to +1.8 ps on its estimates and ended at -16.3 ps once its changed nets
+  were routed and extracted; setup is now repaired with 15 ps over the
+  level's margin, and hold repair keeps the same headroom.
+- **Slew repair after hold repair** (``eco.tcl``): the lane's first ECO of
+  this run left 8 pins over the slew limit behind hold cells (below).
+
+Lane
+----
+
+Built at 10 threads from its placement repair (``make NUM_THREADS=10
+jd_lane-gds jd_lane-views``), with the tree script of commit 360d2cb. The
+tree stage was started twice before and stopped within minutes, for the
+first two tree fixes above.
+
+.. code-block:: text
+
+   clock tree        26 leaf buffers moved; gates -13.5 to +13.4 ps from the free
+                     registers; 3,041 hold buffers; setup +6.1 ps, hold +9.5 ps
+                     (placement parasitics); SRAM pins 330.9 to 357.5 ps against a
+                     target of 344.4 ps, mean register arrival 372.1 ps (SS)
+   repair            349 buffers on 164 nets; setup 0.0 ps, hold -6.7 ps on
+                     global-route parasitics
+   global route      no overflow; setup -10.3 ps (TNS -46.3), hold -0.3 ps
+   detailed route    28,125 violations after round 0, then 6,371, 5,555, 411, 24,
+                     5, 5 and 0: none after 8 rounds, 30.8 minutes, 23.3 GB peak
+   ECO, routed       setup -24.7 ps (TNS -252.7), hold -1.6 ps
+   first ECO         commit f43f734; 760 cells, 1,393 nets; route 0 after 7 rounds, 13 minutes;
+                     setup -30.6 ps (TNS -54.2), hold +7.7 ps
+   first whole run   SIGNOFF FAIL, 23 passed: clocks passes (its pending row had
+                     to go), slack -34.6 ps (cor_ready), electrical 8 pins at SS up
+                     to 175.3 ps behind hold cells; the tie-held SRAM pins are gone
+   second ECO        commit 07a7cca, same routed database, at 5 threads (make NUM_THREADS=5
+                     -o build/jd_lane/cts/jd_lane.odb jd_lane-gds jd_lane-views),
+                     with the slew repair after hold repair: 44 slew violations
+                     mended after 212 hold buffers; 759 cells, 1,391 nets; route 0
+                     after 9 rounds; setup -28.1 ps (TNS -43.7), hold +7.8 ps
+   final             insertion at the ports 375.8 ps SS, 197.9 ps FF
+
+The worst path starts at the input ``cor_ready``: the tree stage's hold
+repair put a delay cell (``hold27187``, HB4xp67) ahead of the input's whole
+fanout, which takes 149.4 ps when routed, and the OR3x1 after it 81.5 ps.
+Neither ECO removed it: the ECO's setup repair keeps hold cells. The ECO's
+hold repair with setup headroom changed nothing there, since the cell is
+the tree stage's.
+
+.. image:: pictures/jd_lane_routed_r20.png
+   :width: 100%
+
+Lane whole run
+--------------
+
+``signoff run signoff/jd_lane.toml -j 4 --record`` on the final lane of the
+second ECO (about 20 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL jd_lane (not signed off): 23 passed; failed: clocks; open: rtl, slack,
+   electrical
+   FAIL clocks        pass, but the pending row jd_lane:clocks must go (clock slew
+                      at TT passes: the leaf fix)
+   OPEN slack         setup -33.1 ps at SS, cor_ready to u_cor_port.stored[1],
+                      2 of 15,826 endpoints; hold passes (+7.8 ps)
+   OPEN electrical    8 pins over 120 ps at SS, up to 159.8 ps
+                      (u_cor_port.g_entry[2].word[145]/SI, hold27106/Y): tree-stage
+                      hold cells driving long wires; TT and FF pass
+   OPEN rtl           1,529 of 6,767 registers, 9 SRAM inputs (as in r19)
+
+With the row for clocks removed, the lane's third run (same database, about
+20 minutes) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN jd_lane (not signed off): 24 passed; open: rtl, slack, electrical
+
+Own checks on the final lane
+----------------------------
+
+.. code-block:: text
+
+   scan shift        PASS, 2 chains, 7,669 shift cycles
+   reset X           PASS, 8 control outputs, none unknown after 300 cycles
+   layout            utilization 53.0% (floorplan), 65.4% routed; SLVT 13.2%;
+                     hold buffers 3.6% (3,253 cells); ECO targets 40 at SS, 2 at FF
+                     against 2,078 (pass); register skew 71.9 ps at SS
+                     SRAM clock lead 12.7 to 32.5 ps at SS against 15 to 45 ps: FAIL
+                     (r19: 25.2 to 39.2 ps)
+
+The SRAM clock pins land within a delay buffer's step of their targets at
+the tree stage (the tap SRAM 0 and decision SRAM pins 12.6 and 13.1 ps
+late), and one of them ends 2.3 ps short of the lead when routed.
