@@ -204,6 +204,15 @@ marks a figure that the run did not measure.
      - 829 at repair, 936 at route
      - 0 (router)
      - 349,907 cells with fill, 58,524.9 um2
+   * - r20
+     - jd_lane
+     - tree fixes, routed, two ECO rounds, final, GDS, whole sign-off run (SIGNOFF OPEN)
+     - -33.1 after the ECO (sign-off, SS)
+     - -43.7 (ECO's extraction)
+     - +7.8 (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 12,962 design; 9,240.2 cells
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -211,4 +220,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``. Pictures are in ``pictures/``.

@@ -129,3 +129,41 @@ Own checks on the final lane
 The SRAM clock pins land within a delay buffer's step of their targets at
 the tree stage (the tap SRAM 0 and decision SRAM pins 12.6 and 13.1 ps
 late), and one of them ends 2.3 ps short of the lead when routed.
+
+Top
+---
+
+Placed again on the lane's new placed views at 4 threads (``make
+NUM_THREADS=4 jd_top-place``), then built from its tree stage at 10 threads
+on the lane's final views of the first ECO (``make NUM_THREADS=10 -o
+build/jd_lane/cts/jd_lane.odb jd_top-gds``, tree script of commit
+eb76048). ``-o`` holds the lane's tree database, built with the script of
+commit 360d2cb, against the later commit, whose only change, the pass for
+levels with partitions, does not run on the lane. The lane's second ECO
+replaced its final views while the top was in its repair stage, so the
+top's tree, repair and routes were made with the views of the first ECO
+(lane insertion 376.2 ps at SS) and its ECO and final stages with those of
+the second (375.8 ps). A make without ``-o`` builds the lane again from its
+tree and the top from its tree.
+
+.. code-block:: text
+
+   clock tree        111 leaf buffers moved; gated branches 69, 19, 8 gates moved up
+                     the tree, 149 delay buffers; after the partition pins 12 delay
+                     buffers shed, 40 gates moved, 107 delay buffers added, gates
+                     -25.3 to +37.2 ps from their free registers; 3,922 hold
+                     buffers; setup +4.6 ps, hold +7.5 ps (placement parasitics)
+                     mean register arrival 587.4 ps core_clk, 307.2 ps fe_clk (SS);
+                     lane pins 215.6, 204.7, 193.4, 224.6 ps against 211.2 ps
+                     (mean less the lane's insertion)
+   repair            global route 911 overflow; 1,149 slew violations, 412 resized,
+                     1,671 buffers on 909 nets; setup -165.5 ps, hold -123.2 ps
+   global route      952 overflow; setup -162.5 ps (TNS -6,439.7), hold -114.6 ps
+   detailed route    19,716 violations after round 0, then 3,494, 2,960, 370, 256,
+                     187, 103 ... 2 from round 15 to 36, 1, 0: none after 39 rounds,
+                     44.5 minutes, 37.9 GB peak
+   ECO, routed       setup -178.1 ps (TNS -12,255.8), hold -118.8 ps
+   ECO               1,053 slew violations (898 buffers), 292 setup and 1,901 hold
+                     endpoints (2,279 hold buffers), 197 slew violations after hold
+                     repair; 3,571 cells new, resized or moved, 6,778 nets changed;
+                     route 21,074 violations after round 0, then 1,290 ...

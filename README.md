@@ -48,25 +48,25 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: -16.3 ps (3 endpoints, u_sova.u_best_state); -8.2 ps on global-route parasitics | r19 |
-| Hold, lane | >= 0 | sign-off after the ECO: -3.2 ps at FF on one decision SRAM write-data pin | r19 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: -33.1 ps (2 endpoints, input cor_ready behind a tree-stage hold cell); -10.3 ps on global-route parasitics | r20 |
+| Hold, lane | >= 0 | sign-off after the ECO: +7.8 ps (passes) | r20 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | built on the final lane: lane pins +32.4 to -7.8 ps from their targets at the tree stage; routed, boundary pairs 117.1 ps (SS) and 77.8 ps (FF) apart, registers 142.2 to 643.2 ps at SS (fails) | r19, own check r19 |
 | Hold buffers | under 10% of cell area | lane 3.6% (3,251 cells), top 4.2% (4,283 cells), final | own check r19 |
 | SRAM clock pins | 15 to 45 ps ahead of the registers | lane 25.2 to 39.2 ps at SS (passes); top -22.4 to 49.3 ps (fails) | own check r19 |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 37 at SS and 5 at FF against 2,079; top without its ECO: 2,041 at SS against 2,719 (both pass) | own check r19 |
-| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation; lane sign-off routing, drc and lvs pass; top global route leaves 829 to 936 overflow | r19 |
+| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation; lane sign-off routing, drc and lvs pass; top global route leaves 911 to 952 overflow | r20 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,837 synthesized; 90,642 cells in the final top without fill | r19 |
 | SLVT share | at most 32% of cells | lane 13.1%, top 17.0%, final | own check r19 |
-| Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r19 |
+| Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r20 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r19 |
 | Scan | full scan, chains stitched | lane 2 chains of 3,827 flops, top 12 chains (8 through the lanes); shift simulation passes through every chain of both final netlists | own check r19 |
 | Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r19 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: routing, drc, lvs and 18 more pass; slack, electrical, clocks, rtl open (see Status) | r19 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: clocks, routing, drc, lvs and 20 more pass; slack, electrical, rtl open (see Status) | r20 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: drc, routing, crossings and 19 more pass; slack, electrical, clocks, macros, lvs, rtl and levels open (see Status) | r19 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -172.1 ps at SS, hold -87.0 ps at SS and -77.3 ps at FF, boundary pairs 113.3 ps apart; shift: hold -49.0 ps at FF (fails) | own check r19 |
 
