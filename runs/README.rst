@@ -213,6 +213,15 @@ marks a figure that the run did not measure.
      - 0
      - 0 (router); sign-off drc passes
      - 12,962 design; 9,240.2 cells
+   * - r20
+     - jd_top
+     - tree fixes, routed, ECO stopped (route not converging), final without ECO, GDS; slack, electrical, clocks, macros, lvs, routing groups; own checks
+     - -130.4 (sign-off, SS)
+     - -12,255.8 (stage's extraction)
+     - -118.8 (SS), -85.8 (FF)
+     - 911 at repair, 952 at route
+     - 0 (router)
+     - 91,310 cells without fill
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,

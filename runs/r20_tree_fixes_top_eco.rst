@@ -166,4 +166,87 @@ tree and the top from its tree.
    ECO               1,053 slew violations (898 buffers), 292 setup and 1,901 hold
                      endpoints (2,279 hold buffers), 197 slew violations after hold
                      repair; 3,571 cells new, resized or moved, 6,778 nets changed;
-                     route 21,074 violations after round 0, then 1,290 ...
+                     route 21,074 violations after round 0, 1,290 after round 1,
+                     21,976 after round 2, 12,212 at 60% of round 3 after 46
+                     minutes: stopped as not converging
+   final             from the routed database without the ECO (make NUM_THREADS=10
+                     ECO_jd_top=0 with -o on the lane's tree database and on the
+                     top's tree, repair, global-route and route databases, whose
+                     stamps the lane's second views had changed): setup -178.1 ps
+                     (TNS -12,255.8), hold -118.8 ps on the stage's extraction;
+                     insertion 603.5 ps SS, 318.1 ps FF (core_clk)
+
+A first attempt at that final make, without the ``-o`` on the top's stage
+databases, began the top's tree stage again and was stopped within a
+minute; it overwrote the tree stage's log, so the tree figures above are
+those read from the log before.
+
+The ECO's repairs on extracted parasitics are fast at the top: a scratch
+run of them alone (``eco.tcl`` up to the legalization, 4 threads) on the
+routed top of r19 took 2 minutes and ended at +15.7 ps setup and +11.0 ps
+hold on its estimates, where the repair stage's slew repair on global-route
+parasitics takes some 50 minutes. What the top's ECO stage lacks is a route
+that converges for some 6,800 changed nets.
+
+.. image:: pictures/jd_top_routed_r20.png
+   :width: 100%
+
+Top sign-off groups
+-------------------
+
+The top's rebuild ended too late in the session for a whole run (about 30
+minutes). The groups that were open or failing in r19's whole run, save
+rtl and levels, ran on the final top:
+``signoff run signoff/jd_top.toml --only slack,electrical,clocks,macros,lvs,routing -j 8
+--out build/signoff/jd_top_r20``.
+
+.. code-block:: text
+
+   macros            pass, but the pending row jd_top:macros must go: the lane's
+                     abstract now matches the sign-off's view of the final lane
+   lvs               pass, but the pending row jd_top:lvs must go: the two shorts
+                     of r19 in the lanes' margins are gone
+   slack             setup -130.4 ps at SS (250 endpoints, u_config_parser.word to
+                     the configuration gates' enables; r19 -172.1 ps); hold -118.8 ps
+                     SS, -95.2 ps TT, -85.8 ps FF (749 to 1,265 endpoints; r19 -147.0
+                     and -107.6 ps)
+   electrical        259 pins over 120 ps at SS, 126 at TT, 92 at FF, up to 481.2 ps
+                     (place22549/A); r19: 349 at SS up to 1,485 ps behind one tie cell
+   clocks            slew 110.8 ps at TT on 33 of 8,283 clock pins (r19: 207.8 ps on
+                     72); port skew 99.8 ps at SS against 55.6 ps, 129 of 210 port
+                     registers over (u_config_parser.word[11] at 638.2 ps, mean
+                     538.3 ps), which r19 did not fail
+   routing           ROUTING_RESULT
+
+Both rows were removed from ``signoff/pending``.
+
+Own checks on the final top
+---------------------------
+
+.. code-block:: text
+
+   scan shift        PASS, 12 chains, 7,669 shift cycles
+   reset X           PASS, 5 control outputs, none unknown after 400 cycles
+   layout            utilization 15.0% routed; aspect 1.500; widest lane channel
+                     10.78 um; keep-out empty; SLVT 16.8%; hold buffers 4.7% (4,821
+                     cells); ECO targets 1,856 at SS, 1,644 at FF against 2,739: pass
+                     core_clk registers 155.7 to 656.9 ps at SS, mean 538.1 ps
+                     SRAM clock lead 1.3 to 60.7 ps at SS against 15 to 45 ps: FAIL
+                     lane boundary skew 138.4 ps (SS), 97.1 ps (FF) against 20 ps: FAIL
+                     (worst u_config_parser.lane_sig_data[16] against u_lane2)
+   flat timing       FLAT_RESULT
+
+Assessment
+----------
+
+The tree fixes did what their reports asked at the lane: its clock slew
+passes, and its hold passes at every corner. At the top they cut the clock
+slew and the setup and hold misses, but the port registers and the lane
+boundary pairs spread further: the gated branches are balanced on placement
+estimates, and the gates that move up the tree hang on the port net's
+repeaters, whose routed delays exceed the estimates. Next, from these
+reports: balance the gated branches on extracted parasitics in the ECO
+stage, give the gates their own trunk rather than the port net's repeaters,
+route the top's ECO in smaller rounds (the hold buffers alone, then the
+rest), and keep the tree stage's hold repair off the lane's inputs, whose
+hold the ECO mends with setup headroom.
