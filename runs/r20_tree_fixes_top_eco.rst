@@ -216,7 +216,10 @@ rtl and levels, ran on the final top:
                      72); port skew 99.8 ps at SS against 55.6 ps, 129 of 210 port
                      registers over (u_config_parser.word[11] at 638.2 ps, mean
                      538.3 ps), which r19 did not fail
-   routing           ROUTING_RESULT
+   routing           pass, 6 of 6 items (867 s)
+
+   SIGNOFF FAIL jd_top (not signed off): 1 passed; failed: macros, lvs (their
+   pending rows only); open: slack, clocks, electrical; the rest not run
 
 Both rows were removed from ``signoff/pending``.
 
@@ -234,7 +237,14 @@ Own checks on the final top
                      SRAM clock lead 1.3 to 60.7 ps at SS against 15 to 45 ps: FAIL
                      lane boundary skew 138.4 ps (SS), 97.1 ps (FF) against 20 ps: FAIL
                      (worst u_config_parser.lane_sig_data[16] against u_lane2)
-   flat timing       FLAT_RESULT
+   flat timing       (make flat-timing FLAT_FROM=checks; both netlists, every lane copy)
+                     func SS: setup -143.2 ps (955 endpoints), hold -118.8 ps (551),
+                              boundary pairs 139.2 ps apart
+                     func FF: setup +175.1 ps, hold -85.8 ps (790), boundary 96.9 ps
+                     shift SS: setup +460.3 ps, hold -0.3 ps (1 endpoint)
+                     shift FF: setup +714.6 ps, hold -19.3 ps (30 endpoints)
+                     FAIL in both modes (r19: func SS setup -172.1, hold -87.0;
+                     shift FF hold -49.0 ps)
 
 Assessment
 ----------

@@ -69,7 +69,7 @@ repeat exactly only at that thread count.
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: clocks, routing, drc, lvs and 20 more pass; slack, electrical, rtl open (see Status) | r20 |
 | Top sign-off | SIGNOFF PASS | not signed off. r20 (slack, electrical, clocks, macros, lvs, routing run): macros and lvs pass, slack, electrical and clocks open; last whole run r19: SIGNOFF OPEN, 22 passed | r20, r19 |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -172.1 ps at SS, hold -87.0 ps at SS and -77.3 ps at FF, boundary pairs 113.3 ps apart; shift: hold -49.0 ps at FF (fails) | own check r19 |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -143.2 ps at SS, hold -118.8 ps at SS and -85.8 ps at FF, boundary pairs 139.2 ps apart; shift: hold -0.3 ps at SS and -19.3 ps at FF (fails) | own check r20 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
@@ -122,7 +122,9 @@ them and runs the whole sign-off of each level and the own checks (scan
 shift, reset, routed-layout targets, flat timing).
 `ECO=0` on any of these leaves the ECO stage out and takes each routed
 database to the final stage as it is, as the lane's run of r15 did.
-`make signoff` has not yet been run from a clean checkout. In run r19 the
-lane took about 75 minutes at 10 threads from its tree stage to its views,
-and the top about 2.5 hours from its tree stage to its GDS; each level's
-whole run took 20 to 31 minutes.
+`make signoff` has not yet been run from a clean checkout. In run r20 the
+lane took about 85 minutes at 10 threads from its placement repair to its
+views, and the top about 2.5 hours from its tree stage to its GDS without
+its ECO stage (whose route was stopped after 46 minutes); a whole run takes
+20 to 31 minutes a level. In series, from synthesis, that is about six
+hours.
