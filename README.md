@@ -34,7 +34,7 @@ ps on the input `cor_ready` behind a tree-stage hold cell, 8 pins over the
 slew limit at SS behind hold cells, and the rtl register match. The top was
 routed with no violation on the new lane; its ECO stage ran, but its route
 did not converge and was stopped, so the final top was made without it. Of
-the groups run on that top, macros and lvs now pass, and slack (setup
+the groups run on that top, macros and lvs now pass, routing passes, and slack (setup
 -130.4 ps, hold -118.8 ps), electrical (long nets up to 481 ps of slew) and
 clocks (slew 110.8 ps at TT, port skew 99.8 ps) stay open; the lane
 boundary pairs end 138 ps apart. The top's last whole run is that of
@@ -43,7 +43,7 @@ boundary pairs end 138 ps apart. The top's last whole run is that of
 `signoff/pending`.
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)). Figures from runs with 3, 4, 6, 8, 10 or 12 threads
+[runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
 repeat exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
