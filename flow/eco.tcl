@@ -39,6 +39,13 @@ proc report_state {title} {
 # ----------------------------------------------------------------------------
 extract $out_dir
 report_state "routed"
+# Nets that the repair makes or changes lose their extracted parasitics.
+# With no estimate source set, the repair timed them on wire load models,
+# which this kit leaves without wires (EST-0027): in runs/r20 the lane's
+# repair ended at +16.0 ps setup on its estimates and at -28.1 ps once
+# rerouted and extracted. Changed nets are estimated from placement, while
+# the others keep their extracted parasitics.
+est::set_parasitics_src placement
 
 # Each instance's place and master, and each net's pins, before the repair
 proc instance_state {inst} {
