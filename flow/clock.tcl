@@ -84,3 +84,49 @@ proc mean_arrival {clock_pins {side max}} {
     foreach pin $clock_pins { set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}] }
     return [expr {$sum / [llength $clock_pins]}]
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# The clock gate that drives a clock pin through tree buffers, or none.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} { return "" }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} { return [get_full_name $cell] }
+        set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+    return ""
+}
+
+proc gate_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match *_ASAP7_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        dict lappend groups [clock_gate_of $pin] $pin
+    }
+    return $groups
+}
+
+# Mean arrival at the free registers of each clock, the reference of that
+# clock's gated branches.
+proc free_means {groups} {
+    set sums [dict create]
+    foreach pin [dict get $groups ""] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend sums [get_full_name $clock] [get_property $pin arrival_max_rise]
+        }
+    }
+    set means [dict create]
+    dict for {clock values} $sums {
+        dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc gate_clock {gate} {
+    get_full_name [lindex [get_property [get_pins $gate/CLK] clocks] 0]
+}
+

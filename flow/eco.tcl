@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -64,6 +65,199 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree on extracted parasitics
+# ----------------------------------------------------------------------------
+# The tree stage balances the gated branches on placement estimates. Routed
+# and extracted, the top of runs/r20 had its gates -22 to +143 ps from their
+# free registers (at the tree stage: -25 to +37 ps): the clock port net's
+# repeaters, BUFx3 and BUFx4f from the placement repair, drove up to 21 gate
+# branches with 297 ps of slew at SS, and the first delay buffer of each
+# branch took 157 ps in place of about 30. That left setup -130.4 ps on the
+# configuration gates' enables, hold -118.8 ps into u_broadcast.sum_data and
+# the port skew at 99.8 ps.
+#
+# First the tree's repeaters whose loads see more than clock_slew_target at
+# SS become the tree's root cell; delay buffers keep their size, as their
+# delay is the balance. Then each gate whose registers arrive late sheds the
+# delay buffers ahead of it, counted on the measured delay of each, while
+# that leaves it later than half a buffer's delay; each gate that is then
+# early gets delay buffers. On the scratch database of runs/r20 the
+# resizing alone took setup from -178.1 to -127.1 ps and hold from -118.8 to
+# -73.7 ps on the ECO's own extraction, and the shedding took setup to
+# -71.6 ps.
+set clock_slew_target 60.0
+proc clock_tree_drivers {} {
+    global block
+    set drivers {}
+    foreach clock [all_clocks] {
+        set port [$block findBTerm [get_full_name $clock]]
+        if {$port eq "NULL"} continue
+        set pending [list [$port getNet]]
+        set seen [dict create]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match BUF* $master] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                        lappend drivers $output
+                    }
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+proc net_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    return $worst
+}
+
+set resized 0
+foreach driver [clock_tree_drivers] {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [regexp {^(gate_delay|pin_delay|.*root_delay)} [$inst getName]]} continue
+    if {$master eq $clock_root_buffer} continue
+    set slew [net_load_slew [$driver getNet]]
+    if {$slew <= $clock_slew_target} continue
+    puts [format "eco: clock repeater %s %s to %s, load slew %.1f ps" [$inst getName] $master $clock_root_buffer $slew]
+    replace_cell [$inst getName] $clock_root_buffer
+    incr resized
+}
+
+# The delay buffers that stand directly ahead of a gate, nearest first, each
+# with the arrival at its input.
+proc gate_chain {gate} {
+    set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} break
+        set buffer [$driver getInst]
+        if {![string match gate_delay_* [$buffer getName]]} break
+        set input ""
+        foreach candidate [$buffer getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set input $candidate }
+        }
+        if {$input eq ""} break
+        lappend chain [list $buffer [get_property [get_pins [$buffer getName]/[[$input getMTerm] getName]] arrival_max_rise]]
+        set net [$input getNet]
+    }
+    return $chain
+}
+
+# Takes the given number of delay buffers from directly ahead of a gate.
+proc unchain {gate count} {
+    set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+    set net [$iterm getNet]
+    set nets {}
+    set buffers {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend nets $net
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] } }
+        lappend buffers $buffer
+        foreach candidate [$buffer getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set net [$candidate getNet] }
+        }
+    }
+    $iterm disconnect
+    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach old $nets { odb::dbNet_destroy $old }
+    $iterm connect $net
+    est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# Sheds as many of those buffers as the lag allows; returns their count.
+proc shed_chain {gate lag} {
+    set clk_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set previous 0.0
+    set count 0
+    foreach entry [gate_chain $gate] {
+        set cumulative [expr {$clk_arrival - [lindex $entry 1]}]
+        if {$lag < $cumulative - ($cumulative - $previous) / 2.0} break
+        set previous $cumulative
+        incr count
+    }
+    if {$count} { unchain $gate $count }
+    return $count
+}
+
+proc gate_lags {groups} {
+    set means [free_means $groups]
+    set lags [dict create]
+    dict for {gate pins} $groups {
+        if {$gate eq ""} continue
+        set clock [gate_clock $gate]
+        if {![dict exists $means $clock]} continue
+        dict set lags $gate [expr {[mean_arrival $pins] - [dict get $means $clock]}]
+    }
+    return $lags
+}
+
+proc lag_range {lags} {
+    set values [dict values $lags]
+    if {![llength $values]} { return "no gates" }
+    format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set gate_tolerance 8.0
+set groups [gate_groups]
+set shed 0
+set added 0
+if {[dict exists $groups ""]} {
+    set lags [gate_lags $groups]
+    puts "eco: gates [lag_range $lags] from their free registers, routed"
+    dict for {gate lag} $lags {
+        if {$lag > $gate_tolerance} { incr shed [shed_chain $gate $lag] }
+    }
+    set lags [gate_lags $groups]
+    puts "eco: gates [lag_range $lags] after $resized repeaters resized and $shed delay buffers shed"
+    # An early gate gets delay buffers one at a time, each measured, while
+    # it stays earlier than half the last one's delay; a buffer that leaves
+    # the gate further from its reference than before comes off again.
+    set means [free_means $groups]
+    set delay_count 0
+    dict for {gate lag} $lags {
+        if {$lag >= -$gate_tolerance} continue
+        set reference [dict get $means [gate_clock $gate]]
+        set pins [dict get $groups $gate]
+        for {set k 0} {$k < 8} {incr k} {
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $gate/CLK] \
+                -buffer_name gate_delay_eco_$delay_count -net_name gate_delay_eco_net_$delay_count
+            incr delay_count
+            set now [expr {[mean_arrival $pins] - $reference}]
+            if {abs($now) > abs($lag)} {
+                unchain $gate 1
+                break
+            }
+            incr added
+            set step [expr {$now - $lag}]
+            set lag $now
+            if {$lag >= -max($gate_tolerance, $step / 2.0)} break
+        }
+    }
+    set lags [gate_lags $groups]
+    puts [format "eco: gates %s after %d delay buffers added" [lag_range $lags] $added]
+    dict for {gate lag} $lags {
+        if {abs($lag) > 2 * $gate_tolerance} { puts [format "eco: gate %s %+.1f ps from its free registers" $gate $lag] }
+    }
+}
+report_state "after the clock tree's repair"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
