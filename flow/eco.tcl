@@ -282,14 +282,50 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -m
 # over the slew limit (up to 175.3 ps at SS on wire26911/A). The slew repair
 # runs once more over the new cells.
 repair_design -slew_margin $slew_margin -cap_margin 10
+# A delay cell's own output slew stays over the limit on a long wire, and
+# the slew repair cannot buffer it: in runs/r21 the lane's hold27106
+# (HB4xp67) drove 15 um to a scan input at 139.2 ps after the ECO, the one
+# pin left over the limit. Such a cell moves next to its loads, so that its
+# driver, a logic cell, drives the wire.
+# The target is the ECO margin of the plan: signal slew to 90 ps, which the
+# slew repair's margin of 25% under the 120 ps limit also gives.
+set slew_target 90.0
+set delay_cells_moved 0
+foreach inst [$block getInsts] {
+    if {![string match HB*xp67_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [net_load_slew $net] <= $slew_target} continue
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {![llength $loads] || [llength $loads] > 4} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set box [$inst getBBox]
+    set x [expr {int($sum_x / [llength $loads] - [$box getDX] / 2.0)}]
+    set y [expr {int($sum_y / [llength $loads] - [$box getDY] / 2.0)}]
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 3 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+        }
+    }
+    incr delay_cells_moved
+}
+puts "eco: delay cells moved next to their loads: $delay_cells_moved"
 
-# Unchanged cells are locked through legalization, so that only new and
-# resized cells move.
+# Unchanged cells are locked through legalization, so that only new,
+# resized and moved cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] &&
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst

@@ -13,16 +13,16 @@ jd_lane,timed_endpoints,31560
 jd_lane,wire_length_um,494363
 jd_top,bench_field_cycles,1590
 jd_top,bench_mixed_slot_cycles,48065
-jd_top,cell_area_um2,10116.4
+jd_top,cell_area_um2,10181
 jd_top,core_area_um2,151838
 jd_top,die_area_um2,153600
 jd_top,excepted_endpoints,2109
 jd_top,exceptions,12
-jd_top,hold_slack_ns,-0.147024
+jd_top,hold_slack_ns,-0.118807
 jd_top,max_delays_ns,1.1111
 jd_top,period_ns,1.1111
-jd_top,power_mw,200.245
-jd_top,setup_slack_ns,-0.172118
+jd_top,power_mw,200.451
+jd_top,setup_slack_ns,-0.130411
 jd_top,synth_cells,26837
 jd_top,timed_endpoints,36880
-jd_top,wire_length_um,1.44541e+06
+jd_top,wire_length_um,1.44497e+06
