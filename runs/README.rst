@@ -223,10 +223,29 @@ marks a figure that the run did not measure.
      - 0 (router)
      - 91,310 cells without fill
 
+   * - r21
+     - jd_lane
+     - ECO on the routed lane of r20 with estimated changed nets; final, GDS, whole sign-off run; a second ECO with the clock balance stalled in route and was stopped
+     - +8.9 after the ECO (sign-off, SS)
+     - 0 (ECO's extraction)
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 (router) for the first ECO; 476 (second ECO, stopped)
+     - 9,247 cells (own check)
+   * - r21
+     - jd_top
+     - whole sign-off run of the final top of r20 (SIGNOFF OPEN, 24 passed); ECO with the clock balance on the routed top of r20: route stalled, no database
+     - -130.4 (sign-off, SS, top of r20); +15.1 on the ECO's estimates
+     - -12,255.8 (r20)
+     - -118.8 (SS), -85.8 (FF) (r20); +11.0 on the ECO's estimates
+     - 911 at repair, 952 at route (r20)
+     - 788 after the ECO's 64 rounds
+     - 91,310 cells without fill (r20)
+
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``. Pictures are in ``pictures/``.

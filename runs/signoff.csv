@@ -1,16 +1,16 @@
 name,figure,value
-jd_lane,cell_area_um2,9240.16
+jd_lane,cell_area_um2,9246.94
 jd_lane,core_area_um2,17798.3
 jd_lane,die_area_um2,18146.2
 jd_lane,excepted_endpoints,1166
 jd_lane,exceptions,6
-jd_lane,hold_slack_ns,0.00783
+jd_lane,hold_slack_ns,0.010007
 jd_lane,period_ns,1.1111
-jd_lane,power_mw,34.7748
-jd_lane,setup_slack_ns,-0.033103
+jd_lane,power_mw,34.7829
+jd_lane,setup_slack_ns,0.008931
 jd_lane,synth_cells,51384
 jd_lane,timed_endpoints,31560
-jd_lane,wire_length_um,494363
+jd_lane,wire_length_um,494313
 jd_top,bench_field_cycles,1590
 jd_top,bench_mixed_slot_cycles,48065
 jd_top,cell_area_um2,10181

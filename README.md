@@ -23,22 +23,22 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-In run r20 both levels were built again with four fixes from the reports
-of r19: the lane's abstract obstructs its whole die, a late clock gate moves
-only onto tree nets, a leaf clock buffer far from its registers moves to
-their centre, and the top balances its gated branches once more after its
-partition pins. The lane was routed with no violation, repaired by two ECO
-rounds and streamed to GDS; its whole run ends SIGNOFF OPEN with 24 checks
-passed (clocks, routing, drc and lvs among them) and three open: setup -33.1
-ps on the input `cor_ready` behind a tree-stage hold cell, 8 pins over the
-slew limit at SS behind hold cells, and the rtl register match. The top was
-routed with no violation on the new lane; its ECO stage ran, but its route
-did not converge and was stopped, so the final top was made without it. Of
-the groups run on that top, macros and lvs now pass, routing passes, and slack (setup
--130.4 ps, hold -118.8 ps), electrical (long nets up to 481 ps of slew) and
-clocks (slew 110.8 ps at TT, port skew 99.8 ps) stay open; the lane
-boundary pairs end 138 ps apart. The top's last whole run is that of
-[runs/r19](runs/r19_lane_gds_top_route.rst). Details are in
+Run r21 changed only the ECO stage. Its repairs now estimate the nets they
+change from placement instead of timing them without wires; the lane's ECO
+so made ends with no setup miss (setup +8.9 ps, hold +8.7 ps on its own
+extraction, against -28.1 ps in r20), and the lane's whole run now passes
+slack and clocks, with electrical (4 pins up to 139.2 ps of slew at SS) and
+the rtl register match open: SIGNOFF OPEN with 25 checks passed. The ECO stage also balances the
+clock tree on extracted parasitics: on the routed top it took the clock
+gates from -22 to +103 ps off their free registers to -30 to +66 ps, and
+its repairs reached +15.1 ps setup and +11.0 ps hold on their estimates,
+but its route stalled at 788 violations in a window crowded with 2,630
+long-wire repeaters between the lane column and the residual SRAMs, so no
+top ECO database exists. The top's final database is still that of r20,
+built without its ECO; its first whole run, made in r21, ends SIGNOFF OPEN
+with 24 checks passed and slack (setup -130.4 ps, hold -118.8 ps),
+electrical, clocks, rtl and levels open. Details are in
+[runs/r21](runs/r21_eco_parasitics_clock.rst) and
 [runs/r20](runs/r20_tree_fixes_top_eco.rst), causes and next steps in
 `signoff/pending`.
 The table below gives each target against the
@@ -49,26 +49,26 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: -33.1 ps (2 endpoints, input cor_ready behind a tree-stage hold cell); -10.3 ps on global-route parasitics | r20 |
-| Hold, lane | >= 0 | sign-off after the ECO: +7.8 ps (passes) | r20 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: +8.9 ps (passes); -10.3 ps on global-route parasitics (r20) | r21 |
+| Hold, lane | >= 0 | sign-off after the ECO: +10.0 ps at FF, +20.4 ps at SS (passes) | r21 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | lane pins 193.4 to 224.6 ps against 211.2 ps at the tree stage; routed, boundary pairs 138.4 ps (SS) and 97.1 ps (FF) apart, registers 155.7 to 656.9 ps at SS (fails) | r20, own check r20 |
-| Hold buffers | under 10% of cell area | lane 3.6% (3,253 cells), top 4.7% (4,821 cells), final | own check r20 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 12.7 to 32.5 ps at SS (fails); top 1.3 to 60.7 ps (fails) | own check r20 |
-| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 40 at SS and 2 at FF against 2,078; top without its ECO: 1,856 at SS against 2,739 (both pass) | own check r20 |
-| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation; lane sign-off routing, drc and lvs pass; top global route leaves 911 to 952 overflow | r20 |
+| Hold buffers | under 10% of cell area | lane 3.6% (3,260 cells, r21), top 4.7% (4,821 cells, r20), final | own check r21, r20 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 13.7 to 33.0 ps at SS (fails, r21); top 1.3 to 60.7 ps (fails, r20) | own check r21, r20 |
+| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | lane after the ECO: 36 at SS and 2 at FF against 2,079 (r21); top without its ECO: 1,856 at SS against 2,739 (r20) (both pass) | own check r21, r20 |
+| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation; sign-off routing, drc and lvs pass at both levels; top global route leaves 911 to 952 overflow (r20), and the top's ECO route stalled at 788 violations (r21) | r21, r20 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,837 synthesized; 91,310 cells in the final top without fill | r20 |
-| SLVT share | at most 32% of cells | lane 13.2%, top 16.8%, final | own check r20 |
+| SLVT share | at most 32% of cells | lane 13.1% (r21), top 16.8% (r20), final | own check r21, r20 |
 | Lane utilization | 53% | 53.0% at the floorplan, 65.4% of the core with cells when routed | own check r20 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r20 |
-| Scan | full scan, chains stitched | lane 2 chains, top 12 chains (8 through the lanes); shift simulation passes through every chain of both final netlists (7,669 shift cycles) | own check r20 |
-| Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r20 |
+| Scan | full scan, chains stitched | lane 2 chains, top 12 chains (8 through the lanes); shift simulation passes through every chain of both final netlists (7,669 shift cycles) | own check r21 (lane), r20 (top) |
+| Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r21 (lane), r20 (top) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: clocks, routing, drc, lvs and 20 more pass; slack, electrical, rtl open (see Status) | r20 |
-| Top sign-off | SIGNOFF PASS | not signed off. r20 (slack, electrical, clocks, macros, lvs, routing run): macros and lvs pass, slack, electrical and clocks open; last whole run r19: SIGNOFF OPEN, 22 passed | r20, r19 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: slack, clocks, routing, drc, lvs and 20 more pass; electrical (4 pins at SS up to 139.2 ps, 2 at TT up to 123.7 ps) and rtl open | r21 |
+| Top sign-off | SIGNOFF PASS | not signed off: whole run on the final top of r20, SIGNOFF OPEN, 24 passed (drc, lvs, macros, routing among them); slack, electrical, clocks, rtl and levels open | r20 top, whole run made in r21 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -143.2 ps at SS, hold -118.8 ps at SS and -85.8 ps at FF, boundary pairs 139.2 ps apart; shift: hold -0.3 ps at SS and -19.3 ps at FF (fails) | own check r20 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
@@ -126,5 +126,6 @@ database to the final stage as it is, as the lane's run of r15 did.
 lane took about 85 minutes at 10 threads from its placement repair to its
 views, and the top about 2.5 hours from its tree stage to its GDS without
 its ECO stage (whose route was stopped after 46 minutes); a whole run takes
-20 to 31 minutes a level. In series, from synthesis, that is about six
+9 minutes for the lane at 10 to 12 cores and 53 minutes for the top at 6
+(r21). In series, from synthesis, that is about six
 hours.
