@@ -282,8 +282,9 @@ check-floorplan-fault: $(BUILD)/jd_lane/place_global/jd_lane.odb
 # Flow check faults
 # ============================================================================
 # Each planted fault must stop its check: a name that matches nothing, an
-# unconstrained endpoint, an illegal macro and an open supply pin.
-FLOW_FAULTS := unmatched unconstrained macro supply
+# unconstrained endpoint, an illegal macro, an open supply pin and scan chains
+# in the order of their flops' names.
+FLOW_FAULTS := unmatched unconstrained macro supply scan_order
 
 .PHONY: check-flow-faults
 check-flow-faults: $(BUILD)/jd_lane/place_global/jd_lane.odb

@@ -146,3 +146,62 @@ proc report_flavours {title file} {
     puts "$title: $total cells, [format %.1f $total_area] um2"
     return [expr {double([dict get $count SL]) / max($total, 1)}]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+# Each chain is walked from its scan input, through buffers, flop by flop; the
+# mean distance between neighbours must stay within a limit (um). A chain in a
+# poor order costs long wires and repeaters on every hop.
+proc scan_next_flop {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$name eq "SI"} { return [$iterm getInst] }
+            if {$name eq "A" && [regexp {^(BUF|HB)} $master] && ![string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} { return "" }
+        set net [[$buffer findITerm Y] getNet]
+    }
+    return ""
+}
+
+proc check_scan_hops {chains limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set worst 0.0
+    foreach chain [dict keys $chains] {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} { error "scan_in\[$chain\] not found" }
+        set flop [scan_next_flop [$port getNet]]
+        set count 0
+        set length 0.0
+        set longest 0.0
+        set previous ""
+        while {$flop ne "" && $count <= [llength [$block getInsts]]} {
+            incr count
+            if {$previous ne ""} {
+                lassign [$previous getLocation] x0 y0
+                lassign [$flop getLocation] x1 y1
+                set hop [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+                set length [expr {$length + $hop}]
+                set longest [expr {max($longest, $hop)}]
+            }
+            set previous $flop
+            set flop [scan_next_flop [[$flop findITerm QN] getNet]]
+        }
+        if {$count < 2} { error "scan chain $chain: $count flops traced" }
+        set mean [expr {$length / ($count - 1)}]
+        set worst [expr {max($worst, $mean)}]
+        puts [format "scan chain %s: %d flops, %.0f um of hops, mean %.2f um, longest %.1f um" \
+            $chain $count $length $mean $longest]
+    }
+    if {$worst > $limit} {
+        error [format "scan chain order: mean hop %.2f um over %.2f um" $worst $limit]
+    }
+}

@@ -370,7 +370,10 @@ global_route -end_incremental -allow_congestion
 
 # The detailed router can stop on a pin that has lost its access point next
 # to a new cell (DRT-1231), on a net that the repair did not touch. That
-# net's wires come off too, and the route starts again.
+# net's wires come off too, inside an incremental global route that gives it
+# guides again, and the route starts again. Taken off outside one, the net
+# had no guides: both retries of runs/r21 stalled (788 and 476 violations)
+# and the top's left the net unrouted.
 # The route keeps the level's round cap of the detailed route stage.
 proc route_with_retries {out_dir} {
     global block route_end_iteration
@@ -384,15 +387,22 @@ proc route_with_retries {out_dir} {
         set output [utl::teeStringEnd]
         if {!$failed} return
         set freed 0
+        global_route -start_incremental -allow_congestion
         foreach {all inst_name pin_name} [regexp -all -inline -- {Pin (\S+)/([^/\s]+) does not have access point} $output] {
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
+            set iterm [$inst findITerm $pin_name]
+            set net [$iterm getNet]
             if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
             puts "eco: pin $inst_name/$pin_name without access point, wires of [$net getName] taken off"
             odb::dbWire_destroy [$net getWire]
+            # The pin is connected again, so that the incremental global
+            # route counts the net as changed
+            $iterm disconnect
+            $iterm connect $net
             incr freed
         }
+        global_route -end_incremental -allow_congestion
         if {!$freed} { error "detailed route failed: $message" }
     }
     error "detailed route still failed after $round rounds"

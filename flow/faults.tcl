@@ -46,6 +46,25 @@ switch $fault {
         }
         set failed [catch {check_supplies 0} message]
     }
+    scan_order {
+        # Each chain restitched in the order of its flops' names
+        source [file dirname [info script]]/settings_$::env(DESIGN).tcl
+        foreach chain [dict keys $scan_chains] {
+            set port [$block findBTerm "scan_in\[$chain\]"]
+            set members {}
+            set flop [scan_next_flop [$port getNet]]
+            while {$flop ne "" && [llength $members] < 100000} {
+                lappend members $flop
+                set flop [scan_next_flop [[$flop findITerm QN] getNet]]
+            }
+            set net [$port getNet]
+            foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+                [$inst findITerm SI] connect $net
+                set net [[$inst findITerm QN] getNet]
+            }
+        }
+        set failed [catch {check_scan_hops $scan_chains 10.8} message]
+    }
     default {
         error "unknown fault $fault"
     }

@@ -121,8 +121,12 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     foreach inst [dict get $domain_flops $clock] {
         lappend keyed [list {*}[serpentine_key $inst $band] $inst]
     }
+    # Sorted along the band first, then stably by band: sorted the other way
+    # round, the order followed x alone, and each hop crossed the whole
+    # height of the placed flops (the top's chains of runs/r21 held 700 mm
+    # of scan wire, median hop 62.6 um, and 5,500 chains of repeaters).
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
 
@@ -186,3 +190,4 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
 }
 close $report
+check_scan_hops $scan_chains [expr {2.0 * $band / $dbu}]
