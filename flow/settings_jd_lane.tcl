@@ -45,7 +45,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 # Allowance for a pin's own branch from the clock port's net (ps)
 set root_branch       40
-set early_clock_pins  {fakeram_256x64 clk 30 fakeram7_64x256 clk 30}
+# The plan's lead is 15 to 45 ps. Aimed at 30 ps on placement parasitics,
+# the routed leads were 12.7 to 32.5 ps (runs/r20) and 13.7 to 33.0 ps
+# (runs/r21), a mean 8 ps short: the tree stage aims 6 ps further.
+set early_clock_pins  {fakeram_256x64 clk 36 fakeram7_64x256 clk 36}
 
 # Repair after the tree, with the ECO's headroom (ps)
 set slew_margin     25
