@@ -283,7 +283,7 @@ check-floorplan-fault: $(BUILD)/jd_lane/place_global/jd_lane.odb
 # ============================================================================
 # Each planted fault must stop its check: a name that matches nothing, an
 # unconstrained endpoint, an illegal macro, an open supply pin and scan chains
-# in the order of their flops' names.
+# in the order that the stitch script gave before its fix.
 FLOW_FAULTS := unmatched unconstrained macro supply scan_order
 
 .PHONY: check-flow-faults

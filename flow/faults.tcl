@@ -47,18 +47,24 @@ switch $fault {
         set failed [catch {check_supplies 0} message]
     }
     scan_order {
-        # Each chain restitched in the order of its flops' names
+        # Each chain restitched in the order of the stitch script before its
+        # fix: sorted by band, then by position along the band, which leaves
+        # the order to x alone
         source [file dirname [info script]]/settings_$::env(DESIGN).tcl
+        set band [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
         foreach chain [dict keys $scan_chains] {
             set port [$block findBTerm "scan_in\[$chain\]"]
-            set members {}
+            set keyed {}
             set flop [scan_next_flop [$port getNet]]
-            while {$flop ne "" && [llength $members] < 100000} {
-                lappend members $flop
+            while {$flop ne "" && [llength $keyed] < 100000} {
+                lassign [$flop getLocation] x y
+                set row [expr {$y / $band}]
+                lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
                 set flop [scan_next_flop [[$flop findITerm QN] getNet]]
             }
             set net [$port getNet]
-            foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+            foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+                set inst [lindex $item 2]
                 [$inst findITerm SI] connect $net
                 set net [[$inst findITerm QN] getNet]
             }
