@@ -241,6 +241,24 @@ marks a figure that the run did not measure.
      - 911 at repair, 952 at route (r20)
      - 788 after the ECO's 64 rounds
      - 91,310 cells without fill (r20)
+   * - r22
+     - jd_lane
+     - scan chains in serpentine order; rebuilt from global placement to GDS and views, ECO, whole sign-off run (SIGNOFF OPEN, 26 passed, rtl open)
+     - +6.9 (sign-off, SS)
+     - 0 (sign-off)
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (router), ECO route clean after 6 rounds
+     - 8,738 um2 of cells; 62,534 cells (own check)
+   * - r22
+     - jd_top
+     - rebuilt from global placement on the new lane; ECO routed clean; whole sign-off run (24 passed; slack, electrical, rtl, levels open); flat timing
+     - -10.4 (sign-off, SS, on the lane's views); -141.0 flat
+     - -27.2 (sign-off); -52,734.8 flat
+     - +2.7 (sign-off); +2.7 flat (FF)
+     - 126 at route (r20: 952)
+     - 0 (router), ECO route clean after 4 rounds
+     - 48,000 cells without fill (own check)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -248,4 +266,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``. Pictures are in ``pictures/``.

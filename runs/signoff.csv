@@ -1,28 +1,28 @@
 name,figure,value
-jd_lane,cell_area_um2,9246.94
+jd_lane,cell_area_um2,8737.98
 jd_lane,core_area_um2,17798.3
 jd_lane,die_area_um2,18146.2
 jd_lane,excepted_endpoints,1166
 jd_lane,exceptions,6
-jd_lane,hold_slack_ns,0.010007
+jd_lane,hold_slack_ns,0.009089
 jd_lane,period_ns,1.1111
-jd_lane,power_mw,34.7829
-jd_lane,setup_slack_ns,0.008931
+jd_lane,power_mw,33.8712
+jd_lane,setup_slack_ns,0.006874
 jd_lane,synth_cells,51384
 jd_lane,timed_endpoints,31560
-jd_lane,wire_length_um,494313
+jd_lane,wire_length_um,358384
 jd_top,bench_field_cycles,1590
 jd_top,bench_mixed_slot_cycles,48065
-jd_top,cell_area_um2,10181
+jd_top,cell_area_um2,7149.32
 jd_top,core_area_um2,151838
 jd_top,die_area_um2,153600
 jd_top,excepted_endpoints,2109
 jd_top,exceptions,12
-jd_top,hold_slack_ns,-0.118807
+jd_top,hold_slack_ns,0.002737
 jd_top,max_delays_ns,1.1111
 jd_top,period_ns,1.1111
-jd_top,power_mw,200.451
-jd_top,setup_slack_ns,-0.130411
+jd_top,power_mw,192.556
+jd_top,setup_slack_ns,-0.010366
 jd_top,synth_cells,26837
 jd_top,timed_endpoints,36880
-jd_top,wire_length_um,1.44497e+06
+jd_top,wire_length_um,669613
