@@ -252,7 +252,7 @@ marks a figure that the run did not measure.
      - 8,738 um2 of cells; 62,534 cells (own check)
    * - r22
      - jd_top
-     - rebuilt from global placement on the new lane; ECO routed clean; whole sign-off run (24 passed; slack, electrical, rtl, levels open); flat timing
+     - rebuilt from global placement on the new lane; ECO routed clean; whole sign-off run (SIGNOFF OPEN, 25 passed; slack, electrical, rtl, levels open); flat timing
      - -10.4 (sign-off, SS, on the lane's views); -141.0 flat
      - -27.2 (sign-off); -52,734.8 flat
      - +2.7 (sign-off); +2.7 flat (FF)

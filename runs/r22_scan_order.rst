@@ -215,7 +215,13 @@ lane's final views of this run, 38 minutes (drc 2,172 s):
    figures           wire 669,613 um (r20: 1,444,970), cell area 7,149 um2 (r20:
                      10,181), power 192.6 mW (r20: 200.5)
 
-The row ``jd_top:clocks`` was removed and the run made again (below).
+The row ``jd_top:clocks`` was removed and the run made again on the same
+layout (``-j 8``, about 38 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN jd_top (not signed off): 25 passed; open: rtl, slack,
+   electrical, levels
 
 Own checks on the final top
 ---------------------------

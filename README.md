@@ -30,8 +30,8 @@ top. With the chains in serpentine order (25 mm and 15 mm), both levels
 were rebuilt from global placement. The lane's whole run is SIGNOFF OPEN
 with 26 checks passed and only the rtl register match open (setup +6.9 ps,
 hold +9.1 ps, electrical passes). The top routed in 5 rounds, its ECO
-routed clean for the first time, and its whole run passes clocks, hold,
-drc and lvs, with setup (-10.4 ps on 4 endpoints), electrical (22 pins,
+routed clean for the first time, and its whole run, SIGNOFF OPEN with 25
+checks passed, passes clocks, hold, drc and lvs, with setup (-10.4 ps on 4 endpoints), electrical (22 pins,
 two output ports on the west face among them), rtl and levels open. Flat
 timing of the same layout reads setup -141.0 ps: the lane's timing views
 understate its clock-to-output arcs by about 150 ps, so the top's sign-off
@@ -65,7 +65,7 @@ repeat exactly only at that thread count.
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open | r22 |
-| Top sign-off | SIGNOFF PASS | not signed off: whole run SIGNOFF OPEN, 24 passed (clocks, drc, lvs, macros, routing, ir among them); slack (setup -10.4 ps on the lane's views, hold passes), electrical (22 pins at SS), rtl and levels open | r22 |
+| Top sign-off | SIGNOFF PASS | not signed off: whole run SIGNOFF OPEN, 25 passed (clocks, drc, lvs, macros, routing, ir among them); slack (setup -10.4 ps on the lane's views, hold passes), electrical (22 pins at SS), rtl and levels open | r22 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -141.0 ps at SS (878 endpoints, the lanes' views understate their clock-to-output), hold +11.3 ps SS and +2.7 ps FF, boundary pairs 89.2 ps apart; shift passes (fails) | own check r22 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
