@@ -207,7 +207,7 @@ $(eval $(call level_stages,jd_lane,,,,))
 # stages, where boundary timing is judged. Each corner's view is written in a
 # session of its own.
 define lane_views
-$(BUILD)/jd_lane/$(1)/inputs.sha256: $(2) flow/views.tcl $(SDC_jd_lane) $(COMMON) FORCE
+$(BUILD)/jd_lane/$(1)/inputs.sha256: $(2) flow/views.tcl flow/annotation.tcl $(SDC_jd_lane) $(COMMON) FORCE
 	$$(stamp)
 $(BUILD)/jd_lane/$(1)/jd_lane.lef $(BUILD)/jd_lane/$(1)/jd_lane_slow.lib $(BUILD)/jd_lane/$(1)/jd_lane_fast.lib \
 $(BUILD)/jd_lane/$(1)/jd_lane_typical.lib &: $(BUILD)/jd_lane/$(1)/inputs.sha256
@@ -282,9 +282,10 @@ check-floorplan-fault: $(BUILD)/jd_lane/place_global/jd_lane.odb
 # Flow check faults
 # ============================================================================
 # Each planted fault must stop its check: a name that matches nothing, an
-# unconstrained endpoint, an illegal macro, an open supply pin and scan chains
-# in the order that the stitch script gave before its fix.
-FLOW_FAULTS := unmatched unconstrained macro supply scan_order
+# unconstrained endpoint, an illegal macro, an open supply pin, scan chains
+# in the order that the stitch script gave before its fix and a view's
+# session without parasitics.
+FLOW_FAULTS := unmatched unconstrained macro supply scan_order annotation
 
 .PHONY: check-flow-faults
 check-flow-faults: $(BUILD)/jd_lane/place_global/jd_lane.odb

@@ -71,6 +71,12 @@ switch $fault {
         }
         set failed [catch {check_scan_hops $scan_chains 10.8} message]
     }
+    annotation {
+        # A view's session that times the lane without parasitics
+        source [file dirname [info script]]/annotation.tcl
+        read_constraints $::env(SDC) model
+        set failed [catch {check_annotation} message]
+    }
     default {
         error "unknown fault $fault"
     }

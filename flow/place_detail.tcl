@@ -21,6 +21,13 @@ estimate_parasitics -placement
 # readies) met logic directly, which sign-off's electrical check fails
 # (runs/r15), and a ready's fanout to 160 registers then hung on the port.
 buffer_ports -inputs
+# A level that sets buffer_outputs gives each output port a buffer at its pin
+# too, so that a wire from a distant driver becomes an inner net that repair
+# can split: the top's chip_tready and sig_ready were driven across the lane
+# column from the hub, at 606 and 328 ps of slew at sign-off (runs/r22).
+if {[info exists buffer_outputs] && $buffer_outputs} {
+    buffer_ports -outputs
+}
 # Each tied input gets a tie cell of its own beside it: one tie cell held 32
 # write-data pins of the lane's decision SRAM low, at 299 ps of slew at
 # sign-off (runs/r19).

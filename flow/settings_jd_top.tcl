@@ -45,6 +45,9 @@ set place_options   {}
 set max_utilization 0.70
 set max_slvt_share  0.32
 
+# Every output port gets a buffer at its pin in the placement stage
+set buffer_outputs  1
+
 # Scan chains by clock port
 set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 fe_clk}
 

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/annotation.tcl
 set out_dir $::env(OUT_DIR)
 set corner  $::env(CORNER)
 
@@ -22,13 +23,19 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# Extraction fills the database, not the timer: its SPEF is read back, as in
+# the final stage. Without it, the views of runs/r22 timed the routed lane's
+# wires without load and gave every clock-to-output arc some 150 ps short.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/${design}_$corner.spef
+    read_spef $out_dir/${design}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
 puts "parasitics: [expr {$routed ? {extracted} : {estimated at placement}}]"
+check_annotation
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 
