@@ -143,7 +143,7 @@ $$($(1)_DIR)/route_detail/$(1).odb: $$($(1)_DIR)/route_detail/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_global/$(1).odb \
 	    $$(call run_tcl,flow/route_detail) > route_detail.log 2>&1 || { tail -20 route_detail.log; false; }
 
-$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl flow/extract.tcl flow/clock.tcl \
+$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl flow/clock_split.tcl flow/extract.tcl flow/clock.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256

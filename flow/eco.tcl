@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/clock_split.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -88,43 +89,6 @@ foreach net [$block getNets] {
 # -73.7 ps on the ECO's own extraction, and the shedding took setup to
 # -71.6 ps.
 set clock_slew_target 60.0
-proc clock_tree_drivers {} {
-    global block
-    set drivers {}
-    foreach clock [all_clocks] {
-        set port [$block findBTerm [get_full_name $clock]]
-        if {$port eq "NULL"} continue
-        set pending [list [$port getNet]]
-        set seen [dict create]
-        while {[llength $pending]} {
-            set pending [lassign $pending net]
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {![string match BUF* $master] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                        lappend drivers $output
-                    }
-                }
-            }
-        }
-    }
-    return $drivers
-}
-
-proc net_load_slew {net} {
-    set worst 0.0
-    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $load slew_max])}]
-    }
-    return $worst
-}
-
 set resized 0
 foreach driver [clock_tree_drivers] {
     set inst [$driver getInst]
@@ -137,6 +101,10 @@ foreach driver [clock_tree_drivers] {
     replace_cell [$inst getName] $clock_root_buffer
     incr resized
 }
+# Then every tree driver whose loads still see more than the plan's ECO slew
+# target is split (clock_split.tcl).
+lassign [split_clock_nets 90.0] split_resized twins repeaters
+puts "eco: clock nets split: $split_resized delay buffers resized, $twins twins, $repeaters repeaters"
 
 # The delay buffers that stand directly ahead of a gate, nearest first, each
 # with the arrival at its input.
