@@ -259,6 +259,24 @@ marks a figure that the run did not measure.
      - 126 at route (r20: 952)
      - 0 (router), ECO route clean after 4 rounds
      - 48,000 cells without fill (own check)
+   * - r23
+     - jd_lane
+     - rebuilt from synthesis on a new machine; figures equal to r22; whole sign-off run (SIGNOFF OPEN, 26 passed; rtl open); views now read their SPEF
+     - +6.9 (sign-off)
+     - 0.0
+     - +9.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 8,738
+   * - r23
+     - jd_top
+     - rebuilt on the lane's new views; routed, final and GDS without the ECO; flat timing; no whole run
+     - -68.3 (views, own extraction); -85.7 flat
+     - -8,927.6 (views); -12,037.2 flat
+     - -46.2 (views); -24.3 flat (SS)
+     - 126 at route
+     - 0 (router, 5 rounds)
+     - -
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -266,4 +284,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``. Pictures are in ``pictures/``.

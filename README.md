@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Routed top with its four lanes, run r22](runs/pictures/jd_top_routed_r22.png)
+![Routed top with its four lanes, run r23 (before its ECO)](runs/pictures/jd_top_routed_r23.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -23,20 +23,20 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-Run r22 found that the scan stitch had ordered every chain by x alone, so
-that each hop crossed the height of the placed flops: 700 mm of scan wire
-at the top and 140 mm in the lane, and 47,610 repair buffers in the placed
-top. With the chains in serpentine order (25 mm and 15 mm), both levels
-were rebuilt from global placement. The lane's whole run is SIGNOFF OPEN
-with 26 checks passed and only the rtl register match open (setup +6.9 ps,
-hold +9.1 ps, electrical passes). The top routed in 5 rounds, its ECO
-routed clean for the first time, and its whole run, SIGNOFF OPEN with 25
-checks passed, passes clocks, hold, drc and lvs, with setup (-10.4 ps on 4 endpoints), electrical (22 pins,
-two output ports on the west face among them), rtl and levels open. Flat
-timing of the same layout reads setup -141.0 ps: the lane's timing views
-understate its clock-to-output arcs by about 150 ps, so the top's sign-off
-slack, timed on them, is optimistic. Details are in
-[runs/r22](runs/r22_scan_order.rst), causes and next steps in
+Run r23 rebuilt both levels from an empty build folder and found why the
+lane's timing views gave clock-to-output arcs some 150 ps short: the view
+session extracted the routed lane but never read the parasitics back into
+the timer, so the views timed the lane's wires without load. The views now
+read their SPEF (its stage check and planted fault are in the flow), and
+the top was built on them. The lane's whole run is SIGNOFF OPEN with 26
+checks passed and only the rtl register match open (setup +6.9 ps, hold
++9.1 ps), as in r22. The top was routed on the new views (5 rounds); its
+ECO and whole run did not fit in the run's time, so r22's whole run of the
+top stays the last. Before its ECO, the top reads setup -68.3 ps on the
+views and -85.7 ps in flat timing (r22: -10.4 and -141.0 ps), so the two
+now agree within 17.4 ps; the worst path is the residual controller's
+accept logic behind the lanes' `res_ready`. Details are in
+[runs/r23](runs/r23_views_parasitics.rst), causes and next steps in
 `signoff/pending`.
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
@@ -46,8 +46,8 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: +6.9 ps (passes); -4.4 ps on global-route parasitics | r22 |
-| Hold, lane | >= 0 | sign-off after the ECO: +9.1 ps (passes at every corner) | r22 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: +6.9 ps (passes); -4.4 ps on global-route parasitics | r22, r23 (same figures) |
+| Hold, lane | >= 0 | sign-off after the ECO: +9.1 ps (passes at every corner) | r22, r23 (same figures) |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 86.0 ps (SS) and 70.4 ps (FF) apart (own check), 89.2 and 78.1 ps in flat timing; core_clk registers 148.4 to 518.0 ps at SS (fails) | own check r22 |
 | Hold buffers | under 10% of cell area | lane 4.6% (3,946 cells), top 9.1% (6,549 cells), final (pass; the short scan hops need more) | own check r22 |
 | SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -40.1 to 31.8 ps (both fail) | own check r22 |
@@ -64,9 +64,9 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r22 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open | r22 |
-| Top sign-off | SIGNOFF PASS | not signed off: whole run SIGNOFF OPEN, 25 passed (clocks, drc, lvs, macros, routing, ir among them); slack (setup -10.4 ps on the lane's views, hold passes), electrical (22 pins at SS), rtl and levels open | r22 |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func: setup -141.0 ps at SS (878 endpoints, the lanes' views understate their clock-to-output), hold +11.3 ps SS and +2.7 ps FF, boundary pairs 89.2 ps apart; shift passes (fails) | own check r22 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open | r22, r23 (same verdict and figures) |
+| Top sign-off | SIGNOFF PASS | not signed off: whole run SIGNOFF OPEN, 25 passed (clocks, drc, lvs, macros, routing, ir among them); slack (setup -10.4 ps on the lane's views, hold passes), electrical (22 pins at SS), rtl and levels open | r22; the r23 top (new views, no ECO) has no whole run |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | before the top's ECO, on the new views: func setup -85.7 ps at SS (391 endpoints; views -68.3 ps), hold -24.3 ps SS and -26.2 ps FF, boundary pairs 86.8 ps apart; shift not run (fails). After r22's ECO on the old views: setup -141.0 ps, hold passes, shift passes | own check r23, r22 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
@@ -119,7 +119,9 @@ them and runs the whole sign-off of each level and the own checks (scan
 shift, reset, routed-layout targets, flat timing).
 `ECO=0` on any of these leaves the ECO stage out and takes each routed
 database to the final stage as it is, as the lane's run of r15 did.
-`make signoff` has not yet been run from a clean checkout. In run r22 the
+`make signoff` has not yet been run as one command from a clean checkout; in
+run r23 every result was rebuilt from an empty build folder by its make
+targets (lane from synthesis to views, about 3 hours at 8 threads). In run r22 the
 lane took 1 hour 20 minutes at 8 threads from its global placement to its
 views, and the top 1 hour 37 minutes at 10 threads from its tree stage to
 its GDS; a whole run takes about 11 minutes for the lane at 4 cores and 38
