@@ -202,7 +202,8 @@ in the residual controller, an RTL change that this path calls for, is the
 next step, with the top's ECO and whole run after it.
 
 Not done in this run: the top's ECO stage and whole sign-off run (r22's are
-the last), the top's routed-layout check, ``make signoff`` as one command,
+the last), and with them the ECO's new clock-net split on the top (the
+lane's ECO found no net to split), the top's routed-layout check, ``make signoff`` as one command,
 and the rtl register match.
 
 Process note
