@@ -311,16 +311,35 @@ module jd_top (
   // ==========================================================================
   // Fork and join
   // ==========================================================================
-  logic [3:0] lane_active;
+  logic [3:0]   lane_active;
+  logic         slice_valid;
+  logic         slice_ready;
+  logic [159:0] slice_data;
+
+  // The lanes' res_ready reach the slice's handshake flops only, so the
+  // residual controller's chip acceptance and word load start from a flop
+  jd_skid_buffer #(
+    .WIDTH (160)
+  ) u_chip_slice (
+    .clk       (core_clk),
+    .rst_n     (core_rst_core_n),
+    .scan_en   (scan_en),
+    .in_valid  (chip_valid),
+    .in_ready  (chip_ready),
+    .in_data   (chip_data),
+    .out_valid (slice_valid),
+    .out_ready (slice_ready),
+    .out_data  (slice_data)
+  );
 
   jd_broadcast u_broadcast (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_core_n),
     .scan_en     (scan_en),
     .lane_active (lane_active),
-    .chip_valid  (chip_valid),
-    .chip_ready  (chip_ready),
-    .chip_data   (chip_data),
+    .chip_valid  (slice_valid),
+    .chip_ready  (slice_ready),
+    .chip_data   (slice_data),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .res_data    (res_data),
@@ -486,14 +505,20 @@ module jd_top (
   // ==========================================================================
   // LLR interface
   // ==========================================================================
+  logic        out_valid;
+  logic        out_ready;
+  logic [63:0] out_data;
+  logic        out_last;
+  logic        port_last;
+
   jd_llr_interface u_llr_interface (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_core_n),
     .scan_en           (scan_en),
-    .llr_out_valid     (llr_out_valid),
-    .llr_out_ready     (llr_out_ready),
-    .llr_out_data      (llr_out_data),
-    .llr_out_last      (llr_out_last),
+    .llr_out_valid     (out_valid),
+    .llr_out_ready     (out_ready),
+    .llr_out_data      (out_data),
+    .llr_out_last      (out_last),
     .ext_valid         (ext_valid),
     .ext_ready         (ext_ready),
     .ext_data          (ext_data),
@@ -532,6 +557,24 @@ module jd_top (
     .clear_user        (clear_user),
     .clear_field       (clear_field)
   );
+
+  // Output slice: llr_out_ready reaches the slice's handshake flops only,
+  // and the last flag reads 0 while no word is valid, so it leaves reset known
+  jd_skid_buffer #(
+    .WIDTH (65)
+  ) u_llr_out_slice (
+    .clk       (core_clk),
+    .rst_n     (core_rst_core_n),
+    .scan_en   (scan_en),
+    .in_valid  (out_valid),
+    .in_ready  (out_ready),
+    .in_data   ({out_last, out_data}),
+    .out_valid (llr_out_valid),
+    .out_ready (llr_out_ready),
+    .out_data  ({port_last, llr_out_data})
+  );
+
+  assign llr_out_last = port_last & llr_out_valid;
 
   // ==========================================================================
   // Lanes
