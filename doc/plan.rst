@@ -419,14 +419,15 @@ front-end receiver     AXI4-Stream slave on ``fe_clk``, slot framing, 8-entry
 residual controller    packing of 6 chips a word, the eight residual SRAMs,
                        arbitration of fill, broadcast read and correction
                        read-modify-write
-broadcast and combine  160-bit fork to the active lanes, join and sum of their
-                       corrections
+broadcast and combine  160-bit fork to the active lanes behind a register
+                       slice, join and sum of their corrections
 configuration parser   ``sig_`` packets, user placement, routing of signature
                        words to lanes
 scheduler              slot pairing, pass sequencing, iteration control, LLR
                        flow control and the a priori wait limit
-LLR interface          extrinsic packets of the lanes onto ``llr_out_``,
-                       ``llr_in_`` packets to the lanes' a priori ranges
+LLR interface          extrinsic packets of the lanes onto ``llr_out_``
+                       through a register slice, ``llr_in_`` packets to the
+                       lanes' a priori ranges
 =====================  =========================================================
 
 User placement. Users are placed in the order of the configuration packet.
@@ -446,6 +447,16 @@ read-modify-write changes only the chips of its own field. Fill writes of
 the next slot use the other half and wait for a free cycle. A broadcast read
 of a word waits until every correction already accepted for that word has
 been written.
+
+Register slices. Two-entry slices with a registered ``ready`` stand between
+the residual controller and the fork and between the LLR interface and the
+``llr_out_`` ports. The lanes' ``res_ready`` and the port ``llr_out_ready``
+then reach only the slices' handshake registers and clock-gate enables, and
+not the controller's acceptance logic and its 960-register word load or the
+interface's packet logic (the routed top of run r23 missed setup on both
+paths). Each slice adds one cycle of latency and keeps one word a cycle.
+``llr_out_last`` is the slice's flag gated with ``llr_out_valid``, so it
+reads 0 while no word is valid.
 
 6. Clocks, resets and modes
 ===========================

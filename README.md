@@ -53,8 +53,8 @@ repeat exactly only at that thread count.
 | SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -40.1 to 31.8 ps (both fail) | own check r22 |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | after the ECO: lane 11 at SS and 0 at FF against 1,876; top 45 at SS and 9 at FF against 1,440 (both pass) | own check r22 |
 | Routing | lane M1 to M6, top to M7 | both levels routed with no router violation (lane 7 rounds, top 5; both ECO routes clean); sign-off routing, drc and lvs pass at both levels; the top's global route leaves 126 overflow (r20: 952) | r22 |
-| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,590 | CI run of 1950cbd |
-| Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,065, so 4,500,000 / (3 x 48,065) = 31.2 carrier-sectors | same run |
+| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
+| Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 48,088, so 4,500,000 / (3 x 48,088) = 31.2 carrier-sectors | same run |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,837 synthesized; 48,000 cells in the final top without fill (r20: 91,310) | r22 |
 | SLVT share | at most 32% of cells | lane 11.5%, top 6.6%, final | own check r22 |
@@ -78,7 +78,13 @@ listed in `signoff/pending`.
 
 The RTL is frozen at commit 4aa1b24, after the four-state reset check found
 `ext_last` and `llr_out_last` unknown after reset. Later RTL changes need a
-reason from a report, a review or a failing test. The lane's utilization of
+reason from a report, a review or a failing test. One such change has been
+made since: commit 1a824c5 puts two-entry register slices with a registered
+`ready` between the residual controller and the fork, and between the LLR
+interface and the `llr_out_` ports. Its reason is the final timing of the
+routed top of run r23: the lanes' `res_ready` passed the controller's
+acceptance logic into its 960-register word load (-68.3 ps), and
+`llr_out_ready` reached `llr_out_data` (-62.3 ps). The lane's utilization of
 53% gives a lane of 250.34 by 72.36 um, and the top's outline is 480 by 320
 um (plan, section 7.2).
 
