@@ -277,6 +277,15 @@ marks a figure that the run did not measure.
      - 126 at route
      - 0 (router, 5 rounds)
      - -
+   * - r24
+     - jd_top
+     - register slices in the RTL (1a824c5); rebuilt from synthesis; routed; final and GDS without the ECO (ECO stopped in its route retry); whole run without verdict (rtl, drc, levels not ended; slack and electrical open, clocks fails); flat timing
+     - -2.7 (views, own extraction); setup passes in the sign-off run; +6.9 flat
+     - -2.7 (views); 0.0 flat
+     - -23.5 (views); sign-off -18.4 (SS), -23.5 (FF); flat -18.4 (SS)
+     - 886 at route, all M3
+     - 0 (router, 5 rounds)
+     - 28,120 synthesized
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -284,4 +293,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``. Pictures are in ``pictures/``.

@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Routed top with its four lanes, run r23 (before its ECO)](runs/pictures/jd_top_routed_r23.png)
+![Routed top with its four lanes, run r24 (before its ECO)](runs/pictures/jd_top_routed_r24.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -23,21 +23,19 @@ testbenches, the constraints, an own flow from synthesis through clock
 tree, repair on global-route parasitics, routing, an ECO stage and fill to
 GDS, and the project's own checks are in place.
 
-Run r23 rebuilt both levels from an empty build folder and found why the
-lane's timing views gave clock-to-output arcs some 150 ps short: the view
-session extracted the routed lane but never read the parasitics back into
-the timer, so the views timed the lane's wires without load. The views now
-read their SPEF (its stage check and planted fault are in the flow), and
-the top was built on them. The lane's whole run is SIGNOFF OPEN with 26
-checks passed and only the rtl register match open (setup +6.9 ps, hold
-+9.1 ps), as in r22. The top was routed on the new views (5 rounds); its
-ECO and whole run did not fit in the run's time, so r22's whole run of the
-top stays the last. Before its ECO, the top reads setup -68.3 ps on the
-views and -85.7 ps in flat timing (r22: -10.4 and -141.0 ps), so the two
-now agree within 17.4 ps; the worst path is the residual controller's
-accept logic behind the lanes' `res_ready`. Details are in
-[runs/r23](runs/r23_views_parasitics.rst), causes and next steps in
-`signoff/pending`.
+Run r24 put two register slices into the top's RTL (commit 1a824c5), so
+that the lanes' `res_ready` and the port `llr_out_ready` reach handshake
+flops only; both paths had missed setup in the routed top of r23. The top
+was rebuilt from synthesis and routed clean in 5 rounds. Without its ECO it
+now passes setup in the sign-off run at every corner and in flat timing
+(+6.9 ps at SS; r23: -85.7 ps), and reads hold -18.4 ps (SS) and -23.5 ps
+(FF), 50 pins over the slew limit behind tree nets and one clock pin over
+the clock slew at TT. Its ECO, which repairs hold and splits those tree
+nets, was stopped in a route retry after a pin lost its access point, and
+its whole run had not ended rtl, drc and levels when recorded, so neither
+level is signed off. The lane is unchanged since r22/r23 (SIGNOFF OPEN, 26
+passed, rtl open). Details are in [runs/r24](runs/r24_register_slices.rst),
+causes and next steps in `signoff/pending`.
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
@@ -48,9 +46,9 @@ repeat exactly only at that thread count.
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: +6.9 ps (passes); -4.4 ps on global-route parasitics | r22, r23 (same figures) |
 | Hold, lane | >= 0 | sign-off after the ECO: +9.1 ps (passes at every corner) | r22, r23 (same figures) |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 86.0 ps (SS) and 70.4 ps (FF) apart (own check), 89.2 and 78.1 ps in flat timing; core_clk registers 148.4 to 518.0 ps at SS (fails) | own check r22 |
-| Hold buffers | under 10% of cell area | lane 4.6% (3,946 cells), top 9.1% (6,549 cells), final (pass; the short scan hops need more) | own check r22 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -40.1 to 31.8 ps (both fail) | own check r22 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 87.7 ps (SS) and 72.1 ps (FF) apart (own check); core_clk registers 147.0 to 526.6 ps at SS (fails) | own check r24 |
+| Hold buffers | under 10% of cell area | lane 4.6% (3,946 cells), top 7.1% (4,856 cells), routed without ECO (pass) | own check r22 (lane), r24 (top) |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -33.7 to 38.6 ps (both fail) | own check r22 (lane), r24 (top) |
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | after the ECO: lane 11 at SS and 0 at FF against 1,876; top 45 at SS and 9 at FF against 1,440 (both pass) | own check r22 |
 | Routing | lane M1 to M6, top to M7 | both levels routed with no router violation (lane 7 rounds, top 5; both ECO routes clean); sign-off routing, drc and lvs pass at both levels; the top's global route leaves 126 overflow (r20: 952) | r22 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
@@ -65,8 +63,8 @@ repeat exactly only at that thread count.
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open | r22, r23 (same verdict and figures) |
-| Top sign-off | SIGNOFF PASS | not signed off: whole run SIGNOFF OPEN, 25 passed (clocks, drc, lvs, macros, routing, ir among them); slack (setup -10.4 ps on the lane's views, hold passes), electrical (22 pins at SS), rtl and levels open | r22; the r23 top (new views, no ECO) has no whole run |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | before the top's ECO, on the new views: func setup -85.7 ps at SS (391 endpoints; views -68.3 ps), hold -24.3 ps SS and -26.2 ps FF, boundary pairs 86.8 ps apart; shift not run (fails). After r22's ECO on the old views: setup -141.0 ps, hold passes, shift passes | own check r23, r22 |
+| Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv pass; rtl, drc and levels had not ended when recorded, so that run has no verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24 (partial), r22 |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
