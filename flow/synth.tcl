@@ -34,12 +34,27 @@ read_slang {*}$slang_args --top $design {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Arrays of registers become flops here, one memory for each array as it is
+# written, before the generic synthesis can merge their write ports into
+# wider words. After that merge the flops of an array of 16 by 6 bits were
+# named as 2 words of 48 bits, and sign-off's rtl check, which names them by
+# the array's own words, paired 1,158 of the lane's registers with nothing
+# and found 1,542 whose next state differed (whole run of runs/r22). State
+# machines keep the encoding of the RTL (-nofsm below) for the same reason:
+# the recoded traceback phase left 360 registers unpaired or differing.
+yosys proc -norom
+flatten -noscopeinfo
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 # No full-adder map: with the stock FAx1 and HAxp5 the lane's worst path
 # came out 200 ps longer for 2% less area.
-synth -flatten -top $design -noabc -run :fine
+synth -flatten -nofsm -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:
 chformal -remove
 delete t:\$print
