@@ -286,6 +286,15 @@ marks a figure that the run did not measure.
      - 886 at route, all M3
      - 0 (router, 5 rounds)
      - 28,120 synthesized
+   * - r25
+     - jd_top, jd_lane
+     - top ECO again on r24's routed top (12 threads, alone): route met DRT-1231 again, retry stayed at 69 violations to round 64 with one net unrouted, stage failed; rtl check's cause found, synthesis script changed (d9d4355), rtl passes on a lane netlist of it; whole run of r24's top without its ECO repeated
+     - +20.6 (ECO estimates, not routed)
+     - 0.0 (ECO estimates)
+     - +11.0 (ECO estimates, not routed)
+     - -
+     - 69 and one unrouted net (ECO route, failed)
+     - 51,127 synthesized (lane, new script)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -293,4 +302,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``. Pictures are in ``pictures/``.

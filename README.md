@@ -36,6 +36,19 @@ its whole run had not ended rtl, drc and levels when recorded, so neither
 level is signed off. The lane is unchanged since r22/r23 (SIGNOFF OPEN, 26
 passed, rtl open). Details are in [runs/r24](runs/r24_register_slices.rst),
 causes and next steps in `signoff/pending`.
+
+Run r25 ran the top's ECO again, alone on the machine: its route met the
+same lost access point, and the retry stayed at 69 violations from round 5
+to round 64 with one net unrouted, so the stage failed and the top still
+has no ECO'd final. The same run found why the rtl check fails at both
+levels: synthesis merged the write ports of register arrays into wider
+words and recoded one state machine, so the flops' names no longer matched
+the RTL's registers. The synthesis script now maps arrays as written and
+keeps the RTL's state encoding (commit d9d4355); on a lane netlist of the
+new script the rtl check passes. Neither level is rebuilt with it yet, so
+every layout figure below comes from the earlier script, and `make` now
+rebuilds both levels from synthesis. Details are in
+[runs/r25](runs/r25_eco_route_rtl_names.rst).
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
@@ -62,7 +75,7 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r22 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open | r22, r23 (same verdict and figures) |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open. `--only rtl` on a lane netlist of the synthesis script of d9d4355 (scan flops in, not placed): rtl passes | r22, r23 (same verdict and figures); r25 (rtl) |
 | Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv pass; rtl, drc and levels had not ended when recorded, so that run has no verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24 (partial), r22 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
