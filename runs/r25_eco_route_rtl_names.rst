@@ -128,5 +128,16 @@ Whole run of the r24 top without its ECO
 ----------------------------------------
 
 Started again at 14:14 at 8 jobs from a checkout of 47d59d4 (``lock`` is
-N/A there) with the pending list of 580bca9. Its result is in the run table
-and in ``signoff.csv`` if it ended before this record was committed.
+N/A there) with the pending list of 580bca9, beside CI and the lane's
+rebuild. By 15:20 these had ended: size, placement, design, structure,
+parasitics, corners, equiv, grid, crossings, exceptions, constrained, sdc,
+bench, power, coverage, macros, gatesim, lvs, ir, routing and mutants pass;
+electrical, slack and clocks are open with the figures of r24 (50 slew pins
+at SS, hold -18.4 ps at SS and -23.5 ps at FF, one clock pin 92.7 ps at TT);
+rtl is open after 63.5 minutes: 2,106 of 8,847 registers and 85 of 2,484
+SRAM inputs differ (r22: 3,481 of 8,390). drc, levels, goals, faults and
+record had not ended when this record was committed, so the run has no
+verdict.
+
+CI (``.ci/run`` on a clean checkout of d9d4355, empty HOME) passed in
+51 minutes beside that run and the lane's rebuild.

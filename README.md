@@ -76,7 +76,7 @@ repeat exactly only at that thread count.
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
 | Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open. `--only rtl` on a lane netlist of the synthesis script of d9d4355 (scan flops in, not placed): rtl passes | r22, r23 (same verdict and figures); r25 (rtl) |
-| Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv pass; rtl, drc and levels had not ended when recorded, so that run has no verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24 (partial), r22 |
+| Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv, mutants pass; rtl open (2,106 of 8,847 registers differ, from the synthesis naming that d9d4355 fixes); drc and levels had not ended when recorded in either run, so neither has a verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24, r25 (partial), r22 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
