@@ -77,8 +77,18 @@ proc clock_net_loads {net} {
     return $loads
 }
 
+# A net with a macro's pin keeps its extracted parasitics until the ECO's
+# route: the estimator crashes on it (est::estimate_parasitic_net in
+# computeAverageCutResistance, on the lane's SRAM clock net
+# clknet_4_2__leaf_core_clk_regs in runs/r26).
 proc estimate_nets {nets} {
     foreach net $nets {
+        set macro_pin 0
+        foreach iterm [$net getITerms] { if {[[$iterm getInst] isBlock]} { set macro_pin 1 } }
+        if {$macro_pin} {
+            puts "eco: [$net getName] has a macro's pin and keeps its extracted parasitics"
+            continue
+        }
         set sta_net [get_nets -quiet [$net getName]]
         if {$sta_net ne ""} { est::estimate_parasitic_net $sta_net }
     }

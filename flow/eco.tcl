@@ -230,7 +230,16 @@ report_state "after the clock tree's repair"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $slew_margin -cap_margin 10
+# The ECO repairs slew only on nets near or over the sign-off limit of
+# 120 ps: 5% under it (114 ps), to cover the gap between the stage's
+# estimates and the sign-off extraction. The plan's margin of 90 ps is the
+# base repair's (repair_global.tcl). With it, the top's ECO of runs/r25 put
+# 369 buffers on 315 nets that were already under the limit, moved many more
+# cells to make room, and its route did not converge in the channels that
+# carry the lanes' buses (69 violations from round 5 to round 64).
+set eco_slew_margin 5
+set eco_slew_target [expr {120.0 * (100 - $eco_slew_margin) / 100.0}]
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
 # Setup is repaired with 15 ps over the level's margin: in runs/r19 the
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
 # rerouted and extracted, left -16.3 ps on the same endpoints.
@@ -249,15 +258,14 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -m
 # Delay cells drive weakly: in runs/r20 the lane's hold cells left 8 pins
 # over the slew limit (up to 175.3 ps at SS on wire26911/A). The slew repair
 # runs once more over the new cells.
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
 # A delay cell's own output slew stays over the limit on a long wire, and
 # the slew repair cannot buffer it: in runs/r21 the lane's hold27106
 # (HB4xp67) drove 15 um to a scan input at 139.2 ps after the ECO, the one
 # pin left over the limit. Such a cell moves next to its loads, so that its
 # driver, a logic cell, drives the wire.
-# The target is the ECO margin of the plan: signal slew to 90 ps, which the
-# slew repair's margin of 25% under the 120 ps limit also gives.
-set slew_target 90.0
+# The target is the ECO's slew target above.
+set slew_target $eco_slew_target
 set delay_cells_moved 0
 foreach inst [$block getInsts] {
     if {![string match HB*xp67_* [[$inst getMaster] getName]]} continue
