@@ -307,6 +307,19 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
+# New cells keep one site free on each side. Placed against the routed
+# cells, they took the access of a neighbour's pin (DRT-1231 on an SI pin
+# in the lane's ECO of runs/r26, and on D pins of u_broadcast's registers in
+# every ECO of the top) and left short circuits on M2 that 35 further rounds
+# did not clear (the lane's 34 violations of runs/r26).
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend new_cells [$inst getName]
+    }
+}
+if {[llength $new_cells]} { set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1 }
+puts "eco: [llength $new_cells] new cells placed with one site of padding on each side"
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
@@ -383,8 +396,23 @@ proc route_with_retries {out_dir} {
     }
     error "detailed route still failed after $round rounds"
 }
-if {$changed || [dict size $touched]} { route_with_retries $out_dir }
+file delete -force $out_dir/route_drc.rpt
+set routed_now [expr {$changed || [dict size $touched]}]
+if {$routed_now} { route_with_retries $out_dir }
 if {![design_is_routed]} { error "unrouted nets remain" }
+# A route that ends with violations fails the stage: the router stops at its
+# round cap with them left (the lane's retry of runs/r26 ended at 34).
+proc route_violations {report} {
+    if {![file exists $report]} { error "no router report $report" }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {$routed_now} {
+    set drc_count [route_violations $out_dir/route_drc.rpt]
+    if {$drc_count} { error "detailed route left $drc_count violations" }
+}
 check_placement -verbose
 write_db $out_dir/$design.odb
 
