@@ -71,7 +71,7 @@ run_tcl = $(OPENROAD) $$(echo 'source $(abspath $(1)).tcl' > $(notdir $(1)).run.
 ECO ?= 1
 ECO_jd_lane ?= $(ECO)
 ECO_jd_top  ?= $(ECO)
-final_from = $(if $(filter 0,$(ECO_$(1))),route_detail,eco)
+final_from = $(if $(filter 0,$(ECO_$(1))),route_detail,eco_hold)
 
 define level_stages
 $(1)_DIR := $(BUILD)/$(1)
@@ -150,6 +150,14 @@ $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/eco) > eco.log 2>&1 || { tail -20 eco.log; false; }
 
+# The last hold repair on the extracted ECO database (eco_hold.tcl)
+$$($(1)_DIR)/eco_hold/inputs.sha256: $$($(1)_DIR)/eco/$(1).odb flow/eco_hold.tcl flow/extract.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
+	$$(stamp)
+$$($(1)_DIR)/eco_hold/$(1).odb: $$($(1)_DIR)/eco_hold/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/eco_hold) > eco_hold.log 2>&1 || { tail -20 eco_hold.log; false; }
+
 $$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/$(call final_from,$(1))/$(1).odb flow/final.tcl flow/clock.tcl \
 	    flow/boundary.tcl flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
@@ -170,12 +178,13 @@ $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
 	mv $$(@D)/final.part.gds $$@
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
-.PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-eco $(1)-eco-hold $(1)-final $(1)-gds
 $(1)-cts:          $$($(1)_DIR)/cts/$(1).odb
 $(1)-repair-global: $$($(1)_DIR)/repair_global/$(1).odb
 $(1)-route-global: $$($(1)_DIR)/route_global/$(1).odb
 $(1)-route:        $$($(1)_DIR)/route_detail/$(1).odb
 $(1)-eco:          $$($(1)_DIR)/eco/$(1).odb
+$(1)-eco-hold:     $$($(1)_DIR)/eco_hold/$(1).odb
 $(1)-final:        $$($(1)_DIR)/final/final.odb
 $(1)-gds:          $$($(1)_DIR)/final/final.gds
 $(1)-synth:        $$($(1)_DIR)/synth/netlist.v
