@@ -295,6 +295,15 @@ marks a figure that the run did not measure.
      - -
      - 69 and one unrouted net (ECO route, failed)
      - 51,127 synthesized (lane, new script)
+   * - r26
+     - jd_lane, jd_top
+     - lane rebuilt with the new synthesis script to GDS: routed clean (6 rounds), ECO with slew repair toward the limit and padded new cells (route clean in 4 rounds; the first attempt ended at 34 violations), last hold repair stage (15 delay cells, clean in 4 rounds); two whole runs of the lane; top rebuilt through detailed placement; rtl passes on the top's new netlist with [[retimed]]
+     - lane +12.2 (sign-off); top +5.9 (placement)
+     - lane 0.0
+     - lane -1.9 (sign-off, first run); +6.2 after the last hold repair (own extraction)
+     - lane 0
+     - lane 0 (router)
+     - 51,123 synthesized (lane); 27,827 cells (top)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -302,4 +311,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``. Pictures are in ``pictures/``.

@@ -1,16 +1,16 @@
 name,figure,value
-jd_lane,cell_area_um2,8737.98
-jd_lane,core_area_um2,17798.3
-jd_lane,die_area_um2,18146.2
-jd_lane,excepted_endpoints,1166
+jd_lane,cell_area_um2,8717.5
+jd_lane,core_area_um2,17721.3
+jd_lane,die_area_um2,18068
+jd_lane,excepted_endpoints,1159
 jd_lane,exceptions,6
-jd_lane,hold_slack_ns,0.009089
+jd_lane,hold_slack_ns,0.006944
 jd_lane,period_ns,1.1111
-jd_lane,power_mw,33.8712
-jd_lane,setup_slack_ns,0.006874
-jd_lane,synth_cells,51384
-jd_lane,timed_endpoints,31560
-jd_lane,wire_length_um,358384
+jd_lane,power_mw,33.7134
+jd_lane,setup_slack_ns,0.012003
+jd_lane,synth_cells,51123
+jd_lane,timed_endpoints,31532
+jd_lane,wire_length_um,353670
 jd_top,bench_field_cycles,1590
 jd_top,bench_mixed_slot_cycles,48065
 jd_top,cell_area_um2,7149.32

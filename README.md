@@ -12,6 +12,8 @@ SS corner, with 24 SRAMs in all.
 
 ![Routed top with its four lanes, run r24 (before its ECO)](runs/pictures/jd_top_routed_r24.png)
 
+![Routed lane, run r26 (after its ECO and last hold repair)](runs/pictures/jd_lane_routed_r26.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
 coverage are in [doc/design_review.rst](doc/design_review.rst).
@@ -49,6 +51,22 @@ new script the rtl check passes. Neither level is rebuilt with it yet, so
 every layout figure below comes from the earlier script, and `make` now
 rebuilds both levels from synthesis. Details are in
 [runs/r25](runs/r25_eco_route_rtl_names.rst).
+
+Run r26 rebuilt the lane with the new synthesis script, routed it clean,
+and took it through its ECO, now with slew repair only toward the sign-off
+limit and new cells legalized one site apart from routed ones, so that its
+route was clean in 4 rounds (the first attempt, without the spacing, met
+the lost access point and ended at 34 violations). Its whole run passes
+rtl for the first time and 24 checks in all; it failed only on one hold
+endpoint (-1.9 ps at FF) and two clock pins over the clock slew limit at
+TT (77.9 ps). A last hold repair stage was added for the first; a second
+whole run of the lane after it reads SIGNOFF OPEN, 26 passed, with only the
+clock slew item open, so the lane is not yet signed off. The top was
+rebuilt with the new script through detailed placement (+5.9 ps), and on
+its netlist the rtl check passes once the registers that synthesis merges
+are listed. The top's tree, routing and ECO with the new lane are not yet
+run, so every top figure below is still r24's, and the top's final in a
+build folder is older than its synthesis. Details are in [runs/r26](runs/r26_rebuild_new_synthesis.rst).
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
@@ -57,8 +75,8 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO: +6.9 ps (passes); -4.4 ps on global-route parasitics | r22, r23 (same figures) |
-| Hold, lane | >= 0 | sign-off after the ECO: +9.1 ps (passes at every corner) | r22, r23 (same figures) |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO and last hold repair: +12.0 ps (passes); -14.8 ps on global-route parasitics | r26 |
+| Hold, lane | >= 0 | sign-off: +6.9 ps (passes at every corner); -1.9 ps at FF before the last hold repair | r26 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 87.7 ps (SS) and 72.1 ps (FF) apart (own check); core_clk registers 147.0 to 526.6 ps at SS (fails) | own check r24 |
 | Hold buffers | under 10% of cell area | lane 4.6% (3,946 cells), top 7.1% (4,856 cells), routed without ECO (pass) | own check r22 (lane), r24 (top) |
 | SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -33.7 to 38.6 ps (both fail) | own check r22 (lane), r24 (top) |
@@ -75,7 +93,7 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r22 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (slack, electrical, clocks, routing, drc, lvs among them); rtl open. `--only rtl` on a lane netlist of the synthesis script of d9d4355 (scan flops in, not placed): rtl passes | r22, r23 (same verdict and figures); r25 (rtl) |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (rtl, slack, electrical, routing, drc, lvs among them); clocks open: two clock pins 77.9 and 74.2 ps at TT against 60 ps | r26 (second whole run) |
 | Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv, mutants pass; rtl open (2,106 of 8,847 registers differ, from the synthesis naming that d9d4355 fixes); drc and levels had not ended when recorded in either run, so neither has a verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24, r25 (partial), r22 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
