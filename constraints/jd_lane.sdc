@@ -17,12 +17,28 @@ if {[info exists ::SIGNOFF_MODE]} {
 set shift [expr {$mode eq "shift"}]
 
 # ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+# The base revision holds 5 ps of hold uncertainty and 120 ps of signal slew;
+# the ECO revision, which the ECO script makes from the routed base database,
+# holds 10 ps and 90 ps. Sign-off sets SIGNOFF_REVISION, the flow sdc_revision.
+set revision base
+if {[info exists ::SIGNOFF_REVISION]} {
+    set revision $::SIGNOFF_REVISION
+} elseif {[info exists ::sdc_revision]} {
+    set revision $::sdc_revision
+}
+if {$revision ni {base eco}} { error "unknown revision $revision" }
+set hold_uncertainty [expr {$revision eq "eco" ? 10 : 5}]
+set signal_slew      [expr {$revision eq "eco" ? 90 : 120}]
+
+# ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
 set core_period [expr {$shift ? 10000.0 : 1111.1}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -hold  5  [get_clocks core_clk]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Test controls
@@ -43,7 +59,7 @@ if {$mode ne "model"} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $signal_slew [current_design]
 set_max_transition 60  -clock_path [all_clocks]
 set_max_fanout     32  [current_design]
 
@@ -61,9 +77,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 if {[info commands at_mean_arrival] eq ""} { source /opt/signoff/sdc.tcl }
 set core [at_mean_arrival core_clk]
 
-# Every data port is registered on both sides of the boundary, so each side
-# gets 60% of the 900 MHz period and the top's wires the rest. Shift mode keeps
-# the same budgets.
+# Every data port is registered on both sides of the boundary. The top's side
+# of each port path, its flop and the wire, is given 666.7 ps, 60% of the
+# 1,111.1 ps period, as input or output delay, and 444.4 ps (40%) are left
+# inside the lane. Shift mode keeps the same budgets.
 set boundary 666.7
 set data_in  [get_ports {res_valid res_data* cor_ready sig_valid sig_data* sig_addr* sig_bank
                          job_valid job_active job_buffer job_*_base* job_sf* job_shift* job_field
@@ -75,8 +92,8 @@ set_input_delay  {*}$core -min 0         $data_in
 set_output_delay {*}$core -max $boundary $data_out
 set_output_delay {*}$core -min 0         $data_out
 
-# rst_n leaves a register beside the lane, so most of the period is left for
-# the reset tree inside.
+# rst_n leaves a register beside the lane and fans out inside it, so it is
+# given 333.3 ps (30% of the period) outside and 777.8 ps (70%) inside.
 set_input_delay {*}$core -max 333.3 [get_ports rst_n]
 set_input_delay {*}$core -min 0     [get_ports rst_n]
 

@@ -16,6 +16,22 @@ if {[info exists ::SIGNOFF_MODE]} {
 set shift [expr {$mode eq "shift"}]
 
 # ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+# The base revision holds 5 ps of hold uncertainty and 120 ps of signal slew;
+# the ECO revision, which the ECO script makes from the routed base database,
+# holds 10 ps and 90 ps. Sign-off sets SIGNOFF_REVISION, the flow sdc_revision.
+set revision base
+if {[info exists ::SIGNOFF_REVISION]} {
+    set revision $::SIGNOFF_REVISION
+} elseif {[info exists ::sdc_revision]} {
+    set revision $::sdc_revision
+}
+if {$revision ni {base eco}} { error "unknown revision $revision" }
+set hold_uncertainty [expr {$revision eq "eco" ? 10 : 5}]
+set signal_slew      [expr {$revision eq "eco" ? 90 : 120}]
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 set core_period [expr {$shift ? 10000.0 : 1111.1}]
@@ -24,7 +40,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fe_clk   -period $fe_period   [get_ports fe_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks fe_clk]
-set_clock_uncertainty -hold  5  [get_clocks {core_clk fe_clk}]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks {core_clk fe_clk}]
 
 # ----------------------------------------------------------------------------
 # Test controls
@@ -43,7 +59,7 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $signal_slew [current_design]
 set_max_transition 60  -clock_path [all_clocks]
 set_max_fanout     32  [current_design]
 

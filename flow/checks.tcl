@@ -17,6 +17,8 @@ proc captured {script} {
 # ----------------------------------------------------------------------------
 proc read_constraints {sdc {mode flow}} {
     set ::sdc_mode $mode
+    # REVISION=eco gives the ECO revision's limits (see the SDC)
+    set ::sdc_revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
     set text [captured [list read_sdc $sdc]]
     set unmatched [regexp -all -line {not found} $text]
     if {$unmatched} { error "$sdc: $unmatched names match nothing" }

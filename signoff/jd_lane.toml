@@ -44,8 +44,9 @@ reason = "test_mode is part of the lane's test interface and has no use inside t
 
 # Lane port budgets
 # Every lane port is registered on both sides of the boundary, so the top's
-# share of a path is its flop and the wire. Two thirds of the period is left
-# outside, and the reset, which fans out inside the lane, gets one third.
+# share of a path is its flop and the wire: 0.6667 ns, 60% of the 1.1111 ns
+# period, outside and 40% inside. The reset, which fans out inside the lane,
+# is given 0.3333 ns (30%) outside and 70% inside.
 [[timing.port]]
 name     = "rst_n"
 input_ns = [0.0, 0.3333]
