@@ -12,7 +12,7 @@ PYTHON      := python3
 QT_QPA_PLATFORM := offscreen
 export FLOW_HOME NUM_THREADS QT_QPA_PLATFORM
 
-.PHONY: all flow lane top test clean-flow FORCE
+.PHONY: all flow flow-eco lane lane-eco top top-eco test clean-flow FORCE
 .DELETE_ON_ERROR:
 all: flow
 
@@ -65,13 +65,18 @@ stage_env = DESIGN=$(1) OUT_DIR=. BLOCK_VIEWS="$(abspath $(2))" BLOCK_INSERTION=
 # would be read from a shifted offset. A one-line wrapper sources it whole.
 run_tcl = $(OPENROAD) $$(echo 'source $(abspath $(1)).tcl' > $(notdir $(1)).run.tcl; echo $(notdir $(1)).run.tcl)
 
-# ECO=0 leaves the ECO stage out: the final stage then takes the routed
-# database as it is. A sign-off run of such a layout is a run before the ECO.
-# ECO_jd_lane or ECO_jd_top sets it for one level.
-ECO ?= 1
-ECO_jd_lane ?= $(ECO)
-ECO_jd_top  ?= $(ECO)
-final_from = $(if $(filter 0,$(ECO_$(1))),route_detail,eco_hold)
+# The layout is streamed with the kit's cells and the blocks' own GDS. The
+# fakeram views have no layout. $(1) level, $(2) block views, $(3) block GDS
+define stream_gds
+	cd $(@D) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(abspath $(2)))
+	cd $(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
+	    -rd in_files="$(CELL_GDS) $(abspath $(3))" -rd seal_file="" -rd out_file=final.part.gds \
+	    -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
+	    || { tail -20 gds.log; false; }
+	mv $(@D)/final.part.gds $@
+endef
 
 define level_stages
 $(1)_DIR := $(BUILD)/$(1)
@@ -115,7 +120,7 @@ $$($(1)_DIR)/place_detail/$(1).odb: $$($(1)_DIR)/place_detail/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(2)) IN_DB=../place_global/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/place_detail) > place_detail.log 2>&1 || { tail -20 place_detail.log; false; }
 
-$$($(1)_DIR)/cts/inputs.sha256: $$($(1)_DIR)/place_detail/$(1).odb flow/cts.tcl flow/clock.tcl \
+$$($(1)_DIR)/cts/inputs.sha256: $$($(1)_DIR)/place_detail/$(1).odb flow/cts.tcl flow/clock.tcl flow/clock_split.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(3) $$(INSERTION_$(1)) FORCE
 	$$(stamp)
 $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha256
@@ -143,48 +148,39 @@ $$($(1)_DIR)/route_detail/$(1).odb: $$($(1)_DIR)/route_detail/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(3)) IN_DB=../route_global/$(1).odb \
 	    $$(call run_tcl,flow/route_detail) > route_detail.log 2>&1 || { tail -20 route_detail.log; false; }
 
-$$($(1)_DIR)/eco/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/eco.tcl flow/clock_split.tcl flow/extract.tcl flow/clock.tcl \
+# Repair on the extracted routed database, then a last hold repair
+$$($(1)_DIR)/repair_routed/inputs.sha256: $$($(1)_DIR)/route_detail/$(1).odb flow/repair_routed.tcl flow/extract.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
-$$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha256
+$$($(1)_DIR)/repair_routed/$(1).odb: $$($(1)_DIR)/repair_routed/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
-	    $$(call run_tcl,flow/eco) > eco.log 2>&1 || { tail -20 eco.log; false; }
+	    $$(call run_tcl,flow/repair_routed) > repair_routed.log 2>&1 || { tail -20 repair_routed.log; false; }
 
-# The last hold repair on the extracted ECO database (eco_hold.tcl)
-$$($(1)_DIR)/eco_hold/inputs.sha256: $$($(1)_DIR)/eco/$(1).odb flow/eco_hold.tcl flow/extract.tcl \
+$$($(1)_DIR)/hold_routed/inputs.sha256: $$($(1)_DIR)/repair_routed/$(1).odb flow/hold_routed.tcl flow/extract.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
-$$($(1)_DIR)/eco_hold/$(1).odb: $$($(1)_DIR)/eco_hold/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
-	    $$(call run_tcl,flow/eco_hold) > eco_hold.log 2>&1 || { tail -20 eco_hold.log; false; }
+$$($(1)_DIR)/hold_routed/$(1).odb: $$($(1)_DIR)/hold_routed/inputs.sha256
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../repair_routed/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/hold_routed) > hold_routed.log 2>&1 || { tail -20 hold_routed.log; false; }
 
-$$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/$(call final_from,$(1))/$(1).odb flow/final.tcl flow/clock.tcl \
+$$($(1)_DIR)/final/inputs.sha256: $$($(1)_DIR)/hold_routed/$(1).odb flow/final.tcl flow/clock.tcl \
 	    flow/boundary.tcl flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha256
-	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../$(call final_from,$(1))/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../hold_routed/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/final) > final.log 2>&1 || { tail -20 final.log; false; }
 
-# The layout is streamed with the kit's cells and the blocks' own GDS. The
-# fakeram views have no layout.
 $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(4)
-	cd $$(@D) && $$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
-	    --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEFS) $$(filter %.lef,$$(abspath $(5)))
-	cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
-	    -rd in_files="$$(CELL_GDS) $$(abspath $(4))" -rd seal_file="" -rd out_file=final.part.gds \
-	    -rd tech_file=klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
-	    || { tail -20 gds.log; false; }
-	mv $$(@D)/final.part.gds $$@
+	$$(call stream_gds,$(1),$(5),$(4))
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place
-.PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-eco $(1)-eco-hold $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-repair-global $(1)-route-global $(1)-route $(1)-repair-routed $(1)-hold-routed $(1)-final $(1)-gds
 $(1)-cts:          $$($(1)_DIR)/cts/$(1).odb
 $(1)-repair-global: $$($(1)_DIR)/repair_global/$(1).odb
 $(1)-route-global: $$($(1)_DIR)/route_global/$(1).odb
 $(1)-route:        $$($(1)_DIR)/route_detail/$(1).odb
-$(1)-eco:          $$($(1)_DIR)/eco/$(1).odb
-$(1)-eco-hold:     $$($(1)_DIR)/eco_hold/$(1).odb
+$(1)-repair-routed: $$($(1)_DIR)/repair_routed/$(1).odb
+$(1)-hold-routed:  $$($(1)_DIR)/hold_routed/$(1).odb
 $(1)-final:        $$($(1)_DIR)/final/final.odb
 $(1)-gds:          $$($(1)_DIR)/final/final.gds
 $(1)-synth:        $$($(1)_DIR)/synth/netlist.v
@@ -193,6 +189,47 @@ $(1)-floorplan:    $$($(1)_DIR)/floorplan/$(1).odb
 $(1)-pdn:          $$($(1)_DIR)/pdn/$(1).odb
 $(1)-place-global: $$($(1)_DIR)/place_global/$(1).odb
 $(1)-place:        $$($(1)_DIR)/place_detail/$(1).odb
+endef
+
+# ============================================================================
+# ECO revision of one level
+# ============================================================================
+# The ECO script runs on the base revision's final database with the ECO
+# revision's SDC limits (REVISION=eco), in LEVEL_eco. $(1) level, $(2) block
+# views, $(3) block layouts
+define eco_stages
+$(1)_ECO_DIR := $(BUILD)/$(1)_eco
+eco_env_$(1) = DESIGN=$(1) OUT_DIR=. REVISION=eco BLOCK_VIEWS="$$(abspath $(2))"
+
+$$($(1)_ECO_DIR)/eco/inputs.sha256: $$($(1)_DIR)/final/final.odb flow/repair_routed.tcl flow/extract.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_ECO_DIR)/eco/$(1).odb: $$($(1)_ECO_DIR)/eco/inputs.sha256
+	cd $$(@D) && $$(eco_env_$(1)) IN_DB=$$(abspath $$($(1)_DIR)/final/final.odb) SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/repair_routed) > eco.log 2>&1 || { tail -20 eco.log; false; }
+
+$$($(1)_ECO_DIR)/eco_hold/inputs.sha256: $$($(1)_ECO_DIR)/eco/$(1).odb flow/hold_routed.tcl flow/extract.tcl \
+	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_ECO_DIR)/eco_hold/$(1).odb: $$($(1)_ECO_DIR)/eco_hold/inputs.sha256
+	cd $$(@D) && $$(eco_env_$(1)) IN_DB=../eco/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/hold_routed) > eco_hold.log 2>&1 || { tail -20 eco_hold.log; false; }
+
+$$($(1)_ECO_DIR)/final/inputs.sha256: $$($(1)_ECO_DIR)/eco_hold/$(1).odb flow/final.tcl flow/clock.tcl \
+	    flow/boundary.tcl flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
+	$$(stamp)
+$$($(1)_ECO_DIR)/final/final.odb: $$($(1)_ECO_DIR)/final/inputs.sha256
+	cd $$(@D) && $$(eco_env_$(1)) IN_DB=../eco_hold/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
+	    $$(call run_tcl,flow/final) > final.log 2>&1 || { tail -20 final.log; false; }
+
+$$($(1)_ECO_DIR)/final/final.gds: $$($(1)_ECO_DIR)/final/final.odb $(3)
+	$$(call stream_gds,$(1),$(2),$(3))
+
+.PHONY: $(1)-eco $(1)-eco-hold $(1)-eco-final $(1)-eco-gds
+$(1)-eco:       $$($(1)_ECO_DIR)/eco/$(1).odb
+$(1)-eco-hold:  $$($(1)_ECO_DIR)/eco_hold/$(1).odb
+$(1)-eco-final: $$($(1)_ECO_DIR)/final/final.odb
+$(1)-eco-gds:   $$($(1)_ECO_DIR)/final/final.gds
 endef
 
 # ============================================================================
@@ -216,19 +253,20 @@ $(eval $(call level_stages,jd_lane,,,,))
 # stages, where boundary timing is judged. Each corner's view is written in a
 # session of its own.
 define lane_views
-$(BUILD)/jd_lane/$(1)/inputs.sha256: $(2) flow/views.tcl flow/annotation.tcl $(SDC_jd_lane) $(COMMON) FORCE
+$(BUILD)/$(1)/inputs.sha256: $(2) flow/views.tcl flow/annotation.tcl $(SDC_jd_lane) $(COMMON) FORCE
 	$$(stamp)
-$(BUILD)/jd_lane/$(1)/jd_lane.lef $(BUILD)/jd_lane/$(1)/jd_lane_slow.lib $(BUILD)/jd_lane/$(1)/jd_lane_fast.lib \
-$(BUILD)/jd_lane/$(1)/jd_lane_typical.lib &: $(BUILD)/jd_lane/$(1)/inputs.sha256
+$(BUILD)/$(1)/jd_lane.lef $(BUILD)/$(1)/jd_lane_slow.lib $(BUILD)/$(1)/jd_lane_fast.lib \
+$(BUILD)/$(1)/jd_lane_typical.lib &: $(BUILD)/$(1)/inputs.sha256
 	cd $$(@D) && for corner in slow fast typical; do \
-	    DESIGN=jd_lane OUT_DIR=. IN_DB=$(abspath $(2)) SDC=$(abspath $(SDC_jd_lane)) CORNER=$$$$corner \
+	    DESIGN=jd_lane OUT_DIR=. REVISION=$(3) IN_DB=$(abspath $(2)) SDC=$(abspath $(SDC_jd_lane)) CORNER=$$$$corner \
 	    $$(call run_tcl,flow/views) > views_$$$$corner.log 2>&1 || { tail -20 views_$$$$corner.log; exit 1; }; \
 	done
 endef
 
-$(eval $(call lane_views,views_placed,$(BUILD)/jd_lane/place_detail/jd_lane.odb))
-$(eval $(call lane_views,views_cts,$(BUILD)/jd_lane/cts/jd_lane.odb))
-$(eval $(call lane_views,views,$(BUILD)/jd_lane/final/final.odb))
+$(eval $(call lane_views,jd_lane/views_placed,$(BUILD)/jd_lane/place_detail/jd_lane.odb,base))
+$(eval $(call lane_views,jd_lane/views_cts,$(BUILD)/jd_lane/cts/jd_lane.odb,base))
+$(eval $(call lane_views,jd_lane/views,$(BUILD)/jd_lane/final/final.odb,base))
+$(eval $(call lane_views,jd_lane_eco/views,$(BUILD)/jd_lane_eco/final/final.odb,eco))
 
 # The lane's port-register insertion on its clock-tree database, one corner a
 # session
@@ -247,10 +285,15 @@ LANE_PLACED_VIEWS := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.li
 LANE_CTS_VIEWS    := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views_cts/$(file))
 LANE_VIEWS        := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane/views/$(file))
 LANE_TYPICAL      := $(BUILD)/jd_lane/views/jd_lane_typical.lib
+LANE_ECO_VIEWS    := $(foreach file,jd_lane.lef jd_lane_slow.lib jd_lane_fast.lib,$(BUILD)/jd_lane_eco/views/$(file))
 
-.PHONY: jd_lane-views
+$(eval $(call eco_stages,jd_lane,,))
+
+.PHONY: jd_lane-views jd_lane-eco-views
 jd_lane-views: $(LANE_VIEWS)
+jd_lane-eco-views: $(LANE_ECO_VIEWS)
 lane: jd_lane-gds jd_lane-views
+lane-eco: jd_lane-eco-gds jd_lane-eco-views
 
 # ============================================================================
 # Top
@@ -263,9 +306,12 @@ INSERTION_jd_top := $(BUILD)/jd_lane/final/insertion.txt
 $(BUILD)/jd_lane/final/insertion.txt: $(BUILD)/jd_lane/final/final.odb ;
 
 $(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
+$(eval $(call eco_stages,jd_top,$(LANE_ECO_VIEWS),$(BUILD)/jd_lane_eco/final/final.gds))
 top: jd_top-gds
+top-eco: jd_top-eco-gds
 
 flow: lane top
+flow-eco: lane-eco top-eco
 
 # ============================================================================
 # Floorplan checks
@@ -356,14 +402,21 @@ include $(wildcard mk/*.mk)
 # own checks. A failing step does not stop the others, and the target fails
 # at the end if any step failed.
 SIGNOFF_STEPS := signoff-lane signoff-top scan-shift-lane scan-shift-top reset-x-lane reset-x-top \
-                 check-layout-lane check-layout-top flat-timing
+                 check-layout-lane check-layout-top flat-timing \
+                 signoff-lane-eco signoff-top-eco check-layout-lane-eco check-layout-top-eco
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco
 signoff-lane: jd_lane-gds jd_lane-views
 	signoff run signoff/jd_lane.toml -j $(NUM_THREADS) --record
 
 signoff-top: jd_top-gds
 	signoff run signoff/jd_top.toml -j $(NUM_THREADS) --record
+
+signoff-lane-eco: jd_lane-eco-gds jd_lane-eco-views
+	signoff run signoff/jd_lane_eco.toml -j $(NUM_THREADS) --record
+
+signoff-top-eco: jd_top-eco-gds
+	signoff run signoff/jd_top_eco.toml -j $(NUM_THREADS) --record
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -372,6 +425,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
 clean-flow:
-	rm -rf $(BUILD)/jd_lane $(BUILD)/jd_top
+	rm -rf $(BUILD)/jd_lane $(BUILD)/jd_top $(BUILD)/jd_lane_eco $(BUILD)/jd_top_eco
 
 FORCE:

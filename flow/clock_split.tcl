@@ -1,9 +1,9 @@
 # ============================================================================
-# clock_split.tcl  Clock tree nets over the slew limit, split in the ECO
+# clock_split.tcl  Clock tree nets over the slew limit, split
 # ============================================================================
 
-# The ECO's clock step makes a tree repeater whose loads see too much slew
-# the tree's root cell. A driver that is the root cell already, or a delay
+# The tree stage makes a tree repeater whose loads see too much slew the
+# tree's root cell. A driver that is the root cell already, or a delay
 # buffer, was left as it was: on the top of runs/r22, one core_clk tree net
 # (a BUFx12f driving 25 leaf buffers near the residual SRAM columns) left its
 # loads 121 to 179 ps of slew at SS, a delay buffer ahead of a residual SRAM
@@ -18,7 +18,7 @@
 #     of their bounding box, and stands at their centre, so that both halves
 #     keep the same depth of the tree;
 #   - with one load, a root cell stands halfway along the wire.
-# Each changed net is estimated from placement, as the ECO's other changes.
+# Each changed net is estimated from placement.
 
 # Every output pin of the clock trees' buffers and gates, from the clock ports
 proc clock_tree_drivers {} {
@@ -77,8 +77,8 @@ proc clock_net_loads {net} {
     return $loads
 }
 
-# A net with a macro's pin keeps its extracted parasitics until the ECO's
-# route: the estimator crashes on it (est::estimate_parasitic_net in
+# A net with a macro's pin keeps its earlier parasitics: the estimator
+# crashes on it (est::estimate_parasitic_net in
 # computeAverageCutResistance, on the lane's SRAM clock net
 # clknet_4_2__leaf_core_clk_regs in runs/r26).
 proc estimate_nets {nets} {
@@ -86,7 +86,7 @@ proc estimate_nets {nets} {
         set macro_pin 0
         foreach iterm [$net getITerms] { if {[[$iterm getInst] isBlock]} { set macro_pin 1 } }
         if {$macro_pin} {
-            puts "eco: [$net getName] has a macro's pin and keeps its extracted parasitics"
+            puts "[$net getName] has a macro's pin and keeps its earlier parasitics"
             continue
         }
         set sta_net [get_nets -quiet [$net getName]]
@@ -194,7 +194,7 @@ proc split_clock_nets {limit} {
         set slew [net_load_slew $net]
         if {$slew <= $limit} continue
         set loads [llength [clock_net_loads $net]]
-        set message [format "eco: clock driver %s (%s, %d loads) at %.1f ps" \
+        set message [format "clock driver %s (%s, %d loads) at %.1f ps" \
                          $name [[$inst getMaster] getName] $loads $slew]
         if {[[$inst getMaster] getName] ne $clock_root_buffer} {
             replace_cell $name $clock_root_buffer
@@ -204,12 +204,12 @@ proc split_clock_nets {limit} {
             if {$slew <= $limit} { puts $message; continue }
         }
         if {$loads >= 2} {
-            set twin [clock_twin $inst clock_twin_eco_$twins]
+            set twin [clock_twin $inst clock_twin_$twins]
             incr twins
             append message [format ", %.1f and %.1f ps with its twin" \
                                 [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $twin] 1] getNet]]]
         } elseif {$loads == 1} {
-            set repeater [clock_repeater $inst clock_repeater_eco_$repeaters]
+            set repeater [clock_repeater $inst clock_repeater_$repeaters]
             incr repeaters
             append message [format ", %.1f and %.1f ps with a repeater" \
                                 [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $repeater] 1] getNet]]]

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/clock_split.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
 
@@ -672,6 +673,20 @@ if {$wire_chains && [dict exists $groups ""]} {
     puts [format "gated branches after the partition pins: %d delay buffers shed, %d gates moved up the tree, %d delay buffers added; gates %+.1f to %+.1f ps from their free registers" \
         $shed $pulled $added $worst_early $worst_late]
 }
+
+# ----------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------------
+# Tree nets whose loads see more than 45 ps at SS on placement estimates are
+# split here, since routing adds to the estimate. In the routed lane of
+# runs/r26, the leaf net clknet_3_7__leaf_u_sig_port.data_clock (BUFx12f,
+# 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
+# against the clock limit of 60 ps. The routed database's clock tree is frozen.
+set clock_split_slew 45.0
+estimate_parasitics -placement
+lassign [split_clock_nets $clock_split_slew] split_resized twins repeaters
+estimate_parasitics -placement
+puts "clock nets split: $split_resized buffers resized, $twins twins, $repeaters repeaters"
 
 # ----------------------------------------------------------------------------
 # Repair with the ECO's headroom

@@ -31,7 +31,7 @@ define layout_sessions
 	    corner=$${session#*_}; mode=$${session%_*}; \
 	    if [ $$session = layout ]; then corner=; mode=func; fi; \
 	    echo "check_layout $(1) $$session"; \
-	    DESIGN=$(1) DB=$(abspath $(LAYOUT_DB_$(1))) SETTINGS=$(abspath $(3)) OUT_DIR=. SDC=$(abspath $(SDC_$(1))) \
+	    DESIGN=$(1) DB=$(abspath $(if $(5),$(5),$(LAYOUT_DB_$(1)))) SETTINGS=$(abspath $(3)) OUT_DIR=. SDC=$(abspath $(SDC_$(1))) \
 	    FLOORPLAN_DB=$(abspath $(LAYOUT_FLOORPLAN_$(1))) PLACED_DB=$(abspath $(LAYOUT_PLACED_$(1))) \
 	    CORNER=$$corner SIGNOFF_MODE=$$mode $(4) \
 	    timeout $(LAYOUT_TIMEOUT) $(call run_tcl,scripts/check_layout) > $$session.log 2>&1 || status=1; \
@@ -49,6 +49,16 @@ check-layout-lane:
 check-layout-top:
 	$(call layout_sessions,jd_top,$(LAYOUT_CHECKS)/jd_top,flow/settings_jd_top.tcl,$(LAYOUT_TOP_ENV))
 
+# The ECO revision against its base database, at the revision's limits
+.PHONY: check-layout-lane-eco check-layout-top-eco
+check-layout-lane-eco:
+	$(call layout_sessions,jd_lane,$(LAYOUT_CHECKS)/jd_lane_eco,flow/settings_jd_lane.tcl,\
+	    REVISION=eco START_DB=$(abspath $(LAYOUT_DB_jd_lane)),$(BUILD)/jd_lane_eco/final/final.odb)
+
+check-layout-top-eco:
+	$(call layout_sessions,jd_top,$(LAYOUT_CHECKS)/jd_top_eco,flow/settings_jd_top.tcl,\
+	    $(LAYOUT_TOP_ENV) REVISION=eco START_DB=$(abspath $(LAYOUT_DB_jd_top)),$(BUILD)/jd_top_eco/final/final.odb)
+
 # ============================================================================
 # Planted layout faults
 # ============================================================================
@@ -56,16 +66,17 @@ check-layout-top:
 # file makes every other target unreachable. Each target of the level must
 # then fail, in the layout session and the func session at the slow corner.
 LAYOUT_TARGETS_jd_lane := "utilization floorplan" "utilization routed" "keep-out" "SLVT share" \
-                          "hold buffers" "SRAM clock lead" "ECO targets"
+                          "hold buffers" "SRAM clock lead" "ECO cells" "ECO limits"
 LAYOUT_TARGETS_jd_top  := "utilization routed" "outline aspect" "lane channels" "keep-out" "SLVT share" \
-                          "hold buffers" "SRAM clock lead" "lane boundary skew" "ECO targets"
+                          "hold buffers" "SRAM clock lead" "lane boundary skew" "ECO cells" "ECO limits"
 LAYOUT_FAULT_KEEPOUT_jd_lane := 100.0 45.0 110.0 55.0
 LAYOUT_FAULT_KEEPOUT_jd_top  := 270.0 100.0 280.0 110.0
 
 define impossible_limits
 	printf '%s\n' 'set limit(outline_tolerance) -1' 'set limit(utilization) 0.0' 'set limit(aspect) {0 0}' \
 	    'set limit(channel_um) -1' 'set limit(slvt_share) -1' 'set limit(hold_share) 0.0' \
-	    'set limit(sram_lead_ps) {1000 1001}' 'set limit(boundary_ps) -1' 'set limit(eco_share) -1' > $(1)
+	    'set limit(sram_lead_ps) {1000 1001}' 'set limit(boundary_ps) -1' 'set limit(eco_share) -1' \
+	    'set limit(eco_misses) -1' > $(1)
 endef
 
 # $(1) level
@@ -90,7 +101,8 @@ check-layout-fault-top:
 
 _layout_fault_jd_lane _layout_fault_jd_top: _layout_fault_%:
 	$(call layout_sessions,$*,$(LAYOUT_CHECKS)/fault_$*/run,$(LAYOUT_CHECKS)/fault_$*/settings.tcl,\
-	    LIMITS=$(abspath $(LAYOUT_CHECKS)/fault_$*/limits.tcl) $(if $(filter jd_top,$*),$(LAYOUT_TOP_ENV)))
+	    LIMITS=$(abspath $(LAYOUT_CHECKS)/fault_$*/limits.tcl) START_DB=$(abspath $(LAYOUT_DB_$*)) \
+	    $(if $(filter jd_top,$*),$(LAYOUT_TOP_ENV)))
 
 # ============================================================================
 # Flat timing
@@ -145,7 +157,7 @@ FLAT_FAULT := $(FLAT_CHECKS)/fault
 
 flat-timing-fault:
 	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
-	sed -e 's/ : 1111\.1}\]$$/ : 500.0}]/' -e 's/^set_clock_uncertainty -hold  5 /set_clock_uncertainty -hold  500 /' \
+	sed -e 's/ : 1111\.1}\]$$/ : 500.0}]/' -e 's/^set hold_uncertainty .*/set hold_uncertainty 500/' \
 	    $(SDC_jd_top) > $(FLAT_FAULT)/jd_top.sdc
 	[ $$(diff $(SDC_jd_top) $(FLAT_FAULT)/jd_top.sdc | grep -c '^>') -eq 2 ]
 	awk '/^\*D_NET/ && !dropped { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; dropped = 1 }' \

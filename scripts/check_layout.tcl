@@ -24,8 +24,7 @@ set limit(hold_share)        0.10
 set limit(sram_lead_ps)      {15.0 45.0}
 set limit(boundary_ps)       20.0
 set limit(eco_share)         0.03
-set limit(eco_slew_ps)       90.0
-set limit(eco_hold_ps)       10.0
+set limit(eco_misses)        0
 set limit(slvt_share)        $max_slvt_share
 set limit(utilization)       $max_utilization
 
@@ -371,6 +370,45 @@ if {$session eq "layout"} {
     }
     write_verilog -remove_cells $physical $out_dir/$design.v
 
+    # ------------------------------------------------------------------------
+    # ECO revision: cells changed since the base database
+    # ------------------------------------------------------------------------
+    # New, removed, resized and moved cells, fill and taps aside, against the
+    # base database's logic cells and macros
+    if {[info exists ::env(START_DB)]} {
+        set start_db [odb::dbDatabase_create]
+        odb::read_db $start_db $::env(START_DB)
+        set start {}
+        set instances 0
+        foreach inst [[[$start_db getChip] getBlock] getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] && ![logic_cell $master]} continue
+            incr instances
+            dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+        }
+        set added 0
+        set resized 0
+        set moved 0
+        set present {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] && ![logic_cell $master]} continue
+            set name [$inst getName]
+            dict set present $name 1
+            if {![dict exists $start $name]} { incr added; continue }
+            lassign [dict get $start $name] start_master start_location start_orient
+            if {$start_master ne [$master getName]} { incr resized }
+            if {$start_location ne [$inst getLocation] || $start_orient ne [$inst getOrient]} { incr moved }
+        }
+        set removed 0
+        dict for {name state} $start { if {![dict exists $present $name]} { incr removed } }
+        set changed [expr {$added + $removed + $resized + $moved}]
+        set allowed [expr {int($limit(eco_share) * $instances)}]
+        target "ECO cells" [format "%d: %d new, %d removed, %d resized, %d moved" $changed $added $removed $resized $moved] \
+            [format "at most %d (%s of %d)" $allowed [percent $limit(eco_share)] $instances] \
+            [expr {$changed <= $allowed}]
+    }
+
     finish
 }
 
@@ -589,34 +627,26 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
-# ECO targets
+# ECO revision
 # ----------------------------------------------------------------------------
-# The ECO revision raises hold uncertainty to 10 ps and lowers the signal slew
-# limit to 90 ps. Clock nets keep their own 60 ps limit and are not counted.
-set instances 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [logic_cell $master]} { incr instances }
+# With START_DB, the database is the ECO revision of that base database. The
+# revision's SDC sets its slew limit and hold uncertainty, and every signal
+# pin over the limit or endpoint that fails hold is a miss that the ECO left.
+if {[info exists ::env(START_DB)]} {
+    set slow_pins 0
+    if {![info exists ::signal_slew]} { error "the SDC sets no signal_slew" }
+    set slew_limit $::signal_slew
+    foreach pin [get_pins -hierarchical *] {
+        if {[llength [get_property $pin clocks]]} continue
+        if {[get_property $pin slew_max] > $slew_limit} { incr slow_pins }
+    }
+    set hold_endpoints [sta::endpoint_violation_count min]
+    set setup_endpoints [sta::endpoint_violation_count max]
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end \
+        > $out_dir/eco_hold_$session.rpt
+    target "ECO limits $session" \
+        [format "%d slew pins, %d hold and %d setup ends" $slow_pins $hold_endpoints $setup_endpoints] \
+        [format "at most %d" $limit(eco_misses)] [expr {$slow_pins + $hold_endpoints + $setup_endpoints <= $limit(eco_misses)}]
 }
-
-set slow_nets {}
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin slew_max] <= $limit(eco_slew_ps)} continue
-    if {[llength [get_property $pin clocks]]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set slow_nets [get_full_name $net] 1 }
-}
-
-set_clock_uncertainty -hold $limit(eco_hold_ps) [all_clocks]
-set hold_endpoints [sta::endpoint_violation_count min]
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end \
-    > $out_dir/eco_hold_$session.rpt
-
-set count [expr {[dict size $slow_nets] + $hold_endpoints}]
-set allowed [expr {int($limit(eco_share) * $instances)}]
-target "ECO targets $session" \
-    [format "%d: %d nets, %d hold ends" $count [dict size $slow_nets] $hold_endpoints] \
-    [format "at most %d (%s of %d)" $allowed [percent $limit(eco_share)] $instances] \
-    [expr {$count <= $allowed}]
 
 finish

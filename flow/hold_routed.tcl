@@ -1,13 +1,11 @@
 # ============================================================================
-# eco_hold.tcl  Last hold repair on the extracted parasitics of the ECO
+# hold_routed.tcl  Last hold repair on extracted routed parasitics
 # ============================================================================
-# The ECO repairs hold on its own estimates for the nets it changes. Once
-# they are routed and extracted, a few endpoints can still miss: the lane's
-# ECO of runs/r26 ended at hold -1.9 ps at FF on one scan input
-# (u_sig_port.out_data[56] SI), behind a clock net that its clock step had
-# split. This stage repairs hold again on the routed and extracted ECO
-# database, with delay cells only where the sign-off margin is missed, and
-# routes only the nets it changes.
+# The routed repair fixes hold on its own estimates for the nets it changes.
+# Once they are routed and extracted, a few endpoints can still miss: the
+# lane's ECO of runs/r26 ended at hold -1.9 ps at FF on one scan input. This
+# stage repairs hold again on the extracted database, with delay cells only
+# where the margin is missed, and routes only the nets it changes.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
@@ -39,14 +37,13 @@ proc report_state {title} {
 }
 
 extract_session $out_dir
-report_state "after the ECO"
+report_state "after the routed repair"
 
 # The margin over the SDC's hold uncertainty: flat timing read hold inside a
-# block 4 to 6 ps worse than the block alone, so 5 ps are kept here. The
-# ECO's margin (hold_margin of the settings) stays the base repair's.
+# block 4 to 6 ps worse than the block alone, so 5 ps are kept here.
 set last_hold_margin 5
 set min_slack [sta::worst_slack -min]
-puts [format "eco_hold: worst hold slack %.1f ps" $min_slack]
+puts [format "hold_routed: worst hold slack %.1f ps" $min_slack]
 set new_cells {}
 if {$min_slack < $last_hold_margin} {
     est::set_parasitics_src placement
@@ -62,7 +59,7 @@ if {$min_slack < $last_hold_margin} {
         if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
     }
     # Unchanged cells stay where they are; new ones keep a free site on each
-    # side (eco.tcl, runs/r26).
+    # side (repair_routed.tcl, runs/r26).
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -83,7 +80,7 @@ if {$min_slack < $last_hold_margin} {
             dict set touched [$net getName] $net
         }
     }
-    puts "eco_hold: [llength $new_cells] delay cells, [dict size $touched] nets changed"
+    puts "hold_routed: [llength $new_cells] delay cells, [dict size $touched] nets changed"
     global_connect
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -101,9 +98,12 @@ if {$min_slack < $last_hold_margin} {
     if {$drc_count} { error "detailed route left $drc_count violations" }
     if {![design_is_routed]} { error "unrouted nets remain" }
 } else {
-    puts [format "eco_hold: hold %.1f ps meets the margin of %d ps, nothing to repair" \
+    puts [format "hold_routed: hold %.1f ps meets the margin of %d ps, nothing to repair" \
               $min_slack $last_hold_margin]
 }
+set changes [open $out_dir/changes.txt w]
+puts $changes "added [llength $new_cells]"
+close $changes
 check_placement -verbose
 write_db $out_dir/$design.odb
 
