@@ -72,7 +72,8 @@ cor_ready           in    1      correction accepted
 cor_data            out   160    correction of one chip, same layout
 sig_valid           in    1      signature SRAM write valid
 sig_ready           out   1      signature SRAM write accepted
-sig_data            in    64     word to write
+sig_data            in    64     a correlation or signature word in the layout of
+                                 section 3.1
 sig_addr            in    8      SRAM address, bit 7 is the buffer
 sig_bank            in    1      0 for antennas 0 to 3 and correlations, 1 for 4 to 7
 job_valid           in    1      pass command valid
