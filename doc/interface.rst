@@ -77,7 +77,8 @@ sig_data            in    64     a correlation or signature word in the layout o
 sig_addr            in    8      SRAM address, bit 7 is the buffer
 sig_bank            in    1      0 for antennas 0 to 3 and correlations, 1 for 4 to 7
 job_valid           in    1      pass command valid
-job_ready           out   1      lane idle and its extrinsic range free
+job_ready           out   1      lane idle and its extrinsic range free, rises no
+                                 earlier than the cycle after ``job_done``
 job_active          in    1      the lane has a user in this pass
 job_buffer          in    1      signature buffer of the slot
 job_sig_base        in    7      the user's base word
