@@ -105,9 +105,9 @@ scan_out            out   2      scan chain outputs
 
 Within 20 bits of ``res_data`` and ``cor_data``, I is in the low 10 bits.
 The job fields are read in the cycle in which ``job_valid`` and
-``job_ready`` are both high. ``job_done`` follows the last accepted
-correction of an active pass, and the accepted command of an idle pass
-within four cycles. The lane sends W = ceil(N/4) extrinsic words for each
+``job_ready`` are both high. ``job_done`` comes within four cycles of the
+last accepted correction of an active pass, or of the accepted command of
+an idle pass. The lane sends W = ceil(N/4) extrinsic words for each
 active pass, after its traceback has finished.
 
 3. Packets
