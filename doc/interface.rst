@@ -147,7 +147,7 @@ correlation 17:9     R1 I
 correlation 26:18    R1 Q
 correlation 35:27    R2 I
 correlation 44:36    R2 Q
-correlation 63:45    0
+correlation 63:45    ignored
 signature   16t+7:   I of antenna t (first word) or 4 + t (second word),
             16t      t = 0 to 3
 signature   16t+15:  Q of the same antenna
@@ -155,11 +155,11 @@ signature   16t+15:  Q of the same antenna
 ==========  =======  ==========================================================
 
 The packet is bad, and is dropped through its ``last``, when the kind is
-wrong, a reserved bit is set, the user count exceeds 16, the iteration
-count is 0 or above 3, a descriptor holds spreading-factor code 3 or a
-reserved bit, a user finds no lane, or ``last`` does not come with word
-``length`` of the user blocks' total. A packet with no users has length 0
-and ``last`` on its header. The parser accepts a header only when one of
+wrong, a reserved bit of the header or a descriptor is set, the user count
+exceeds 16, the iteration count is 0 or above 3, a descriptor holds
+spreading-factor code 3, a user finds no lane, or ``last`` does not come
+with word ``length`` of the user blocks' total. A packet with no users has
+length 0 and ``last`` on its header. The parser accepts a header only when one of
 the two configuration buffers is free.
 
 3.2 A priori packet on llr_in_
