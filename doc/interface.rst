@@ -157,10 +157,11 @@ signature   16t+15:  Q of the same antenna
 The packet is bad, and is dropped through its ``last``, when the kind is
 wrong, a reserved bit of the header or a descriptor is set, the user count
 exceeds 16, the iteration count is 0 or above 3, a descriptor holds
-spreading-factor code 3, a user finds no lane, or ``last`` does not come
-with word ``length`` of the user blocks' total. A packet with no users has
-length 0 and ``last`` on its header. The parser accepts a header only when one of
-the two configuration buffers is free.
+spreading-factor code 3, a user finds no lane, ``length`` differs from the
+user blocks' total, or ``last`` does not come with the last word of the
+blocks. A packet with no users has length 0 and ``last`` on its header.
+The parser accepts a header only when one of the two configuration buffers
+is free.
 
 3.2 A priori packet on llr_in_
 ------------------------------
