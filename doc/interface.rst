@@ -184,10 +184,12 @@ Bits     Field       Value
 A packet is taken when every field matches a pass that is still to come.
 While the pass of the same user and field in the iteration before is still
 running, the packet waits after its header, with ``llr_in_ready`` low,
-until that pass has finished. Any other packet, or one whose ``last`` does not come with word
-W, is dropped through its ``last``. Its words may already have reached the
-lane, but the pass uses them only if a later packet for the same pass is
-taken. A second good packet for the same pass replaces the first.
+until that pass has finished. Any other packet, or one whose ``last`` does
+not come with word W, is dropped through its ``last``. A dropped packet
+whose header is good for a pass still to come, and which has a word after
+its header, revokes an earlier packet for that pass. Any other dropped
+packet changes nothing. A second good packet for the same pass replaces
+the first.
 
 3.3 Extrinsic packet on llr_out_
 --------------------------------
