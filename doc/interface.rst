@@ -182,13 +182,15 @@ Bits     Field       Value
 =======  ==========  ==================================================
 
 A packet is taken when every field matches a pass that is still to come.
-While the pass of the same user and field in the iteration before is still
-running, the packet waits after its header, with ``llr_in_ready`` low,
-until that pass has finished. A packet for iteration 3 that arrives before
-the iteration-2 pass of its user and field has begun is dropped, since both
-iterations share one a priori range (plan, section 4.3). Any other packet,
-or one whose ``last`` does not come with word W, is dropped through its
-``last``. A dropped packet
+While the pass of the same user and field in the iteration before is
+running, or for iteration 2 has not yet begun, the packet waits after its
+header, with ``llr_in_ready`` low, until that pass has finished. For
+iteration 2, that pass and every pass before it belong to iteration 1 and
+need no a priori LLRs, so the wait delays nothing that a pass waits for. A
+packet for iteration 3 that arrives before the iteration-2 pass of its user
+and field has begun is dropped, since both iterations share one a priori
+range (plan, section 4.3). Any other packet, or one whose ``last`` does
+not come with word W, is dropped through its ``last``. A dropped packet
 whose header is good for a pass still to come, and which has a word after
 its header, revokes an earlier packet for that pass. Any other dropped
 packet changes nothing. A second good packet for the same pass replaces
