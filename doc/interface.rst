@@ -215,7 +215,8 @@ Bits     Field            Value
 31:24    iteration        1 to 3
 23:16    words            W
 15:9     reserved         0
-8        apriori_missing  the pass ran with zero a priori LLRs
+8        apriori_missing  the pass ran with zero a priori LLRs, 0 in
+                          iteration 1
 7:0      reserved         0
 =======  ===============  ==================================================
 
