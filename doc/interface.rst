@@ -255,10 +255,12 @@ read                            and is overwritten 64 steps later, after its
 soft-symbol SRAM                The chip engine's reads win, then the mapper's
                                 writes, then reads for ``ext_``, then writes
                                 from ``apr_``. Each waits, and none is lost.
-a priori write and a pass       A packet for a user and field waits, with
-                                ``llr_in_ready`` low, while a pass of that user
-                                and field is running, so the words that a pass
-                                reads never change during it.
+a priori write and a pass       A packet for the next iteration of the user
+                                and field of the running pass waits after its
+                                header, with ``llr_in_ready`` low, until that
+                                pass has finished, so the words that a pass
+                                reads never change during it. A packet for the
+                                running pass itself is dropped at once.
 extrinsic range                 A lane takes a new pass only when the previous
                                 pass's packet has been sent, so extrinsic LLRs
                                 are never overwritten before they leave.
