@@ -259,8 +259,12 @@ a priori write and a pass       A packet for the next iteration of the user
                                 and field of the running pass waits after its
                                 header, with ``llr_in_ready`` low, until that
                                 pass has finished, so the words that a pass
-                                reads never change during it. A packet for the
-                                running pass itself is dropped at once.
+                                reads never change during it. A packet for
+                                iteration 2 whose iteration-1 pass has not yet
+                                begun waits likewise until that pass has
+                                finished. A packet for the running pass itself
+                                is dropped at once, and so is one for iteration
+                                3 whose iteration-2 pass has not yet begun.
 extrinsic range                 A lane takes a new pass only when the previous
                                 pass's packet has been sent, so extrinsic LLRs
                                 are never overwritten before they leave.
