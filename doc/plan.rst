@@ -490,8 +490,10 @@ edges. Each synchronizer is followed by two ordinary flops on its clock,
 and every synchronous reset and every ready gate is driven from the last of
 these, so that assertion reaches the logic synchronously as well. Only the
 synchronizers are reset asynchronously, and they are kept out of the scan
-chains. In test mode the synchronized resets are held inactive. The lane's
-``rst_n`` is the top's core reset, registered once more beside each lane.
+chains. In test mode the synchronized resets are held inactive. A reset
+released less than four cycles of its clock before ``test_mode`` falls may
+still act. The lane's ``rst_n`` is the top's core reset, registered once
+more beside each lane.
 
 The effect of each reset alone is listed in the following table.
 
