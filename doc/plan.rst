@@ -504,9 +504,9 @@ Reset             Effect
                   are cleared, and the slot being filled is discarded.
                   Detection, configuration and the LLR streams go on.
 ``core_rst_n``    Every core unit and every lane returns to idle, both FIFO
-                  pointers are cleared, the slot in detection, the slot
-                  being filled and every configuration are discarded, and
-                  the ``sig_`` and ``llr_in_`` parsers expect a header.
+                  pointers are cleared, every stored slot and every
+                  configuration are discarded, and the ``sig_`` and
+                  ``llr_in_`` parsers expect a header.
 ================  ============================================================
 
 ``chip_tready`` stays low until both domains are out of reset, 15 cycles
