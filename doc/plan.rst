@@ -522,7 +522,8 @@ The ``sig_`` and ``llr_in_`` parsers take the first word after reset, and
 the word after each ``last``, as a header. A packet with a bad header, or
 whose ``last`` does not come with its final word, is dropped through its
 ``last``. A slot on ``chip_`` whose ``tlast`` does not come with chip 735,
-or which is cut by a new start, is discarded.
+or which is cut by a new start, is discarded. Beats between a ``tlast`` and
+the next start are dropped.
 
 6.4 Slot pairing
 ----------------
