@@ -531,8 +531,9 @@ the next start are dropped.
 A slot is detected only with the configuration of the same slot number.
 When the oldest complete slot and the oldest stored configuration differ in
 number, the one that is older by modulo-256 order (the difference, taken
-mod 256, lies in 1 to 127) is discarded, since its partner was lost. A slot
-with no users is complete as soon as it is paired.
+mod 256, lies in 1 to 127) is discarded, since its partner was lost. At a
+difference of 128 the slot is discarded. A slot with no users is complete
+as soon as it is paired.
 
 7. Floorplan and power
 ======================
