@@ -273,8 +273,10 @@ extrinsic packets of lanes      Sent in pass order, then lane order. A lane
 late or duplicate a priori      Dropped when its pass has started or its slot
 packet                          has ended. A duplicate before the pass starts
                                 replaces the first.
-slot and configuration          Paired by slot number. The older of a
-                                mismatched pair is discarded.
+slot and configuration          Paired by slot number, with the configuration
+                                in either buffer. A slot or a configuration is
+                                discarded only when its partner can no longer
+                                come (plan, section 6.4).
 ==============================  ==============================================
 
 5. Throughput figures

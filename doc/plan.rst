@@ -528,12 +528,16 @@ the next start are dropped.
 6.4 Slot pairing
 ----------------
 
-A slot is detected only with the configuration of the same slot number.
-When the oldest complete slot and the oldest stored configuration differ in
-number, the one that is older by modulo-256 order (the difference, taken
-mod 256, lies in 1 to 127) is discarded, since its partner was lost. At a
-difference of 128 the slot is discarded. A slot with no users is complete
-as soon as it is paired.
+A slot is detected only with the configuration of the same slot number,
+and a complete slot is detected with a stored configuration of its number
+in either configuration buffer. A configuration is older than a slot when
+the slot's number less the configuration's, taken mod 256, lies in 1 to
+127, and newer when it lies in 128 to 255. A slot or a configuration is
+discarded only when its partner can no longer come: a stored configuration
+older than the oldest complete slot, and the oldest complete slot when both
+buffers hold newer configurations. At a difference of 128 the
+configuration is newer, so only the slot can be discarded. A slot with no
+users is complete as soon as it is paired.
 
 7. Floorplan and power
 ======================
