@@ -129,8 +129,9 @@ still missing says so.
        one configuration late.
      - serious
      - Slot number on ``chip_tuser`` and in the configuration header,
-       pairing by number, the older of a mismatched pair discarded, and a
-       start-of-slot flag so the receiver resumes at the next slot.
+       pairing by number with a discard only when the partner can no longer
+       come (plan section 6.4), and a start-of-slot flag so the receiver
+       resumes at the next slot.
      - bench runs ``fe_reset`` and ``pairing``
    * - R16
      - Signature base words chosen by the sender clash when the scheduler
