@@ -103,12 +103,15 @@ still missing says so.
        been built only on the lane's clock-tree views (runs/r11: lane pins
        3 to 41 ps after their targets), since the lane is not yet routed
    * - R12
-     - Base repair to 120 ps leaves too many nets over the ECO's 90 ps.
+     - Base repair to 120 ps leaves too many nets over the ECO revision's
+       90 ps.
      - serious
-     - Base repair to 90 ps slew and 11 ps hold over the uncertainty.
-     - base repair at 90 ps and 11 ps in the clock-tree, global-route and
-       ECO stages; the ECO-target count of the routed databases is not yet
-       run
+     - The base revision (5 ps hold uncertainty, 120 ps signal slew) is
+       repaired to 90 ps slew and 11 ps hold over the uncertainty. The ECO
+       revision (10 ps, 90 ps) repairs slew aiming at 90 ps.
+     - base repair at 90 ps in the placement, clock-tree and global-route
+       stages and at 11 ps in the clock-tree stage; the ECO revision's
+       sign-off against 10 ps and 90 ps is not yet run
    * - R13
      - A packed fill word of 960 bits would cross the middle channel.
      - serious
