@@ -476,7 +476,9 @@ test_mode     input                 held at 0            held at 1
 ============  ====================  ===================  ===================
 
 ``fe_clk`` (491.52 MHz) is asynchronous to ``core_clk``. Setup uncertainty
-is 35 ps on ``core_clk`` and 60 ps on ``fe_clk``. Hold uncertainty is 5 ps.
+is 35 ps on ``core_clk`` and 60 ps on ``fe_clk``. Hold uncertainty is 5 ps,
+and 10 ps in the ECO revision (section 7.4). Signal nets are limited to
+120 ps of transition (90 ps in the ECO revision), clock nets to 60 ps.
 Timing is signed off at SS with maximum RC and FF with minimum RC, with 5%
 OCV on cells and nets and 10% on the SRAMs, which have a typical view only.
 
@@ -584,6 +586,17 @@ The static drop limit of 3% a rail is shared as 2.5% for jd_top and 0.5%
 for jd_lane, since the drops add. SRAMs are counted at 3 mW for each
 256x128 and 2 mW for each other SRAM. At the top, each lane draws the
 power of its own sign-off run.
+
+7.4 ECO revision
+----------------
+
+Both revisions of each level ship. The ECO revision is made from the routed
+base revision by a script that resizes or adds cells, at most 3% of the
+level's instances, to meet 10 ps of hold uncertainty and 90 ps of signal
+transition. Existing cells move only by legalization and no flop is added.
+Macros, pins, the clock tree and the scan chains are unchanged, so every
+repair of the clock tree is made in the base revision's clock-tree stage.
+Setup stays closed at every corner. The top's ECO revision holds the lane's.
 
 8. Throughput
 =============

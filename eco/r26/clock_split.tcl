@@ -1,0 +1,220 @@
+# ============================================================================
+# clock_split.tcl  Clock tree nets over the slew limit, split in the ECO
+# ============================================================================
+
+# The ECO's clock step makes a tree repeater whose loads see too much slew
+# the tree's root cell. A driver that is the root cell already, or a delay
+# buffer, was left as it was: on the top of runs/r22, one core_clk tree net
+# (a BUFx12f driving 25 leaf buffers near the residual SRAM columns) left its
+# loads 121 to 179 ps of slew at SS, a delay buffer ahead of a residual SRAM
+# clock pin 161 ps, and the fe_clk port buffer 132 ps at the input of its
+# tree's first buffer, all over sign-off's limit of 120 ps.
+#
+# Each tree driver whose loads see more than the limit, at SS, is mended in
+# this order, measured again after each step:
+#   - a delay buffer becomes the tree's root cell;
+#   - with two loads or more, a twin of the driver, fed from the same net,
+#     takes the loads on the far side of their median along the longer side
+#     of their bounding box, and stands at their centre, so that both halves
+#     keep the same depth of the tree;
+#   - with one load, a root cell stands halfway along the wire.
+# Each changed net is estimated from placement, as the ECO's other changes.
+
+# Every output pin of the clock trees' buffers and gates, from the clock ports
+proc clock_tree_drivers {} {
+    global block
+    set drivers {}
+    foreach clock [all_clocks] {
+        set port [$block findBTerm [get_full_name $clock]]
+        if {$port eq "NULL"} continue
+        set pending [list [$port getNet]]
+        set seen [dict create]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match BUF* $master] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                        lappend drivers $output
+                    }
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+# The worst slew at a net's loads, over the corners
+proc net_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    return $worst
+}
+
+# Input and output pins of a tree driver
+proc clock_driver_pins {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    list $input $output
+}
+
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    return $loads
+}
+
+# A net with a macro's pin keeps its extracted parasitics until the ECO's
+# route: the estimator crashes on it (est::estimate_parasitic_net in
+# computeAverageCutResistance, on the lane's SRAM clock net
+# clknet_4_2__leaf_core_clk_regs in runs/r26).
+proc estimate_nets {nets} {
+    foreach net $nets {
+        set macro_pin 0
+        foreach iterm [$net getITerms] { if {[[$iterm getInst] isBlock]} { set macro_pin 1 } }
+        if {$macro_pin} {
+            puts "eco: [$net getName] has a macro's pin and keeps its extracted parasitics"
+            continue
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net ne ""} { est::estimate_parasitic_net $sta_net }
+    }
+}
+
+# A twin of the driver takes the far half of its loads. Returns the twin.
+proc clock_twin {inst name} {
+    global block
+    lassign [clock_driver_pins $inst] input output
+    set net [$output getNet]
+    set loads [clock_net_loads $net]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $x $y $iterm] }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low  [lrange $keyed 0 [expr {$half - 1}]]
+    set high [lrange $keyed $half end]
+    # The half that the driver does not stand in goes to the twin
+    lassign [$output getAvgXY] found drv_x drv_y
+    set median [lindex $keyed $half 0]
+    set far [expr {($axis ? $drv_y : $drv_x) < $median ? $high : $low}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $far {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set master [$inst getMaster]
+    set twin [odb::dbInst_create $block $master $name]
+    set x [expr {int($sum_x / [llength $far] - [$master getWidth] / 2.0)}]
+    set y [expr {int($sum_y / [llength $far] - [$master getHeight] / 2.0)}]
+    $twin setOrient R0
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+    foreach item $far {
+        set iterm [lindex $item 3]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    estimate_nets [list [$input getNet] $net $twin_net]
+    return $twin
+}
+
+# A root cell halfway along the wire of a driver with one load. It is made
+# by hand, as the twin is: insert_buffer stopped on the estimator's state
+# (EST-0104) after the twins' nets had been estimated.
+proc clock_repeater {inst name} {
+    global block clock_root_buffer
+    lassign [clock_driver_pins $inst] input output
+    set net [$output getNet]
+    set load [lindex [clock_net_loads $net] 0]
+    lassign [$output getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setOrient R0
+    $repeater setLocation [expr {int(($x0 + $x1) / 2.0 - [$master getWidth] / 2.0)}] \
+                          [expr {int(($y0 + $y1) / 2.0 - [$master getHeight] / 2.0)}]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block ${name}_net]
+    $repeater_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $repeater_net setNonDefaultRule [$net getNonDefaultRule] }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { [$repeater findITerm [$mterm getName]] connect $net }
+        if {[$mterm getIoType] eq "OUTPUT"} { [$repeater findITerm [$mterm getName]] connect $repeater_net }
+    }
+    $load disconnect
+    $load connect $repeater_net
+    estimate_nets [list $net $repeater_net]
+    return $repeater
+}
+
+# Mends every tree driver over the limit; returns the counts of delay
+# buffers resized, twins and repeaters.
+proc split_clock_nets {limit} {
+    global clock_root_buffer
+    set resized 0
+    set twins 0
+    set repeaters 0
+    set seen [dict create]
+    foreach driver [clock_tree_drivers] {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [$driver getNet]
+        set slew [net_load_slew $net]
+        if {$slew <= $limit} continue
+        set loads [llength [clock_net_loads $net]]
+        set message [format "eco: clock driver %s (%s, %d loads) at %.1f ps" \
+                         $name [[$inst getMaster] getName] $loads $slew]
+        if {[[$inst getMaster] getName] ne $clock_root_buffer} {
+            replace_cell $name $clock_root_buffer
+            incr resized
+            set slew [net_load_slew $net]
+            append message [format ", %.1f ps as %s" $slew $clock_root_buffer]
+            if {$slew <= $limit} { puts $message; continue }
+        }
+        if {$loads >= 2} {
+            set twin [clock_twin $inst clock_twin_eco_$twins]
+            incr twins
+            append message [format ", %.1f and %.1f ps with its twin" \
+                                [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $twin] 1] getNet]]]
+        } elseif {$loads == 1} {
+            set repeater [clock_repeater $inst clock_repeater_eco_$repeaters]
+            incr repeaters
+            append message [format ", %.1f and %.1f ps with a repeater" \
+                                [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $repeater] 1] getNet]]]
+        }
+        puts $message
+    }
+    list $resized $twins $repeaters
+}

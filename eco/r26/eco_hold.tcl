@@ -1,0 +1,116 @@
+# ============================================================================
+# eco_hold.tcl  Last hold repair on the extracted parasitics of the ECO
+# ============================================================================
+# The ECO repairs hold on its own estimates for the nets it changes. Once
+# they are routed and extracted, a few endpoints can still miss: the lane's
+# ECO of runs/r26 ended at hold -1.9 ps at FF on one scan input
+# (u_sig_port.out_data[56] SI), behind a clock net that its clock step had
+# split. This stage repairs hold again on the routed and extracted ECO
+# database, with delay cells only where the sign-off margin is missed, and
+# routes only the nets it changes.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/settings_$design.tcl
+set out_dir $::env(OUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+
+load_design $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Parasitics come from a session of its own (extract.tcl, runs/r17)
+proc extract_session {out_dir} {
+    global num_threads flow_dir
+    set ::env(SPEF) [file normalize $out_dir/extracted.spef]
+    exec [info nameofexecutable] -exit -no_init -threads $num_threads \
+        $flow_dir/extract.tcl > $out_dir/extract.log 2>@1
+    foreach corner {slow fast} { read_spef -corner $corner $out_dir/extracted.spef }
+}
+
+proc report_state {title} {
+    puts "== $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+extract_session $out_dir
+report_state "after the ECO"
+
+# The margin over the SDC's hold uncertainty: flat timing read hold inside a
+# block 4 to 6 ps worse than the block alone, so 5 ps are kept here. The
+# ECO's margin (hold_margin of the settings) stays the base repair's.
+set last_hold_margin 5
+set min_slack [sta::worst_slack -min]
+puts [format "eco_hold: worst hold slack %.1f ps" $min_slack]
+set new_cells {}
+if {$min_slack < $last_hold_margin} {
+    est::set_parasitics_src placement
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route -start_incremental -allow_congestion
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $last_hold_margin -setup_margin [expr {$setup_margin + 15}] \
+        -max_utilization 85 -max_buffer_percent 2
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
+    }
+    # Unchanged cells stay where they are; new ones keep a free site on each
+    # side (eco.tcl, runs/r26).
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set names {}
+    foreach inst $new_cells { lappend names [$inst getName] }
+    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 1 -right 1 }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set touched [dict create]
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco_hold: [llength $new_cells] delay cells, [dict size $touched] nets changed"
+    global_connect
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    set round_args {}
+    if {[info exists route_end_iteration]} { set round_args [list -droute_end_iter $route_end_iteration] }
+    file delete -force $out_dir/route_drc.rpt
+    detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 {*}$round_args
+    # A route that leaves any violation, or no report, fails the stage.
+    if {![file exists $out_dir/route_drc.rpt]} { error "no router report" }
+    set file [open $out_dir/route_drc.rpt]
+    set drc_count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    if {$drc_count} { error "detailed route left $drc_count violations" }
+    if {![design_is_routed]} { error "unrouted nets remain" }
+} else {
+    puts [format "eco_hold: hold %.1f ps meets the margin of %d ps, nothing to repair" \
+              $min_slack $last_hold_margin]
+}
+check_placement -verbose
+write_db $out_dir/$design.odb
+
+set ::env(IN_DB) [file normalize $out_dir/$design.odb]
+extract_session $out_dir
+report_state "after the last hold repair"
+set report $out_dir/timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -corner fast >> $report
