@@ -710,7 +710,18 @@ def parse_slots(entries, fe_reset_beat=None):
 
 
 def pair_slots(slots, configurations):
-    """Pair slots and configurations by number; the older of a mismatch goes.
+    """Pair slots and configurations by number, two configurations stored.
+
+    Slots are taken in order. The two configurations stored when the oldest
+    complete slot is decided are the first two not yet taken or discarded,
+    in arrival order, since the parser takes a header only into a free
+    buffer. A stored configuration older by modulo-256 order than the slot
+    (the difference, taken mod 256, lies in 1 to 127) is discarded first,
+    its slot having passed. Then the slot is paired with a stored
+    configuration of its number, the first stored winning. A slot is
+    discarded when two newer configurations are stored, since no further
+    configuration can be taken before it is gone. With fewer than two stored
+    the slot waits, and pairing ends when the configurations run out.
 
     Returns (pairs, discarded slot numbers, discarded configuration numbers).
     """
@@ -718,20 +729,22 @@ def pair_slots(slots, configurations):
     lost_slots = []
     lost_configurations = []
     slot_index = 0
-    config_index = 0
-    while slot_index < len(slots) and config_index < len(configurations):
+    waiting = list(configurations)
+    while slot_index < len(slots):
         number, chips = slots[slot_index]
-        configuration = configurations[config_index]
-        if number == configuration.slot:
-            pairs.append((configuration, chips))
+        stored = range(min(2, len(waiting)))
+        stale = [index for index in stored if 1 <= (number - waiting[index].slot) % 256 <= 127]
+        match = [index for index in stored if waiting[index].slot == number]
+        if stale:
+            lost_configurations.append(waiting.pop(stale[0]).slot)
+        elif match:
+            pairs.append((waiting.pop(match[0]), chips))
             slot_index += 1
-            config_index += 1
-        elif 1 <= (number - configuration.slot) % 256 <= 127:
-            lost_configurations.append(configuration.slot)
-            config_index += 1
-        else:
+        elif len(stored) == 2:
             lost_slots.append(number)
             slot_index += 1
+        else:
+            break
     return pairs, lost_slots, lost_configurations
 
 

@@ -278,7 +278,7 @@ def test_pairing_discards_older():
 
 
 def test_pairing_wraps():
-    configurations = [Configuration(number, 1, [], []) for number in (254, 1)]
+    configurations = [Configuration(number, 1, [], []) for number in (254, 1, 2)]
     slots = [(number, None) for number in (255, 1)]
     pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
     assert [configuration.slot for configuration, _ in pairs] == [1]

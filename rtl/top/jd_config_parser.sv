@@ -20,7 +20,13 @@ module jd_config_parser (
   output logic [7:0]      lane_sig_address,
   output logic            lane_sig_bank,
 
-  // Oldest stored configuration
+  // Stored configurations, one a buffer
+  output logic [1:0]      stored_ready,
+  output logic [1:0][7:0] stored_slot,
+  output logic            stored_older,
+
+  // Configuration chosen by the scheduler
+  input  logic            config_select,
   output logic            config_valid,
   output logic            config_buffer,
   output logic [7:0]      config_slot,
@@ -459,9 +465,16 @@ module jd_config_parser (
   // ==========================================================================
   // Buffer states
   // ==========================================================================
-  assign config_valid      = (buffer_state[0] == BUFFER_READY) | (buffer_state[1] == BUFFER_READY);
-  assign config_buffer     = (buffer_state[0] == BUFFER_READY) & (buffer_state[1] == BUFFER_READY)
-                             ? older_buffer : buffer_state[0] != BUFFER_READY;
+  // Both buffers are open to pairing; the scheduler chooses one from its own
+  // register, so the choice and the load behind it start from flops
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stored
+    assign stored_ready[buffer] = buffer_state[buffer] == BUFFER_READY;
+    assign stored_slot[buffer]  = buffer_slot[buffer];
+  end
+
+  assign stored_older      = older_buffer;
+  assign config_buffer     = config_select;
+  assign config_valid      = stored_ready[config_select];
   assign config_slot       = buffer_slot[config_buffer];
   assign config_users      = buffer_users[config_buffer];
   assign config_iterations = buffer_iterations[config_buffer];

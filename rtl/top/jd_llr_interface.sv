@@ -254,6 +254,7 @@ module jd_llr_interface (
   logic       not_started;
   logic       previous_finished;
   logic       previous_running;
+  logic       previous_pending;
 
   assign header_user      = word[47:40];
   assign header_field     = word[39:32];
@@ -277,6 +278,12 @@ module jd_llr_interface (
   assign not_started       = pass_index >= passes_started;
   assign previous_finished = previous_index < passes_finished;
   assign previous_running  = (previous_index < passes_started) & ~previous_finished;
+
+  // The pass before an iteration-2 packet's own belongs to iteration 1, which
+  // reads no a priori LLRs, so such a packet waits for it even before it has
+  // begun. Iterations 2 and 3 share the a priori range, so an iteration-3
+  // packet waits only while the iteration-2 pass runs.
+  assign previous_pending  = previous_running | ((header_iteration[1:0] == 2'd2) & ~previous_finished);
 
   // Open packet
   logic [3:0] packet_user;
@@ -302,14 +309,16 @@ module jd_llr_interface (
     apr_load    = 1'b0;
     if (word_valid) begin
       case (state)
-        // A header whose earlier pass is still writing back is held rather
-        // than dropped, since the decoder may answer a field 1 packet early.
+        // A header whose pass of the iteration before has not finished is
+        // held rather than dropped, since the decoder may answer early: an
+        // iteration-2 header until the iteration-1 pass has finished, an
+        // iteration-3 header while the iteration-2 pass runs.
         APR_HEADER: begin
           if (header_good & not_started & previous_finished) begin
             word_done   = 1'b1;
             packet_open = ~word_last;
             state_next  = word_last ? APR_HEADER : APR_DATA;
-          end else if (!(header_good & not_started & previous_running)) begin
+          end else if (!(header_good & not_started & previous_pending)) begin
             word_done  = 1'b1;
             state_next = word_last ? APR_HEADER : APR_DROP;
           end

@@ -16,7 +16,13 @@ module jd_scheduler (
   output logic            slot_release,
   output logic            slot_release_half,
 
-  // Oldest stored configuration
+  // Stored configurations, one a buffer
+  input  logic [1:0]      stored_ready,
+  input  logic [1:0][7:0] stored_slot,
+  input  logic            stored_older,
+
+  // Configuration chosen for pairing
+  output logic            config_select,
   input  logic            config_valid,
   input  logic            config_buffer,
   input  logic [7:0]      config_slot,
@@ -89,20 +95,59 @@ module jd_scheduler (
   // ==========================================================================
   // Slot pairing
   // ==========================================================================
-  logic both;
-  logic match;
-  logic config_older;
-  logic start_slot;
+  // Slots arrive in number order, so a configuration older by modulo-256
+  // order than the oldest complete slot (the difference, taken mod 256, lies
+  // in 1 to 127) has lost its slot. A slot has lost its configuration when
+  // both buffers hold configurations newer than it, since the parser takes
+  // no further header until one of them is freed.
+  logic [1:0] stored_match;
+  logic [1:0] stored_stale;
+  logic       select_next;
+  logic       unpaired;
+  logic       both;
+  logic       match;
+  logic       config_older;
+  logic       start_slot;
 
+  function automatic logic slot_older(input logic [7:0] newer, input logic [7:0] older);
+    slot_older = (8'(newer - older) >= 8'd1) & (8'(newer - older) <= 8'd127);
+  endfunction
+
+  // Of two flagged buffers the one stored first, else the flagged one
+  function automatic logic pick(input logic [1:0] flags, input logic first);
+    pick = (flags == 2'b11) ? first : flags[1];
+  endfunction
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stored
+    assign stored_match[buffer] = stored_ready[buffer] & (stored_slot[buffer] == slot_number);
+    assign stored_stale[buffer] = stored_ready[buffer] & slot_older(slot_number, stored_slot[buffer]);
+  end
+
+  // The choice is registered: a stale configuration first, then one of the
+  // slot's number, then the one stored first. Every decision below checks
+  // the chosen configuration again, so a choice a cycle old only delays it.
+  assign select_next = |stored_stale ? pick(stored_stale, stored_older)
+                     : |stored_match ? pick(stored_match, stored_older)
+                     : pick(stored_ready, stored_older);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      config_select <= 1'b0;
+    end else begin
+      config_select <= select_next;
+    end
+  end
+
+  assign unpaired     = slot_valid & (&stored_ready) & ~(|stored_match) & ~(|stored_stale);
   assign both         = slot_valid & config_valid;
   assign match        = slot_number == config_slot;
-  assign config_older = (8'(slot_number - config_slot) >= 8'd1) & (8'(slot_number - config_slot) <= 8'd127);
+  assign config_older = slot_older(slot_number, config_slot);
   assign start_slot   = both & match & (config_users != 5'd0) & ~detecting;
 
   // A slot without users is complete as soon as it is paired
   assign slot_take   = start_slot;
   assign config_take = start_slot;
-  assign slot_drop   = both & (match ? (config_users == 5'd0) : ~config_older);
+  assign slot_drop   = (both & match & (config_users == 5'd0)) | unpaired;
   assign config_drop = both & (match ? (config_users == 5'd0) : config_older);
 
   // ==========================================================================
@@ -227,11 +272,13 @@ module jd_scheduler (
         end
       end
 
-      // A pass consumes the flag, and a new header clears it until its last word
+      // A pass of iteration 2 or 3 consumes the flag, and a new header clears
+      // it until its last word. An iteration-1 pass reads no a priori LLRs and
+      // leaves the flag for the iteration-2 pass.
       always_ff @(posedge core_clk) begin
         if (!core_rst_n | start_slot) begin
           arrived[index][user] <= 1'b0;
-        end else if (start & used & (field == 1'(index))) begin
+        end else if (start & used & (field == 1'(index)) & (iteration != 2'd1)) begin
           arrived[index][user] <= 1'b0;
         end else if (clear_valid & (clear_user == 4'(user)) & (clear_field == 1'(index))) begin
           arrived[index][user] <= 1'b0;

@@ -354,6 +354,10 @@ module jd_top (
   // ==========================================================================
   // Configuration parser
   // ==========================================================================
+  logic [1:0]         stored_ready;
+  logic [1:0][7:0]    stored_slot;
+  logic               stored_older;
+  logic               config_select;
   logic               config_valid;
   logic               config_buffer;
   logic [7:0]         config_slot;
@@ -391,6 +395,10 @@ module jd_top (
     .lane_sig_data         (lane_sig_data),
     .lane_sig_address      (lane_sig_address),
     .lane_sig_bank         (lane_sig_bank),
+    .stored_ready          (stored_ready),
+    .stored_slot           (stored_slot),
+    .stored_older          (stored_older),
+    .config_select         (config_select),
     .config_valid          (config_valid),
     .config_buffer         (config_buffer),
     .config_slot           (config_slot),
@@ -448,6 +456,10 @@ module jd_top (
     .slot_drop             (slot_drop),
     .slot_release          (slot_release),
     .slot_release_half     (slot_release_half),
+    .stored_ready          (stored_ready),
+    .stored_slot           (stored_slot),
+    .stored_older          (stored_older),
+    .config_select         (config_select),
     .config_valid          (config_valid),
     .config_buffer         (config_buffer),
     .config_slot           (config_slot),
