@@ -186,7 +186,8 @@ While the pass of the same user and field in the iteration before is
 running, or for iteration 2 has not yet begun, the packet waits after its
 header, with ``llr_in_ready`` low, until that pass has finished. For
 iteration 2, that pass and every pass before it belong to iteration 1 and
-need no a priori LLRs, so the wait delays nothing that a pass waits for. A
+need no a priori LLRs, so the wait holds back no pass of its own, although
+packets behind it on ``llr_in_`` wait with it. A
 packet for iteration 3 that arrives before the iteration-2 pass of its user
 and field has begun is dropped, since both iterations share one a priori
 range (plan, section 4.3). Any other packet, or one whose ``last`` does

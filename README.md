@@ -149,11 +149,13 @@ This runs the model tests, the SRAM write-over-write tests, the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels,
 the lane's flow through global placement with its stage checks, the
 floorplan check and its planted fault, and `signoff run --early` on both
-levels. `make flow` builds both levels to GDS, and `make signoff` builds
-them and runs the whole sign-off of each level and the own checks (scan
-shift, reset, routed-layout targets, flat timing).
-`ECO=0` on any of these leaves the ECO stage out and takes each routed
-database to the final stage as it is, as the lane's run of r15 did.
+levels. `make flow` builds the base revision of both levels to GDS, and
+`make flow-eco` their ECO revision, which the ECO script makes from each
+base revision's final database (`build/jd_lane_eco`, `build/jd_top_eco`).
+`make signoff` builds both and runs the whole sign-off of each level and
+revision (`signoff/jd_lane.toml`, `jd_lane_eco.toml`, `jd_top.toml`,
+`jd_top_eco.toml`) and the own checks (scan shift, reset, routed-layout
+targets, the ECO's changed cells and limits, flat timing).
 `make signoff` has not yet been run as one command from a clean checkout; in
 run r23 every result was rebuilt from an empty build folder by its make
 targets (lane from synthesis to views, about 3 hours at 8 threads). In run r22 the
