@@ -777,13 +777,16 @@ def extrinsic_header(slot, user, field_index, iteration, words, missing):
             | (iteration << 24) | (words << 16) | (int(missing) << 8))
 
 
-def detect_slot(configuration, chips, timeouts=frozenset()):
+def detect_slot(configuration, chips, timeouts=frozenset(), early=frozenset()):
     """Detect one paired slot in pass order.
 
     chips are the slot's 8+8 bit samples [736][8][2]. timeouts holds the
     (user, field, iteration) whose a priori packet never arrives, so that
     pass runs with zero a priori and apriori_missing. Every other a priori
-    LLR is the stand-in's Le >>> 1 of the iteration before.
+    LLR is the stand-in's Le >>> 1 of the iteration before. early holds the
+    (user, iteration) whose a priori LLRs of both fields are the Le >>> 1 of
+    field 0 in the iteration before, as the stand-in sends them before the
+    field 1 pass of that iteration.
 
     Returns (llr_out words as (last, data), list of PassRecord).
     """
@@ -807,7 +810,8 @@ def detect_slot(configuration, chips, timeouts=frozenset()):
                     if iteration == 1 or missing:
                         apriori = np.zeros((settings.symbols, 2), dtype=np.int64)
                     else:
-                        apriori = extrinsic[(user, field_index, iteration - 1)] >> 1
+                        source = 0 if (user, iteration) in early else field_index
+                        apriori = extrinsic[(user, source, iteration - 1)] >> 1
                     result = lane_pass(broadcast, settings, soft.get((user, field_index)), apriori,
                                        first=iteration == 1, zero_apriori=missing)
                     soft[(user, field_index)] = result.soft
@@ -848,11 +852,15 @@ def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
     chip_entries  (tlast, tuser, tdata) beats, or ("gap", cycles)
     sig_entries   (last, data) words, or ("gap", cycles)
     faults        (code, user, field, iteration) of the decoder stand-in;
-                  only code 1 changes the output
+                  only codes 1 (never a good packet) and 9 (both fields'
+                  packets from field 0, before the field 1 pass of the
+                  iteration before) change the output
     fe_reset_beat accepted beat index after which fe_rst_n is asserted
     """
     timeouts = frozenset((user, field_index, iteration)
                          for code, user, field_index, iteration in faults if code == 1)
+    early = frozenset((user, iteration)
+                      for code, user, field_index, iteration in faults if code == 9)
     slots = parse_slots(chip_entries, fe_reset_beat)
     configurations = parse_configurations(sig_entries)
     pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
@@ -860,7 +868,7 @@ def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
     passes = []
     detected = []
     for configuration, chips in pairs:
-        slot_words, records = detect_slot(configuration, chips, timeouts)
+        slot_words, records = detect_slot(configuration, chips, timeouts, early)
         words += slot_words
         passes += records
         detected.append(configuration)

@@ -15,7 +15,7 @@ NOISE       = 12.0
 LANE_RESETS = 3
 
 # a priori faults whose pass waits out the limit and runs without them
-MISSING_FAULTS = (1, 7)
+MISSING_FAULTS = (1, 7, 10)
 
 # quiet cycles after the last packet, one pass at the last slot's largest SF
 QUIET = {4: 4000, 8: 3000, 16: 2500}
@@ -47,10 +47,14 @@ class TopRun:
     first: int = 0
     count: int = 0
     quiet: int = QUIET[4]
+    deadline_after: int = 0
+    deadline_packets: int = NONE
+    deadline_cycles: int = NONE
 
     def params(self):
         return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
-                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet]
+                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet,
+                self.deadline_after, self.deadline_packets, self.deadline_cycles]
 
 
 def slot_beats(number, chips, count=SLOT_CHIPS, tlast=True):
@@ -114,10 +118,17 @@ def run_workload():
 
 
 def run_mixed():
+    """Slot 0 is measured from its first packet to the first packet of slot 1.
+
+    Both slots hold one SF 4 and 12 SF 16 users with three iterations, so
+    the window holds the 24 passes of slot 0 and its change to slot 1, as
+    a steady stream of such slots does. Slot 1 is filled while slot 0 runs.
+    """
     rng = np.random.default_rng(102)
     segment = Segment()
-    add_slot(rng, segment, 0, [4] + [16] * 12, 3)
-    return TopRun("mixed", [segment], latency=6000, figure=2, passes=1, first=0, count=1)
+    for number in range(2):
+        add_slot(rng, segment, number, [4] + [16] * 12, 3)
+    return TopRun("mixed", [segment], latency=2000, figure=2, passes=1, first=0, count=1)
 
 
 def run_sf4_sf8():
@@ -189,8 +200,29 @@ def run_backpressure():
     return TopRun("backpressure", [segment], seed=0x5EED1, quiet=QUIET[8])
 
 
+# The last chip of a slot started at reset comes about 1,420 core cycles
+# after the release (736 beats at 491.52 MHz after the receiver's settling),
+# and a whole slot takes 1,348 cycles; a pass at SF 16 may take 1,736
+# cycles (plan, section 8), about 700 of them after its extrinsic packet.
+FIRST_SLOT_CYCLES = 1420
+SLOT_CYCLES       = 1348
+PASS_BUDGET       = 1736
+PASS_TAIL         = 700
+
+
 def run_pairing():
-    """Slot 6 needs a residual half freed by one of the two cut slots 3 and 5."""
+    """Slot 6 needs a residual half freed by one of the two cut slots 3 and 5.
+
+    Then the configurations for slots 79, 247 and 248 follow in that order,
+    and slots 247 and 248. Once slot 6 is done, the first two fill both
+    buffers and the third waits for one. Slot 247 is detected with the
+    configuration in the second buffer and slot 248 with its own once that
+    buffer is free; the configuration of slot 79, newer by modulo-256
+    order, waits for its slot. After the last packet of slot 6, the ten
+    packets of slots 247 and 248 end within the rest of slot 6's pass, a
+    whole slot of chips, their four passes of the budget and 200 cycles
+    for each configuration load.
+    """
     rng = np.random.default_rng(110)
     segment = Segment()
     add_slot(rng, segment, 0, [16] * 4, 1)
@@ -203,7 +235,11 @@ def run_pairing():
     users, chips = add_slot(rng, segment, 5, [16] * 4, 1, send_chips=False)
     segment.chip += slot_beats(5, chips, tlast=False)
     add_slot(rng, segment, 6, [16] * 4, 1)
-    return TopRun("pairing", [segment], quiet=QUIET[16])
+    add_slot(rng, segment, 79, [16], 1, send_chips=False)
+    add_slot(rng, segment, 247, [16] * 2, 1)
+    add_slot(rng, segment, 248, [16] * 3, 1)
+    return TopRun("pairing", [segment], quiet=QUIET[16], deadline_after=32, deadline_packets=42,
+                  deadline_cycles=PASS_TAIL + SLOT_CYCLES + 4 * PASS_BUDGET + 2 * 200)
 
 
 def add_extreme_slot(rng, segment, number, spreadings, shifts, iterations, noise, gain):
@@ -229,8 +265,33 @@ def run_extremes():
     return TopRun("extremes", [segment])
 
 
+
+
+def run_early_apriori():
+    """A priori packets for iteration 2 before the field 1 pass of iteration 1.
+
+    In slot 30 (one user, two iterations) fault 9 sends the packets for
+    iteration 2 of fields 1 and 0 as soon as the extrinsic packet of pass
+    (1, 0, 0) has left, before pass (1, 0, 1) begins. Pass (2, 0, 1) must
+    use them, so the four packets of the slot end within four passes of
+    the budget after its last chip, where the full wait alone would add
+    16,384 cycles. In slot 31 fault 9 does the same for user 0, and fault
+    10 sends user 1's packet for field 1 of iteration 3 with the iteration
+    2 packets, before pass (2, 0, 1) begins: it must be dropped, so pass
+    (2, 0, 1) reads the LLRs of iteration 2 and pass (3, 0, 1) waits out
+    the limit and runs user 1 with apriori_missing.
+    """
+    rng = np.random.default_rng(116)
+    segment = Segment()
+    add_slot(rng, segment, 30, [16], 2)
+    add_slot(rng, segment, 31, [16, 16], 3)
+    return TopRun("early_apriori", [segment], faults=[(9, 0, 1, 2), (10, 1, 1, 3)], quiet=QUIET[16],
+                  deadline_packets=4, deadline_cycles=FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)
+
+
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,
-            run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing, run_extremes]
+            run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing, run_extremes,
+            run_early_apriori]
 
 
 # ============================================================================

@@ -285,6 +285,38 @@ def test_pairing_wraps():
     assert lost_configurations == [254] and lost_slots == [255]
 
 
+def test_pairing_either_buffer():
+    configurations = [Configuration(number, 1, [], []) for number in (79, 247, 248)]
+    slots = [(number, None) for number in (247, 248)]
+    pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
+    assert [configuration.slot for configuration, _ in pairs] == [247, 248]
+    assert lost_slots == [] and lost_configurations == []
+
+
+def test_pairing_swapped():
+    configurations = [Configuration(number, 1, [], []) for number in (6, 5, 7)]
+    slots = [(number, None) for number in (5, 6, 7)]
+    pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
+    assert [configuration.slot for configuration, _ in pairs] == [5, 6, 7]
+    assert lost_slots == [] and lost_configurations == []
+
+
+def test_early_apriori_from_field_0():
+    rng = np.random.default_rng(9)
+    users, _, chips = random_slot(rng, [16])
+    beats = slot_beats(30, chips)
+    sig = config_packet(30, users, 2)
+    normal = top_segment(beats, sig)
+    early = top_segment(beats, sig, faults=[(9, 0, 1, 2)])
+    apriori = {(record.iteration, record.field): record.lanes[0].apriori for record in early.passes}
+    extrinsic = {(record.iteration, record.field): record.lanes[0].result.extrinsic
+                 for record in early.passes}
+    assert np.array_equal(apriori[(2, 1)], extrinsic[(1, 0)] >> 1)
+    assert np.array_equal(apriori[(2, 0)], extrinsic[(1, 0)] >> 1)
+    assert normal.words[:3 * 7] == early.words[:3 * 7] and normal.words != early.words
+    assert not any(lane.missing for record in early.passes for lane in record.lanes)
+
+
 def test_timeout_sets_apriori_missing():
     rng = np.random.default_rng(8)
     users, _, chips = random_slot(rng, [16] * 2)

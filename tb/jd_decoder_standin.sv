@@ -165,6 +165,20 @@ module jd_decoder_standin (
     end
   endtask
 
+  // A priori packet of the user and field with the LLRs of the given
+  // extrinsic packet halved, each complemented when invert is set
+  task automatic push_from(input logic [63:0] header, input int user, input int source_field,
+                           input logic invert, input int unsigned release_cycle);
+    int          words;
+    logic [63:0] data;
+    words = int'(stored_words[user][source_field]);
+    push_word(header, words == 0, release_cycle);
+    for (int index = 0; index < words; index++) begin
+      data = apriori_word(stored_data[user][source_field][index]);
+      push_word(invert ? ~data : data, index == words - 1, release_cycle);
+    end
+  endtask
+
   // Field 0 of the given iteration, zero LLRs and one word short, so that it
   // is dropped once taken
   task automatic push_early(input int user, input logic [7:0] slot, input logic [7:0] iteration,
@@ -185,6 +199,11 @@ module jd_decoder_standin (
     int          code;
 
     release_cycle = cycle + latency;
+
+    // Code 9 sent both fields' packets when field 0's extrinsic packet came
+    if (fault_code(user, 1, int'(iteration)) == 9)
+      return;
+
     for (int field = 0; field < 2; field++) begin
       header     = {KIND_APRIORI, slot, user[7:0], field[7:0], iteration, stored_words[user][field], 16'h0};
       wrong_kind = {KIND_WRONG, header[55:0]};
@@ -220,9 +239,27 @@ module jd_decoder_standin (
           if (iteration < 8'd3)
             push_early(user, slot, iteration + 8'd1, release_cycle);
         end
+
+        // Sent early with the packets of the iteration before, never again
+        10: ;
         default: push_packet(header, user, field, 0, release_cycle);
       endcase
     end
+
+    // Code 10: field 1's packet for the next iteration follows at once, with
+    // the LLRs of this one complemented, before this iteration's field 1 pass
+    if (iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 10)
+      push_from({KIND_APRIORI, slot, user[7:0], 8'd1, iteration + 8'd1, stored_words[user][1], 16'h0},
+                user, 1, 1'b1, release_cycle);
+  endtask
+
+  // Code 9: the packets for the next iteration of fields 1 and 0, in that
+  // order, both with field 0's LLRs, as soon as field 0's extrinsic packet
+  // has come, before the field 1 pass of its iteration has begun
+  task automatic send_early_pair(input int user, input logic [7:0] slot, input logic [7:0] iteration);
+    for (int field = 1; field >= 0; field--)
+      push_from({KIND_APRIORI, slot, user[7:0], field[7:0], iteration, stored_words[user][0], 16'h0},
+                user, 0, 1'b0, cycle);
   endtask
 
   task automatic store_packet();
@@ -244,6 +281,9 @@ module jd_decoder_standin (
     stored_words[user][field]     = receive_count > PACKET_WORDS ? 8'(PACKET_WORDS) : 8'(receive_count);
     for (int index = 0; index < PACKET_WORDS; index++)
       stored_data[user][field][index] = receive_data[index];
+
+    if (field == 0 && iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 9)
+      send_early_pair(user, slot, iteration + 8'd1);
 
     if (stored_valid[user][1-field]
         && stored_slot[user][1-field] == slot

@@ -116,6 +116,9 @@ module jd_top_tb;
   logic [31:0] figure_first     = 32'd0;
   logic [31:0] figure_slots     = 32'd0;
   logic [31:0] quiet_limit      = 32'd4000;
+  logic [31:0] deadline_after   = 32'd0;
+  logic [31:0] deadline_packets = NONE;
+  logic [31:0] deadline_cycles  = NONE;
   int unsigned max_cycles       = 4_000_000;
   int unsigned stall_limit      = 60_000;
 
@@ -174,7 +177,7 @@ module jd_top_tb;
     chip_count     = entry_count("chip");
     sig_count      = entry_count("sig");
     expected_count = entry_count("expected");
-    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[11] != 32'hF000_0000) begin
+    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[14] != 32'hF000_0000) begin
       $display("BENCH FAIL: case files of run %s in %s are missing or unterminated", run_name, case_path);
       $finish;
     end
@@ -190,6 +193,9 @@ module jd_top_tb;
     figure_first     = params[8];
     figure_slots     = params[9];
     quiet_limit      = params[10];
+    deadline_after   = params[11];
+    deadline_packets = params[12];
+    deadline_cycles  = params[13];
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     stall_limit = 2 * APRIORI_WAIT + 8000 + decoder_latency;
@@ -226,6 +232,12 @@ module jd_top_tb;
   int unsigned slot_last_cycle  [0:SLOTS-1];
   int          slot_count   = 0;
   logic [7:0]  current_slot = 8'h0;
+
+  // Deadline: the packets after packet deadline_after (0 for the start of the
+  // run) up to packet deadline_packets end within deadline_cycles core cycles
+  logic        deadline_open  = 1'b0;
+  logic        deadline_met   = 1'b0;
+  int unsigned deadline_cycle = 0;
 
   always @(posedge core_clk) begin : llr_out_sink
     logic [79:0] expected;
@@ -270,6 +282,19 @@ module jd_top_tb;
           reset_trigger = 1'b1;
         if (packet_count == int'(stall_after))
           stall_remaining = int'(stall_length);
+        if (packet_count == int'(deadline_after) && deadline_packets != NONE) begin
+          deadline_open  = 1'b1;
+          deadline_cycle = core_cycle + deadline_cycles;
+        end
+        if (packet_count == int'(deadline_packets) && deadline_open) begin
+          deadline_met = 1'b1;
+          $display("packet %0d ended at cycle %0d, %0d cycles after packet %0d, deadline %0d cycles",
+                   packet_count, core_cycle, core_cycle + deadline_cycles - deadline_cycle,
+                   deadline_after, deadline_cycles);
+          if (core_cycle > deadline_cycle)
+            fail($sformatf("packet %0d ended at cycle %0d, after the deadline at cycle %0d",
+                           packet_count, core_cycle, deadline_cycle));
+        end
       end
     end
 
@@ -592,6 +617,16 @@ module jd_top_tb;
 
     if (decoder_errors != 0 || llr_out_violations >= FAILURE_LIMIT)
       finish_run();
+
+    if (deadline_after == 32'd0 && deadline_packets != NONE && !deadline_open) begin
+      deadline_open  = 1'b1;
+      deadline_cycle = core_cycle + deadline_cycles;
+    end
+    if (deadline_open && !deadline_met && core_cycle > deadline_cycle) begin
+      deadline_met = 1'b1;
+      fail($sformatf("%0d of %0d packets by the deadline at cycle %0d",
+                     packet_count, deadline_packets, deadline_cycle));
+    end
 
     if (core_cycle - last_progress_cycle > stall_limit || core_cycle > max_cycles) begin
       fail($sformatf("watchdog at cycle %0d: %0d of the expected words, chip entry %0d, sig entry %0d, decoder idle %b",
