@@ -8,7 +8,8 @@
   "bench": {"top": "jd_lane_tb", "files": ["tb/jd_stream_check.sv", "tb/jd_lane_tb.sv"], "inc": [],
             "data": ["tests/cases/lane"], "seconds": 20, "timescale": "1ns/1ps",
             "plusargs": ["+test=sf16", "+test=sf8", "+test=sf4", "+test=idle", "+test=stalls",
-                         "+test=extremes", "+test=extremes8", "+test=coupled", "+test=weak", "+test=resets"]},
+                         "+test=extremes", "+test=extremes8", "+test=coupled", "+test=weak", "+test=resets",
+                         "+test=reset_read"]},
   "spec": "doc/plan.rst",
   "model": "model/jd_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],

@@ -368,13 +368,13 @@ def lane_sequence(name, rng, spreadings, iterations, buffer=0, idle=(), zero=(),
     return lane_passes(name, users, chips, iterations, buffer, idle, zero, seed)
 
 
-def lane_resets(name, rng, spreadings, iterations, resets):
+def lane_resets(name, rng, spreadings, iterations, resets, seed=0):
     """Resets inside passes, each (pass, length, extrinsic words before it).
 
     The bench issues such a pass again and expects it in full, so the pass
     must belong to iteration 1.
     """
-    run = lane_sequence(name, rng, spreadings, iterations)
+    run = lane_sequence(name, rng, spreadings, iterations, seed=seed)
     assert len(resets) <= LANE_RESETS
     assert all(run.passes[step].job.first for step, _, _ in resets)
     run.resets = list(resets)
@@ -462,4 +462,11 @@ def lane_runs():
         lane_sequence("coupled", np.random.default_rng(207), [4, 8], 3, noise=40.0, coupling=8),
         lane_extremes("weak", np.random.default_rng(212), [4, 8], [14, 12], 2, noise=4.0, gain=1 / 64),
         lane_resets("resets", np.random.default_rng(209), [16, 8, 16], 2, [(1, 1, 2), (3, 2, 2), (5, 3, 2)]),
+        # A 3-cycle reset after the extrinsic word whose handshake comes two
+        # cycles after the chip engine's read of a change word, with the next
+        # extrinsic read issued in the reset's first cycle: a soft-SRAM read
+        # still in its return pipeline must be dropped by the reset, or it
+        # returns after the reset as an extrinsic word. The stalls of seed
+        # 0xA on ext_ready stretch the SF 4 packet over that read.
+        lane_resets("reset_read", np.random.default_rng(213), [4], 1, [(0, 3, 22)], seed=0xA),
     ]

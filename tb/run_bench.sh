@@ -37,7 +37,7 @@ case $bench in
     design=jd_lane
     rtl="rtl/common/*.sv rtl/lane/*.sv"
     testbench="tb/jd_lane_tb.sv tb/jd_stream_check.sv"
-    default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls test=extremes test=extremes8 test=coupled test=weak test=resets"
+    default_runs="test=sf16 test=sf8 test=sf4 test=idle test=stalls test=extremes test=extremes8 test=coupled test=weak test=resets test=reset_read"
     ;;
   *)
     echo "$usage"
