@@ -177,8 +177,8 @@ proc clock_repeater {inst name} {
 }
 
 # Mends every tree driver over the limit; returns the counts of delay
-# buffers resized, twins and repeaters.
-proc split_clock_nets {limit} {
+# buffers resized, twins and repeaters. New cells are named from the prefix.
+proc split_clock_nets {limit {prefix clock}} {
     global clock_root_buffer
     set resized 0
     set twins 0
@@ -204,12 +204,12 @@ proc split_clock_nets {limit} {
             if {$slew <= $limit} { puts $message; continue }
         }
         if {$loads >= 2} {
-            set twin [clock_twin $inst clock_twin_$twins]
+            set twin [clock_twin $inst ${prefix}_twin_$twins]
             incr twins
             append message [format ", %.1f and %.1f ps with its twin" \
                                 [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $twin] 1] getNet]]]
         } elseif {$loads == 1} {
-            set repeater [clock_repeater $inst clock_repeater_$repeaters]
+            set repeater [clock_repeater $inst ${prefix}_repeater_$repeaters]
             incr repeaters
             append message [format ", %.1f and %.1f ps with a repeater" \
                                 [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $repeater] 1] getNet]]]

@@ -682,11 +682,16 @@ if {$wire_chains && [dict exists $groups ""]} {
 # runs/r26, the leaf net clknet_3_7__leaf_u_sig_port.data_clock (BUFx12f,
 # 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
 # against the clock limit of 60 ps. The routed database's clock tree is frozen.
+# A driver that keeps a far load after one split is split again, up to
+# three passes (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
 set clock_split_slew 45.0
 estimate_parasitics -placement
-lassign [split_clock_nets $clock_split_slew] split_resized twins repeaters
-estimate_parasitics -placement
-puts "clock nets split: $split_resized buffers resized, $twins twins, $repeaters repeaters"
+for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [split_clock_nets $clock_split_slew clock_split$pass] split_resized twins repeaters
+    estimate_parasitics -placement
+    puts "clock nets split, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
+    if {$split_resized + $twins + $repeaters == 0} break
+}
 
 # ----------------------------------------------------------------------------
 # Repair with the ECO's headroom
