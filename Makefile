@@ -302,10 +302,21 @@ lane-eco: jd_lane-eco-gds jd_lane-eco-views
 # which its final stage writes, and the top's tree and routing read the
 # routed lane's views: a top balanced to the lane's clock-tree views would
 # meet lanes whose routed insertion is some 45 ps longer at SS (runs/r15).
-INSERTION_jd_top := $(BUILD)/jd_lane/final/insertion.txt
+# TOP_TREE_VIEWS=cts takes the lane's clock-tree views and insertion for the
+# top's tree and routing instead, so that the top does not wait for the
+# routed lane. Its repair, final and sign-off read the routed lane's views
+# either way.
+TOP_TREE_VIEWS ?= final
+ifeq ($(TOP_TREE_VIEWS),cts)
+INSERTION_jd_top    := $(BUILD)/jd_lane/views_cts/insertion.txt
+TOP_TREE_LANE_VIEWS := $(LANE_CTS_VIEWS)
+else
+INSERTION_jd_top    := $(BUILD)/jd_lane/final/insertion.txt
+TOP_TREE_LANE_VIEWS := $(LANE_VIEWS)
+endif
 $(BUILD)/jd_lane/final/insertion.txt: $(BUILD)/jd_lane/final/final.odb ;
 
-$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
+$(eval $(call level_stages,jd_top,$(LANE_PLACED_VIEWS),$(TOP_TREE_LANE_VIEWS),$(BUILD)/jd_lane/final/final.gds,$(LANE_VIEWS)))
 $(eval $(call eco_stages,jd_top,$(LANE_ECO_VIEWS),$(BUILD)/jd_lane_eco/final/final.gds))
 top: jd_top-gds
 top-eco: jd_top-eco-gds

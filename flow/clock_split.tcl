@@ -142,6 +142,19 @@ proc clock_twin {inst name} {
         $iterm disconnect
         $iterm connect $twin_net
     }
+    # A twin split again moves to the centre of the loads it keeps, since it
+    # stood at the centre of all of them
+    if {[string match *_twin_* [$inst getName]]} {
+        set near [expr {$far eq $high ? $low : $high}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $near {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        $inst setLocation [expr {int($sum_x / [llength $near] - [$master getWidth] / 2.0)}] \
+                          [expr {int($sum_y / [llength $near] - [$master getHeight] / 2.0)}]
+    }
     estimate_nets [list [$input getNet] $net $twin_net]
     return $twin
 }

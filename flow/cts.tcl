@@ -683,10 +683,10 @@ if {$wire_chains && [dict exists $groups ""]} {
 # 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
 # against the clock limit of 60 ps. The routed database's clock tree is frozen.
 # A driver that keeps a far load after one split is split again, up to
-# three passes (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
+# five passes (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
 set clock_split_slew 45.0
 estimate_parasitics -placement
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 5} {incr pass} {
     lassign [split_clock_nets $clock_split_slew clock_split$pass] split_resized twins repeaters
     estimate_parasitics -placement
     puts "clock nets split, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
