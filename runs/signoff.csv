@@ -11,8 +11,8 @@ jd_lane,setup_slack_ns,0.012003
 jd_lane,synth_cells,51123
 jd_lane,timed_endpoints,31532
 jd_lane,wire_length_um,353670
-jd_top,bench_field_cycles,1590
-jd_top,bench_mixed_slot_cycles,48065
+jd_top,bench_field_cycles,1591
+jd_top,bench_mixed_slot_cycles,50725
 jd_top,cell_area_um2,7149.32
 jd_top,core_area_um2,151838
 jd_top,die_area_um2,153600

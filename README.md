@@ -83,7 +83,7 @@ repeat exactly only at that thread count.
 | ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | after the ECO: lane 11 at SS and 0 at FF against 1,876; top 45 at SS and 9 at FF against 1,440 (both pass) | own check r22 |
 | Routing | lane M1 to M6, top to M7 | both levels routed with no router violation (lane 7 rounds, top 5; both ECO routes clean); sign-off routing, drc and lvs pass at both levels; the top's global route leaves 126 overflow (r20: 952) | r22 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
-| Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of d088b03 |
+| Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
 | Top's own cells | about 16,000 | 26,837 synthesized; 48,000 cells in the final top without fill (r20: 91,310) | r22 |
 | SLVT share | at most 32% of cells | lane 11.5%, top 6.6%, final | own check r22 |
