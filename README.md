@@ -107,15 +107,19 @@ listed in `signoff/pending`.
 
 The RTL is frozen at commit 4aa1b24, after the four-state reset check found
 `ext_last` and `llr_out_last` unknown after reset. Later RTL changes need a
-reason from a report, a review or a failing test. One such change has been
-made since: commit 1a824c5 puts two-entry register slices with a registered
+reason from a report, a review or a failing test. Two such changes have been
+made since. Commit 1a824c5 puts two-entry register slices with a registered
 `ready` between the residual controller and the fork, and between the LLR
-interface and the `llr_out_` ports. Its reason is the final timing of the
-routed top of run r23: the lanes' `res_ready` passed the controller's
-acceptance logic into its 960-register word load (-68.3 ps), and
-`llr_out_ready` reached `llr_out_data` (-62.3 ps). The lane's utilization of
-53% gives a lane of 250.34 by 72.36 um, and the top's outline is 480 by 320
-um (plan, section 7.2).
+interface and the `llr_out_` ports, since the lanes' `res_ready` (-68.3 ps)
+and `llr_out_ready` (-62.3 ps) missed setup in the routed top of run r23.
+Commit f212cd8 mends two defects of the top that the bench runs
+`early_apriori` and `pairing` show: an a priori packet for iteration 2 that
+came before the iteration-1 pass of its user and field was taken word by
+word and lost, and a slot was discarded when the oldest stored
+configuration was newer even with its own configuration in the other
+buffer (interface, section 3.2, and plan, section 6.4, state the rules). The
+lane's utilization of 53% gives a lane of 249.70 by 72.36 um, and the top's
+outline is 480 by 320 um (plan, section 7.2).
 
 ## Layout of the repository
 
@@ -129,6 +133,7 @@ um (plan, section 7.2).
 | `scripts/`, `mk/` | the project's own checks and their make targets |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface and review |
+| `eco/` | ECO scripts of earlier layouts, kept outside the build |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
