@@ -363,6 +363,9 @@ proc nearest_ahead {root_net target pin_x pin_y rate} {
     set earliest ""
     set earliest_ahead -1e30
     foreach driver [subtree_drivers $root_net] {
+        # Chain buffers come off with their chain, and a pin never hangs on
+        # another pin's chain
+        if {[string match pin_chain_* [[$driver getInst] getName]]} continue
         set distance [driver_distance $driver $pin_x $pin_y]
         set ahead [expr {$target - [driver_arrival $driver] - $rate * $distance}]
         if {$ahead > $earliest_ahead} {
