@@ -94,6 +94,15 @@ proc estimate_nets {nets} {
     }
 }
 
+# The master of the cell that drives a tree driver's input, or "" for a port
+proc clock_feeder {inst} {
+    lassign [clock_driver_pins $inst] input output
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    }
+    return ""
+}
+
 # A twin of the driver takes the far half of its loads. Returns the twin.
 proc clock_twin {inst name} {
     global block
@@ -209,6 +218,11 @@ proc split_clock_nets {limit {prefix clock}} {
         set loads [llength [clock_net_loads $net]]
         set message [format "clock driver %s (%s, %d loads) at %.1f ps" \
                          $name [[$inst getMaster] getName] $loads $slew]
+        # A twin loads the driver's own input net, so it is made only where a
+        # tree buffer drives that net. Behind a clock gate's output or the
+        # port, the second load slowed the gate by some 70 ps (ICGx1 at
+        # 86.7 ps in place of 14 ps) and left its branch that late.
+        set feeder [clock_feeder $inst]
         if {[[$inst getMaster] getName] ne $clock_root_buffer} {
             replace_cell $name $clock_root_buffer
             incr resized
@@ -216,7 +230,9 @@ proc split_clock_nets {limit {prefix clock}} {
             append message [format ", %.1f ps as %s" $slew $clock_root_buffer]
             if {$slew <= $limit} { puts $message; continue }
         }
-        if {$loads >= 2} {
+        if {$loads >= 2 && ![string match BUF* $feeder]} {
+            append message ", not split behind [expr {$feeder eq "" ? "the port" : $feeder}]"
+        } elseif {$loads >= 2} {
             set twin [clock_twin $inst ${prefix}_twin_$twins]
             incr twins
             append message [format ", %.1f and %.1f ps with its twin" \

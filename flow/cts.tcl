@@ -106,6 +106,26 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------------
+# Tree nets whose loads see more than 45 ps at SS on placement estimates are
+# split here, since routing adds to the estimate. In the routed lane of
+# runs/r26, the leaf net clknet_3_7__leaf_u_sig_port.data_clock (BUFx12f,
+# 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
+# against the clock limit of 60 ps. The routed database's clock tree is frozen,
+# and the gated branches are balanced after the split. A driver that keeps a
+# far load after one split is split again, up to five passes
+# (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
+set clock_split_slew 45.0
+estimate_parasitics -placement
+for {set pass 0} {$pass < 5} {incr pass} {
+    lassign [split_clock_nets $clock_split_slew clock_split$pass] split_resized twins repeaters
+    estimate_parasitics -placement
+    puts "clock nets split, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
+    if {$split_resized + $twins + $repeaters == 0} break
+}
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 # The tree builder balances the branches behind clock gates coarsely and
@@ -675,25 +695,6 @@ if {$wire_chains && [dict exists $groups ""]} {
     }
     puts [format "gated branches after the partition pins: %d delay buffers shed, %d gates moved up the tree, %d delay buffers added; gates %+.1f to %+.1f ps from their free registers" \
         $shed $pulled $added $worst_early $worst_late]
-}
-
-# ----------------------------------------------------------------------------
-# Clock nets over the slew limit
-# ----------------------------------------------------------------------------
-# Tree nets whose loads see more than 45 ps at SS on placement estimates are
-# split here, since routing adds to the estimate. In the routed lane of
-# runs/r26, the leaf net clknet_3_7__leaf_u_sig_port.data_clock (BUFx12f,
-# 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
-# against the clock limit of 60 ps. The routed database's clock tree is frozen.
-# A driver that keeps a far load after one split is split again, up to
-# five passes (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
-set clock_split_slew 45.0
-estimate_parasitics -placement
-for {set pass 0} {$pass < 5} {incr pass} {
-    lassign [split_clock_nets $clock_split_slew clock_split$pass] split_resized twins repeaters
-    estimate_parasitics -placement
-    puts "clock nets split, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
-    if {$split_resized + $twins + $repeaters == 0} break
 }
 
 # ----------------------------------------------------------------------------
