@@ -86,8 +86,9 @@ repair_design -slew_margin $routed_slew_margin -cap_margin 10
 
 # Setup is repaired with 15 ps over the level's margin: in runs/r19 the
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
-# rerouted and extracted, left -16.3 ps on the same endpoints.
-set routed_setup_margin [expr {$setup_margin + 15}]
+# rerouted and extracted, left -16.3 ps on the same endpoints. The ECO
+# revision keeps 5 ps, so that it spends its 3% of cells on slew and hold.
+set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85
 
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
