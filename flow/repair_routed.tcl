@@ -81,6 +81,7 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental -allow_congestion
+est::set_parasitics_src placement
 set routed_slew_margin 5
 repair_design -slew_margin $routed_slew_margin -cap_margin 10
 
@@ -89,7 +90,13 @@ repair_design -slew_margin $routed_slew_margin -cap_margin 10
 # rerouted and extracted, left -16.3 ps on the same endpoints. The ECO
 # revision keeps 5 ps, so that it spends its 3% of cells on slew and hold.
 set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85
+# Rebuffering can stop on a net whose global route reaches only some of its
+# pins (RSZ-0074 on the lane's _01342_ in runs/r27); setup is then repaired
+# without new buffers.
+if {[catch {repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85} message]} {
+    puts "repair: setup repair stopped ($message), repaired again without buffering"
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffering
+}
 
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
 # general ban on *xp* cells bars elsewhere. With buffers alone, hold repair
