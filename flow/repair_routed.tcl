@@ -87,8 +87,13 @@ repair_design -slew_margin $routed_slew_margin -cap_margin 10
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
 # rerouted and extracted, left -16.3 ps on the same endpoints. The ECO
 # revision keeps 5 ps, so that it spends its 3% of cells on slew and hold.
+# Setup is repaired by sizing, pin swaps and Vt swaps alone: the moves that
+# add, remove or clone cells read the global routes of the routed database,
+# which reach only some pins of a net (RSZ-0074 on the lane's _01342_ in
+# runs/r27), or crash without them (getPinGridPositions).
 set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
 # general ban on *xp* cells bars elsewhere. With buffers alone, hold repair
