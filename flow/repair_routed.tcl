@@ -80,6 +80,7 @@ foreach net [$block getNets] {
 # between the stage's estimates and the sign-off extraction.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental -allow_congestion
 set routed_slew_margin 5
 repair_design -slew_margin $routed_slew_margin -cap_margin 10
 
@@ -88,9 +89,9 @@ repair_design -slew_margin $routed_slew_margin -cap_margin 10
 # rerouted and extracted, left -16.3 ps on the same endpoints. The ECO
 # revision keeps 5 ps, so that it spends its 3% of cells on slew and hold.
 # Setup is repaired by sizing, pin swaps and Vt swaps alone: the moves that
-# add, remove or clone cells read the global routes of the routed database,
-# which reach only some pins of a net (RSZ-0074 on the lane's _01342_ in
-# runs/r27), or crash without them (getPinGridPositions).
+# add, remove or clone cells read the incremental global routes, which reach
+# only some pins of a net on the routed database (RSZ-0074 on the lane's
+# _01342_ and net15218 in runs/r27).
 set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -188,19 +189,9 @@ global_connect
 # gives them guides. Earlier versions of this stage extracted the database in
 # the same session first, and the detailed router then met wires that the
 # extraction had rewritten: it crashed twice, and a full reroute did not
-# converge (runs/r14). The incremental route starts only now: started ahead
-# of the repair, it gave the resizer global routes that reached only some
-# pins of a net (RSZ-0074 on the lane's _01342_ and net15218 in runs/r27).
-# Each changed net is connected again inside it, so that it counts as
-# changed.
-global_route -start_incremental -allow_congestion
+# converge (runs/r14).
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
 }
 global_route -end_incremental -allow_congestion
 
