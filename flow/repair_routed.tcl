@@ -82,7 +82,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental -allow_congestion
 set routed_slew_margin 5
-repair_design -slew_margin $routed_slew_margin -cap_margin 10
+
+# The resizer builds a buffered net from the incremental global route, which
+# misses pins of a net that the repair has already changed (RSZ-0074 on the
+# lane's net15560 after its hold buffers, runs/r27). The slew repair then
+# runs again on placement estimates of every net.
+proc repair_slew {} {
+    global routed_slew_margin
+    if {[catch {repair_design -slew_margin $routed_slew_margin -cap_margin 10} message]} {
+        puts "repair: slew repair stopped ($message), again on placement estimates"
+        estimate_parasitics -placement
+        repair_design -slew_margin $routed_slew_margin -cap_margin 10
+    }
+}
+repair_slew
 
 # Setup is repaired with 15 ps over the level's margin: in runs/r19 the
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
@@ -114,7 +127,7 @@ repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup
 # Delay cells drive weakly: in runs/r20 the lane's hold cells left 8 pins
 # over the slew limit (up to 175.3 ps at SS on wire26911/A). The slew repair
 # runs once more over the new cells.
-repair_design -slew_margin $routed_slew_margin -cap_margin 10
+repair_slew
 
 # Unchanged cells are locked through legalization, so that only new,
 # resized and moved cells move.
