@@ -58,8 +58,8 @@ if {$min_slack < $last_hold_margin} {
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
     }
-    # Unchanged cells stay where they are; new ones keep a free site on each
-    # side (repair_routed.tcl, runs/r26).
+    # Unchanged cells stay where they are; new ones keep two free sites on
+    # each side (repair_routed.tcl).
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -69,7 +69,7 @@ if {$min_slack < $last_hold_margin} {
     }
     set names {}
     foreach inst $new_cells { lappend names [$inst getName] }
-    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 1 -right 1 }
+    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 2 -right 2 }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set touched [dict create]

@@ -140,19 +140,25 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
-# New cells keep one site free on each side. Placed against the routed
-# cells, they took the access of a neighbour's pin (DRT-1231 on an SI pin
-# in the lane's ECO of runs/r26, and on D pins of u_broadcast's registers in
-# every ECO of the top) and left short circuits on M2 that 35 further rounds
-# did not clear (the lane's 34 violations of runs/r26).
+# New cells keep two sites free on each side, and resized ones one. Placed
+# against the routed cells, they took the access of a neighbour's pin
+# (DRT-1231 on an SI pin in the lane's ECO of runs/r26, on D pins of
+# u_broadcast's registers in every ECO of the top, and with one site of
+# padding on u_sova.u_best_state.snapshot[4][1] D in runs/r27), and the
+# router's retry, a whole reroute, then stalled at 29 to 34 violations.
 set new_cells {}
+set resized_cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before [$inst getName]]} {
         lappend new_cells [$inst getName]
+    } elseif {[lindex [dict get $before [$inst getName]] 2] ne [[$inst getMaster] getName]} {
+        lappend resized_cells [$inst getName]
     }
 }
-if {[llength $new_cells]} { set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1 }
-puts "repair: [llength $new_cells] new cells placed with one site of padding on each side"
+if {[llength $new_cells]} { set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2 }
+if {[llength $resized_cells]} { set_placement_padding -instances [get_cells $resized_cells] -left 1 -right 1 }
+puts "repair: [llength $new_cells] new cells placed with two sites of padding, [llength $resized_cells] resized with one"
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
