@@ -39,7 +39,7 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is left to the ECO stage on extracted parasitics: hold repair here
+# Hold is left to the routed repair on extracted parasitics: hold repair here
 # made no progress in 20 minutes on the lane. The repaired placement is routed
 # again in a session of its own (route_global.tcl). Routed again in this
 # session, after the repairs, with or without incremental mode, the lane's
@@ -48,9 +48,13 @@ report_worst_slack -min -digits 1
 # A level whose settings clear repair_global_setup leaves setup to the tree
 # stage's repair on placement parasitics: on the top, setup repair on
 # global-route parasitics had not ended its first pass after an hour (runs/r16).
+# Setup is repaired with 10 ps over the level's margin, so that the routed
+# database needs no resizing: the lane of runs/r27 read -1.7 ps once routed
+# and extracted after 0.1 ps here, and the routed repair's resized cells then
+# lost a pin's access (DRT-1231).
 repair_design -slew_margin $slew_margin -cap_margin 10
 if {![info exists repair_global_setup] || $repair_global_setup} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+    repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -repair_tns 100 -max_utilization 80
 }
 detailed_placement
 check_placement -verbose

@@ -95,7 +95,7 @@ proc repair_slew {} {
         repair_design -slew_margin $routed_slew_margin -cap_margin 10
     }
 }
-repair_slew
+if {[sta::max_slew_violation_count] > 0} { repair_slew }
 
 # Setup is repaired with 15 ps over the level's margin: in runs/r19 the
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
@@ -106,8 +106,12 @@ repair_slew
 # only some pins of a net on the routed database (RSZ-0074 on the lane's
 # _01342_ and net15218 in runs/r27).
 set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85 \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Each repair runs only where the extracted database misses, since every
+# changed cell is routed again.
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -max_utilization 85 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
 # general ban on *xp* cells bars elsewhere. With buffers alone, hold repair
@@ -127,7 +131,7 @@ repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup
 # Delay cells drive weakly: in runs/r20 the lane's hold cells left 8 pins
 # over the slew limit (up to 175.3 ps at SS on wire26911/A). The slew repair
 # runs once more over the new cells.
-repair_slew
+if {[sta::max_slew_violation_count] > 0} { repair_slew }
 
 # Unchanged cells are locked through legalization, so that only new,
 # resized and moved cells move.
