@@ -304,6 +304,15 @@ marks a figure that the run did not measure.
      - lane 0
      - lane 0 (router)
      - 51,123 synthesized (lane); 27,827 cells (top)
+   * - r27
+     - jd_lane, jd_top
+     - both levels from synthesis with the mended top RTL; flow split into base and ECO revisions, clock nets split in the tree stage; lane base to GDS (routed repair of 92 delay cells, clean), whole run SIGNOFF FAIL on ir and electrical from the tree stage and a stale pending row; lane ECO revision stopped in its route retry after DRT-1231; top through its clock tree and global route, detailed route not finished
+     - lane +13.0 (sign-off); top +18.1 (tree)
+     - lane 0.0
+     - lane +4.5 (sign-off)
+     - lane 0
+     - lane 0 (router, 6 rounds)
+     - 51,127 (lane), 28,202 (top) synthesized
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -311,4 +320,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``. Pictures are in ``pictures/``.

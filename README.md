@@ -12,7 +12,7 @@ SS corner, with 24 SRAMs in all.
 
 ![Routed top with its four lanes, run r24 (before its ECO)](runs/pictures/jd_top_routed_r24.png)
 
-![Routed lane, run r26 (after its ECO and last hold repair)](runs/pictures/jd_lane_routed_r26.png)
+![Routed lane, base revision of run r27](runs/pictures/jd_lane_routed_r27.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -21,52 +21,35 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, both
-testbenches, the constraints, an own flow from synthesis through clock
-tree, repair on global-route parasitics, routing, an ECO stage and fill to
-GDS, and the project's own checks are in place.
+testbenches, the constraints of both revisions, an own flow from synthesis
+through clock tree, repair on global-route parasitics, routing, a repair on
+the routed and extracted database and fill to GDS, the ECO script that makes
+the ECO revision from each routed base revision, and the project's own
+checks are in place.
 
-Run r24 put two register slices into the top's RTL (commit 1a824c5), so
-that the lanes' `res_ready` and the port `llr_out_ready` reach handshake
-flops only; both paths had missed setup in the routed top of r23. The top
-was rebuilt from synthesis and routed clean in 5 rounds. Without its ECO it
-now passes setup in the sign-off run at every corner and in flat timing
-(+6.9 ps at SS; r23: -85.7 ps), and reads hold -18.4 ps (SS) and -23.5 ps
-(FF), 50 pins over the slew limit behind tree nets and one clock pin over
-the clock slew at TT. Its ECO, which repairs hold and splits those tree
-nets, was stopped in a route retry after a pin lost its access point, and
-its whole run had not ended rtl, drc and levels when recorded, so neither
-level is signed off. The lane is unchanged since r22/r23 (SIGNOFF OPEN, 26
-passed, rtl open). Details are in [runs/r24](runs/r24_register_slices.rst),
-causes and next steps in `signoff/pending`.
+Run r27 rebuilt both levels from synthesis on a new machine, with the top's
+RTL mended (commit f212cd8: an early iteration-2 a priori packet is held and
+used, and a slot pairs with a configuration of its number in either buffer)
+and the flow split into a base and an ECO revision. Clock-tree nets over the
+clock slew limit are now split in the tree stage, and the routed repair
+changes only signal nets and data cells. The lane's base revision was routed
+clean and repaired on its extracted database with 92 delay cells and no
+resized cell. Its whole run passes 24 checks, rtl, slack (setup +13.0 ps,
+hold +4.5 ps), clocks, drc and lvs among them, and fails on two pins at a
+clock gate's output 0.4 ps over the slew limit and on 0.550% of VDD drop
+against the lane's 0.5%, both from the tree stage, so the lane is not signed
+off. The top was rebuilt
+through its clock tree (setup +18.1 ps, hold +8.3 ps at the tree stage);
+its detailed route was ended by the machine's memory beside the lane's, so
+it is not routed, and every top figure below comes from the r24 top of older
+RTL and flow. The ECO revision is configured (`signoff/jd_lane_eco.toml`,
+`signoff/jd_top_eco.toml`, with the locked ECO limits, `[frozen]` start at
+the base final and a goal of at most 3% of the cells changed) and scripted.
+On the lane it changed 423 of 62,547 instances (0.7%), but its route met a
+pin without an access point and was stopped in the retry, so neither level's
+ECO revision has a layout or a sign-off run. Details are in
+[runs/r27](runs/r27_revisions_pairing.rst), open items in `signoff/pending`.
 
-Run r25 ran the top's ECO again, alone on the machine: its route met the
-same lost access point, and the retry stayed at 69 violations from round 5
-to round 64 with one net unrouted, so the stage failed and the top still
-has no ECO'd final. The same run found why the rtl check fails at both
-levels: synthesis merged the write ports of register arrays into wider
-words and recoded one state machine, so the flops' names no longer matched
-the RTL's registers. The synthesis script now maps arrays as written and
-keeps the RTL's state encoding (commit d9d4355); on a lane netlist of the
-new script the rtl check passes. Neither level is rebuilt with it yet, so
-every layout figure below comes from the earlier script, and `make` now
-rebuilds both levels from synthesis. Details are in
-[runs/r25](runs/r25_eco_route_rtl_names.rst).
-
-Run r26 rebuilt the lane with the new synthesis script, routed it clean,
-and took it through its ECO, now with slew repair only toward the sign-off
-limit and new cells legalized one site apart from routed ones, so that its
-route was clean in 4 rounds (the first attempt, without the spacing, met
-the lost access point and ended at 34 violations). Its whole run passes
-rtl for the first time and 24 checks in all; it failed only on one hold
-endpoint (-1.9 ps at FF) and two clock pins over the clock slew limit at
-TT (77.9 ps). A last hold repair stage was added for the first; a second
-whole run of the lane after it reads SIGNOFF OPEN, 26 passed, with only the
-clock slew item open, so the lane is not yet signed off. The top was
-rebuilt with the new script through detailed placement (+5.9 ps), and on
-its netlist the rtl check passes once the registers that synthesis merges
-are listed. The top's tree, routing and ECO with the new lane are not yet
-run, so every top figure below is still r24's, and the top's final in a
-build folder is older than its synthesis. Details are in [runs/r26](runs/r26_rebuild_new_synthesis.rst).
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
 [runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
@@ -75,26 +58,27 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | sign-off after the ECO and last hold repair: +12.0 ps (passes); -14.8 ps on global-route parasitics | r26 |
-| Hold, lane | >= 0 | sign-off: +6.9 ps (passes at every corner); -1.9 ps at FF before the last hold repair | r26 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +13.0 ps (passes); -12.1 ps on global-route parasitics, +5.4 ps extracted after routing | r27 |
+| Hold, lane | >= 0 | base revision, sign-off: +4.5 ps (passes at every corner); -10.9 ps extracted after routing, before the routed repair's 92 delay cells | r27 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 87.7 ps (SS) and 72.1 ps (FF) apart (own check); core_clk registers 147.0 to 526.6 ps at SS (fails) | own check r24 |
-| Hold buffers | under 10% of cell area | lane 4.6% (3,946 cells), top 7.1% (4,856 cells), routed without ECO (pass) | own check r22 (lane), r24 (top) |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 2.1 to 37.9 ps at SS; top -33.7 to 38.6 ps (both fail) | own check r22 (lane), r24 (top) |
-| ECO targets (90 ps slew, 10 ps hold uncertainty) | at most 3% of instances | after the ECO: lane 11 at SS and 0 at FF against 1,876; top 45 at SS and 9 at FF against 1,440 (both pass) | own check r22 |
-| Routing | lane M1 to M6, top to M7 | both levels routed with no router violation (lane 7 rounds, top 5; both ECO routes clean); sign-off routing, drc and lvs pass at both levels; the top's global route leaves 126 overflow (r20: 952) | r22 |
+| Hold buffers | under 10% of cell area | lane 4.6% (3,892 cells, pass, own check r27); top 7.1% (4,856 cells, pass, own check r24 of an older layout) | r27, r24 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -15.4 to 29.7 ps at SS (fails, own check r27); top -33.7 to 38.6 ps (fails, own check r24) | r27, r24 |
+| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | not built at either level: the lane's ECO changed 423 of 62,547 instances (0.7%: 312 slew buffers, 84 hold cells, 23 resized) and was stopped in its route retry after a pin lost its access point; the own check and the sign-off of the ECO revision were not run | r27 |
+| Routing | lane M1 to M6, top to M7 | lane base routed with no router violation (6 rounds; routed repair 4 rounds), sign-off routing, drc and lvs pass (r27); the r27 top is not routed (r22 top: clean in 5 rounds, 126 overflow at global route) | r27, r22 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
-| Lane cells | about 26,000 | 51,240 synthesized at `MULTIPLIERS` = 8 | CI run of 1950cbd |
-| Top's own cells | about 16,000 | 26,837 synthesized; 48,000 cells in the final top without fill (r20: 91,310) | r22 |
-| SLVT share | at most 32% of cells | lane 11.5%, top 6.6%, final | own check r22 |
-| Lane utilization | 53% | 53.0% at the floorplan, 61.8% of the core with cells when routed | own check r22 |
+| Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
+| Top's own cells | about 16,000 | 28,202 synthesized with the four lanes as blocks | r27 |
+| SLVT share | at most 32% of cells | lane 9.3% (own check r27), top 6.6% (own check r22) | r27, r22 |
+| Lane utilization | 53% | 53.0% at the floorplan, 61.8% of the core with cells when routed | own check r27 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r22 |
-| Scan | full scan, chains stitched | lane 2 chains, top 12 chains (8 through the lanes), in serpentine order (mean hop 1.9 to 3.4 um); shift simulation passes through every chain of both final netlists (7,669 shift cycles) | own check r22 |
-| Reset | no control output unknown after reset | four-state simulation passes on both final netlists | own check r22 |
+| Scan | full scan, chains stitched | lane 2 chains, shift simulation passes through both on the r27 final netlist (7,663 shift cycles); top 12 chains (8 through the lanes), passes on the r24 final netlist | own check r27 (lane), r24 (top) |
+| Reset | no control output unknown after reset | four-state simulation passes on the r27 lane's and the r24 top's final netlists | own check r27 (lane), r24 (top) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 passed (rtl, slack, electrical, routing, drc, lvs among them); clocks open: two clock pins 77.9 and 74.2 ps at TT against 60 ps | r26 (second whole run) |
-| Top sign-off | SIGNOFF PASS | not signed off. r24 top with register slices, without its ECO: setup passes at every corner; hold open (-18.4 ps SS, -23.5 ps FF), electrical open (50 pins at SS), clocks fails (one pin 92.7 ps at TT); lvs, routing, ir, power, gatesim, equiv, mutants pass; rtl open (2,106 of 8,847 registers differ, from the synthesis naming that d9d4355 fixes); drc and levels had not ended when recorded in either run, so neither has a verdict. Last whole run with a verdict: SIGNOFF OPEN, 25 passed | r24, r25 (partial), r22 |
+| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 24 passed (rtl, slack, drc, lvs, routing, equiv, gatesim, mutants among them); failed: electrical (two pins of a clock gate's output, 120.4 ps against 120 ps), ir (VDD 0.550% against the lane's 0.5%) and clocks, whose clock pins all pass but whose pending row was stale; LANE_PENDING | r27 |
+| Sign-off of the ECO revision, both levels | SIGNOFF PASS | not run: neither level's ECO revision has a layout | r27 |
+| Top sign-off, base revision | SIGNOFF PASS | not run on the r27 top, which is not routed. The r24 top (older RTL and flow, without its ECO) passed setup at every corner and failed hold (-18.4 ps SS, -23.5 ps FF), electrical (50 pins) and clocks (one pin 92.7 ps at TT); its drc and levels had no verdict | r24 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
@@ -161,11 +145,12 @@ base revision's final database (`build/jd_lane_eco`, `build/jd_top_eco`).
 revision (`signoff/jd_lane.toml`, `jd_lane_eco.toml`, `jd_top.toml`,
 `jd_top_eco.toml`) and the own checks (scan shift, reset, routed-layout
 targets, the ECO's changed cells and limits, flat timing).
-`make signoff` has not yet been run as one command from a clean checkout; in
-run r23 every result was rebuilt from an empty build folder by its make
-targets (lane from synthesis to views, about 3 hours at 8 threads). In run r22 the
-lane took 1 hour 20 minutes at 8 threads from its global placement to its
-views, and the top 1 hour 37 minutes at 10 threads from its tree stage to
-its GDS; a whole run takes about 11 minutes for the lane at 4 cores and 38
-minutes for the top at 8. In series, from synthesis, that is about five
-hours.
+`make signoff` has not yet been run as one command from a clean checkout. In
+run r27 the lane was rebuilt from an empty build folder by its make targets:
+synthesis through detailed placement took about 15 minutes at 8 threads, and
+its tree stage to its views about 1 hour 20 minutes, of which the detailed
+route took 30. The top's detailed route needs about 29 GB, so it cannot run
+beside the lane's on a machine of 47 GB. A whole run takes about 28 minutes
+for the lane at 3 cores; the top's took 38 minutes at 8 in run r22.
+`TOP_TREE_VIEWS=cts` lets the top's tree and routing start from the lane's
+clock-tree views, before the lane is routed.
