@@ -310,7 +310,7 @@ marks a figure that the run did not measure.
      - lane +13.0 (sign-off); top +18.1 (tree)
      - lane 0.0
      - lane +4.5 (sign-off)
-     - lane 0
+     - lane 0; top 1,012 at global route
      - lane 0 (router, 6 rounds)
      - 51,127 (lane), 28,202 (top) synthesized
 

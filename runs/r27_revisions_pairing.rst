@@ -143,6 +143,11 @@ database misses them, so this attempt changed no existing cell.
    passed       drc, lvs, routing, equiv, gatesim, bench, coverage, power,
                 crossings, sdc, constrained, exceptions and the rest
 
+With jd_lane:clocks removed from the pending list and the two failures
+listed, ``signoff run signoff/jd_lane.toml --only clocks,electrical,ir``
+reads clocks PASS (10 of 10), electrical and ir OPEN. A whole run with this
+list was not made.
+
 Both open items come from the tree stage and need the lane rebuilt from
 its clock tree: a stronger gate (ICGx2 to ICGx5), or the root buffer placed
 beside the gate, for a gate whose output is over the limit, and the split
@@ -176,10 +181,32 @@ Top
    synthesis         28,202 cells with the four lanes as blocks
    detailed place    setup +48.4 ps (placement estimates)
    clock tree        setup +18.1 ps, hold +8.3 ps; 70 twins in five passes
-   global route      setup -45.3 ps, hold -21.3 ps
+   global route      setup -45.3 ps, hold -21.3 ps; 1,012 overflow (r24: 886)
 
 The top's first detailed route (6 threads) was ended by the kernel's
 out-of-memory killer at 29 GB, in round 4 with 19 violations, while the
 lane's routed repair also routed. One detailed route now runs at a time.
 The top's route was started again at 10 threads after the lane's base; its
 routed repair, final stage and whole run are not done in this run.
+
+Not done in this run
+--------------------
+
+- The lane's base revision is not signed off (electrical and ir above).
+- Neither level's ECO revision has a layout, so its sign-off, its own
+  check (``check-layout-lane-eco``, ``check-layout-top-eco``) and the planted
+  fault of that check were not run.
+- The top is not routed; its routed repair, final, views, own checks, flat
+  timing and whole run are not done.
+- Mutant 28 stays a survivor (equivalent, shown above).
+
+Next
+----
+
+- Tree stage: a stronger clock gate, or the root buffer beside the gate,
+  where a gate's output is over the limit; split twins kept off one strap.
+  Rebuild the lane from its tree stage.
+- A route retry after DRT-1231 that does not reroute the whole level, for
+  the ECO revision's route.
+- The top's detailed route alone on the machine, then its routed repair,
+  final stage and whole run; then both ECO revisions.

@@ -76,7 +76,7 @@ repeat exactly only at that thread count.
 | Reset | no control output unknown after reset | four-state simulation passes on the r27 lane's and the r24 top's final netlists | own check r27 (lane), r24 (top) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 24 passed (rtl, slack, drc, lvs, routing, equiv, gatesim, mutants among them); failed: electrical (two pins of a clock gate's output, 120.4 ps against 120 ps), ir (VDD 0.550% against the lane's 0.5%) and clocks, whose clock pins all pass but whose pending row was stale; LANE_PENDING | r27 |
+| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 24 passed (rtl, slack, drc, lvs, routing, equiv, gatesim, mutants among them); failed: electrical (two pins of a clock gate's output, 120.4 ps against 120 ps), ir (VDD 0.550% against the lane's 0.5%) and clocks, whose clock pins all pass but whose pending row was stale; run again with the pending list of this run (`--only clocks,electrical,ir`): clocks passes 10 of 10, electrical and ir open | r27 |
 | Sign-off of the ECO revision, both levels | SIGNOFF PASS | not run: neither level's ECO revision has a layout | r27 |
 | Top sign-off, base revision | SIGNOFF PASS | not run on the r27 top, which is not routed. The r24 top (older RTL and flow, without its ECO) passed setup at every corner and failed hold (-18.4 ps SS, -23.5 ps FF), electrical (50 pins) and clocks (one pin 92.7 ps at TT); its drc and levels had no verdict | r24 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
