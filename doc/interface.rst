@@ -113,8 +113,8 @@ active pass, after its traceback has finished.
 3. Packets
 ==========
 
-3.1 Configuration packet on sig_
---------------------------------
+3.1 Configuration packet on ``sig_``
+------------------------------------
 
 A configuration packet is a header followed by one block for each user.
 The header is listed in the following table.
@@ -136,23 +136,23 @@ first for antennas 0 to 3 and the second for antennas 4 to 7. A block has
 64 words at SF 16, 95 at SF 8 and 157 at SF 4. The words are listed in the
 following table.
 
-==========  =======  ==========================================================
-Word        Bits     Field
-==========  =======  ==========================================================
-descriptor  1:0      spreading factor: 0 for 4, 1 for 8, 2 for 16
-descriptor  7:4      metric shift S
-descriptor  others   0
-correlation 8:0      R0
-correlation 17:9     R1 I
-correlation 26:18    R1 Q
-correlation 35:27    R2 I
-correlation 44:36    R2 Q
-correlation 63:45    ignored
-signature   16t+7:   I of antenna t (first word) or 4 + t (second word),
-            16t      t = 0 to 3
-signature   16t+15:  Q of the same antenna
-            16t+8
-==========  =======  ==========================================================
+===========  =======  ==========================================================
+Word         Bits     Field
+===========  =======  ==========================================================
+descriptor   1:0      spreading factor: 0 for 4, 1 for 8, 2 for 16
+descriptor   7:4      metric shift S
+descriptor   others   0
+correlation  8:0      R0
+correlation  17:9     R1 I
+correlation  26:18    R1 Q
+correlation  35:27    R2 I
+correlation  44:36    R2 Q
+correlation  63:45    ignored
+signature    16t+7:   I of antenna t (first word) or 4 + t (second word),
+             16t      t = 0 to 3
+signature    16t+15:  Q of the same antenna
+             16t+8
+===========  =======  ==========================================================
 
 The packet is bad, and is dropped through its ``last``, when the kind is
 wrong, a reserved bit of the header or a descriptor is set, the user count
@@ -163,8 +163,8 @@ blocks. A packet with no users has length 0 and ``last`` on its header.
 The parser accepts a header only when one of the two configuration buffers
 is free.
 
-3.2 A priori packet on llr_in_
-------------------------------
+3.2 A priori packet on ``llr_in_``
+----------------------------------
 
 An a priori packet is a header followed by W = ceil(N/4) words in the
 layout of section 3.3. The header is listed in the following table.
@@ -197,8 +197,8 @@ its header, revokes an earlier packet for that pass. Any other dropped
 packet changes nothing. A second good packet for the same pass replaces
 the first.
 
-3.3 Extrinsic packet on llr_out_
---------------------------------
+3.3 Extrinsic packet on ``llr_out_``
+------------------------------------
 
 Each active lane of a pass gives one extrinsic packet, a header followed by
 W words. Symbol 4 w + t of the field is in slot t of word w, with the LLR of
@@ -286,10 +286,10 @@ slot and configuration          Paired by slot number, with the configuration
 The sustained workload and the mixed slot print the figures listed in the
 following table.
 
-=========================  ===============================================
-Line                       Meaning
-=========================  ===============================================
-FIGURE field_cycles N      mean cycles a pass, 16 users at SF 16, steady
-                           state, three iterations
-FIGURE mixed_slot_cycles N cycles of a slot of one SF 4 and 12 SF 16 users
-=========================  ===============================================
+==========================  ==============================================
+Line                        Meaning
+==========================  ==============================================
+FIGURE field_cycles N       mean cycles a pass, 16 users at SF 16, steady
+                            state, three iterations
+FIGURE mixed_slot_cycles N  cycles of a slot of one SF 4 and 12 SF 16 users
+==========================  ==============================================

@@ -347,14 +347,14 @@ mask. A user's soft symbols and a priori LLRs for field f start at its soft
 base plus f W, with W = ceil(N/4) words (6 at SF 16, 12 at SF 8 and 23 at
 SF 4). Four symbols share a word, symbol 4 w + t in slot t.
 
-=========  ==========  ====================================  ==================
-Range      Words       Contents of slot t                    Written by
-=========  ==========  ====================================  ==================
-soft       0 to 79     x^I in 12t+5:12t, x^Q in 12t+11:12t+6  mapper
-a priori   80 to 159   La[0] in 16t+7:16t, La[1] 16t+15:16t+8 ``apr_`` port
+=========  ==========  ======================================  ============
+Range      Words       Contents of slot t                      Written by
+=========  ==========  ======================================  ============
+soft       0 to 79     x^I in 12t+5:12t, x^Q in 12t+11:12t+6   mapper
+a priori   80 to 159   La[0] in 16t+7:16t, La[1] 16t+15:16t+8  ``apr_`` port
 extrinsic  160 to 182  Le as for a priori, one pass            mapper
 change     184 to 206  dI in 14t+6:14t, dQ in 14t+13:14t+7     mapper
-=========  ==========  ====================================  ==================
+=========  ==========  ======================================  ============
 
 The soft base of a user is the sum of 2W over the users placed before it
 in the same lane, so at most 70 words are used. A lane holds the
