@@ -12,6 +12,7 @@
 #
 # Each tree driver whose loads see more than the limit, at SS, is mended in
 # this order, measured again after each step:
+#   - a clock gate becomes the next stronger gate, up to ICGx5;
 #   - a delay buffer becomes the tree's root cell;
 #   - with two loads or more, a twin of the driver, fed from the same net,
 #     takes the loads on the far side of their median along the longer side
@@ -211,6 +212,28 @@ proc split_clock_nets {limit {prefix clock}} {
         set name [$inst getName]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
+        # A clock gate over the limit takes the next stronger gate of its
+        # flavour, up to ICGx5. In the routed lane of runs/r27, the ICGx1 of
+        # u_soft_memory.u_sram.u_read_gate drove its branch's root buffer
+        # 20 um away, at 120.2 ps on GCLK at SS against the limit of 120 ps.
+        if {[regexp {^ICGx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] all size flavour]} {
+            set net [$driver getNet]
+            set slew [net_load_slew $net]
+            if {$slew <= $limit} continue
+            set message [format "clock gate %s (%s) at %.1f ps" $name [[$inst getMaster] getName] $slew]
+            foreach stronger {2 3 4 5} {
+                if {$stronger <= $size} continue
+                replace_cell $name ICGx${stronger}_$flavour
+                set slew [net_load_slew $net]
+                if {$slew <= $limit} break
+            }
+            if {[[$inst getMaster] getName] ne "ICGx${size}_$flavour"} {
+                incr resized
+                append message [format ", %.1f ps as %s" $slew [[$inst getMaster] getName]]
+            }
+            puts $message
+            continue
+        }
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set net [$driver getNet]
         set slew [net_load_slew $net]
@@ -219,9 +242,11 @@ proc split_clock_nets {limit {prefix clock}} {
         set message [format "clock driver %s (%s, %d loads) at %.1f ps" \
                          $name [[$inst getMaster] getName] $loads $slew]
         # A twin loads the driver's own input net, so it is made only where a
-        # tree buffer drives that net. Behind a clock gate's output or the
-        # port, the second load slowed the gate by some 70 ps (ICGx1 at
-        # 86.7 ps in place of 14 ps) and left its branch that late.
+        # tree buffer or a clock gate drives that net. Behind the port, the
+        # second load slowed the port's net, and behind an ICGx1 the gate by
+        # some 70 ps (86.7 ps in place of 14 ps); a gate over the limit is
+        # made stronger in the next pass, and the gated branches are balanced
+        # after the split.
         set feeder [clock_feeder $inst]
         if {[[$inst getMaster] getName] ne $clock_root_buffer} {
             replace_cell $name $clock_root_buffer
@@ -230,7 +255,7 @@ proc split_clock_nets {limit {prefix clock}} {
             append message [format ", %.1f ps as %s" $slew $clock_root_buffer]
             if {$slew <= $limit} { puts $message; continue }
         }
-        if {$loads >= 2 && ![string match BUF* $feeder]} {
+        if {$loads >= 2 && ![string match BUF* $feeder] && ![string match ICG* $feeder]} {
             append message ", not split behind [expr {$feeder eq "" ? "the port" : $feeder}]"
         } elseif {$loads >= 2} {
             set twin [clock_twin $inst ${prefix}_twin_$twins]

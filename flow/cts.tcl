@@ -586,6 +586,48 @@ foreach entry $early_pins {
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
+
+# Tree cells keep 4 um from the ends of rows at a macro's edge, where the
+# cell rail is fed from one side only. In the lane of runs/r27 two split
+# twins (BUFx12f) legalized against an SRAM's edge at (53.2, 26.2 um) gave
+# the worst VDD drop, 0.550% against the level's share of 0.5%, and cells
+# 1.3 um further from the edge dropped 1.1 mV less. Row ends at the core's
+# edge are left alone, since the clock port buffers stand there.
+set row_end_clearance 4.0
+proc clear_row_ends {} {
+    global block dbu row_end_clearance
+    set core [$block getCoreArea]
+    set clear [expr {int($row_end_clearance * $dbu)}]
+    set rows [$block getRows]
+    set moved 0
+    set seen [dict create]
+    foreach driver [clock_tree_drivers] {
+        set inst [$driver getInst]
+        if {[dict exists $seen [$inst getName]] || [$inst isBlock]} continue
+        dict set seen [$inst getName] 1
+        set box [$inst getBBox]
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+            if {[$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+            set x [$box xMin]
+            if {[$row_box xMin] > [$core xMin] && [$box xMin] - [$row_box xMin] < $clear} {
+                set x [expr {[$row_box xMin] + $clear}]
+            } elseif {[$row_box xMax] < [$core xMax] && [$row_box xMax] - [$box xMax] < $clear} {
+                set x [expr {[$row_box xMax] - $clear - [$box getDX]}]
+            }
+            if {$x != [$box xMin]} {
+                $inst setLocation $x [$box yMin]
+                incr moved
+            }
+            break
+        }
+    }
+    return $moved
+}
+set row_end_moved [clear_row_ends]
+puts "tree cells moved from the ends of rows at a macro: $row_end_moved"
+if {$row_end_moved} { detailed_placement }
 estimate_parasitics -placement
 
 # Port budgets follow the built tree, so the constraints are read again.
