@@ -13,6 +13,7 @@ from signals import EXTREME_LLRS, extreme_user, random_slot, strong_chips
 NONE        = 0xFFFFFFFF
 NOISE       = 12.0
 LANE_RESETS = 3
+DEADLINES   = 2
 
 # a priori faults whose pass waits out the limit and runs without them
 MISSING_FAULTS = (1, 7, 10)
@@ -47,14 +48,14 @@ class TopRun:
     first: int = 0
     count: int = 0
     quiet: int = QUIET[4]
-    deadline_after: int = 0
-    deadline_packets: int = NONE
-    deadline_cycles: int = NONE
+    deadlines: list = field(default_factory=list)
 
     def params(self):
+        assert len(self.deadlines) <= DEADLINES
+        unused = [(0, NONE, NONE)] * (DEADLINES - len(self.deadlines))
         return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
-                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet,
-                self.deadline_after, self.deadline_packets, self.deadline_cycles]
+                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet] + \
+               [value for deadline in self.deadlines + unused for value in deadline]
 
 
 def slot_beats(number, chips, count=SLOT_CHIPS, tlast=True):
@@ -157,12 +158,43 @@ def run_llr_flow():
     return TopRun("llr_flow", [segment], latency=12000, stall_after=5, stall_length=8000)
 
 
+# The last chip of a slot started at reset comes about 1,420 core cycles
+# after the release (736 beats at 491.52 MHz after the receiver's settling),
+# and a whole slot takes 1,348 cycles; a pass at SF 16 may take 1,736
+# cycles (plan, section 8), about 700 of them after its extrinsic packet.
+FIRST_SLOT_CYCLES = 1420
+SLOT_CYCLES       = 1348
+PASS_BUDGET       = 1736
+PASS_TAIL         = 700
+
+
 def run_fe_reset():
+    """Slot 1 is lost to the fe reset, and slots 4 and 6 are cut by tlast.
+
+    Each cut slot fills the half that the slot in detection leaves free, and
+    must give it back at once so that the next slot fills there while the
+    slot before the cut is still detected. Slot 5 then follows slot 3, and
+    slot 7 follows slot 5, without waiting for a slot of chips. The first
+    packet of each ends within the rest of the pass before it and one pass
+    of the budget. The two cuts fall in different halves.
+
+    The cut slots send no configuration. A stored one would keep the next
+    slot's configuration out until that slot is complete, and its signature
+    words, which wait for cycles without an engine read, would then take
+    thousands of cycles to load.
+    """
     rng = np.random.default_rng(106)
     segment = Segment()
     for number in range(3):
         add_slot(rng, segment, number, [16] * 4, 1)
-    return TopRun("fe_reset", [segment], fe_reset=SLOT_CHIPS + 300, quiet=QUIET[16])
+    add_slot(rng, segment, 3, [16] * 4, 1)
+    for cut, number in ((4, 5), (6, 7)):
+        _, chips = add_slot(rng, segment, cut, [16] * 4, 1, send_chips=False, send_config=False)
+        segment.chip += slot_beats(cut, chips, count=100)
+        add_slot(rng, segment, number, [16], 1)
+    slot_change = PASS_TAIL + PASS_BUDGET
+    return TopRun("fe_reset", [segment], fe_reset=SLOT_CHIPS + 300, quiet=QUIET[16],
+                  deadlines=[(24, 25, slot_change), (26, 27, slot_change)])
 
 
 def run_core_reset():
@@ -200,16 +232,6 @@ def run_backpressure():
     return TopRun("backpressure", [segment], seed=0x5EED1, quiet=QUIET[8])
 
 
-# The last chip of a slot started at reset comes about 1,420 core cycles
-# after the release (736 beats at 491.52 MHz after the receiver's settling),
-# and a whole slot takes 1,348 cycles; a pass at SF 16 may take 1,736
-# cycles (plan, section 8), about 700 of them after its extrinsic packet.
-FIRST_SLOT_CYCLES = 1420
-SLOT_CYCLES       = 1348
-PASS_BUDGET       = 1736
-PASS_TAIL         = 700
-
-
 def run_pairing():
     """Slot 6 needs a residual half freed by one of the two cut slots 3 and 5.
 
@@ -238,8 +260,8 @@ def run_pairing():
     add_slot(rng, segment, 79, [16], 1, send_chips=False)
     add_slot(rng, segment, 247, [16] * 2, 1)
     add_slot(rng, segment, 248, [16] * 3, 1)
-    return TopRun("pairing", [segment], quiet=QUIET[16], deadline_after=32, deadline_packets=42,
-                  deadline_cycles=PASS_TAIL + SLOT_CYCLES + 4 * PASS_BUDGET + 2 * 200)
+    return TopRun("pairing", [segment], quiet=QUIET[16],
+                  deadlines=[(32, 42, PASS_TAIL + SLOT_CYCLES + 4 * PASS_BUDGET + 2 * 200)])
 
 
 def add_extreme_slot(rng, segment, number, spreadings, shifts, iterations, noise, gain):
@@ -286,7 +308,7 @@ def run_early_apriori():
     add_slot(rng, segment, 30, [16], 2)
     add_slot(rng, segment, 31, [16, 16], 3)
     return TopRun("early_apriori", [segment], faults=[(9, 0, 1, 2), (10, 1, 1, 3)], quiet=QUIET[16],
-                  deadline_packets=4, deadline_cycles=FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)
+                  deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)])
 
 
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,

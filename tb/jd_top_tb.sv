@@ -16,6 +16,8 @@ module jd_top_tb;
   localparam int CHIP_RELEASE      = 15;
   localparam int APRIORI_WAIT      = 16_384;
   localparam int FAILURE_LIMIT     = 8;
+  localparam int DEADLINES         = 2;
+  localparam int PARAMS            = 11 + 3 * DEADLINES;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
@@ -100,7 +102,7 @@ module jd_top_tb;
   // ==========================================================================
   string        run_name;
   string        case_path;
-  logic [31:0]  params           [0:15];
+  logic [31:0]  params           [0:PARAMS];
   logic [143:0] chip_entries     [0:ENTRIES-1];
   logic [79:0]  sig_entries      [0:ENTRIES-1];
   logic [79:0]  expected_entries [0:ENTRIES-1];
@@ -116,9 +118,9 @@ module jd_top_tb;
   logic [31:0] figure_first     = 32'd0;
   logic [31:0] figure_slots     = 32'd0;
   logic [31:0] quiet_limit      = 32'd4000;
-  logic [31:0] deadline_after   = 32'd0;
-  logic [31:0] deadline_packets = NONE;
-  logic [31:0] deadline_cycles  = NONE;
+  logic [31:0] deadline_after   [DEADLINES];
+  logic [31:0] deadline_packets [DEADLINES];
+  logic [31:0] deadline_cycles  [DEADLINES];
   int unsigned max_cycles       = 4_000_000;
   int unsigned stall_limit      = 60_000;
 
@@ -167,7 +169,7 @@ module jd_top_tb;
       sig_entries[index]      = {4'hE, 76'h0};
       expected_entries[index] = {4'hE, 76'h0};
     end
-    for (int index = 0; index < 16; index++)
+    for (int index = 0; index <= PARAMS; index++)
       params[index] = {4'hE, 28'h0};
     $readmemh({case_path, "chip.hex"}, chip_entries);
     $readmemh({case_path, "sig.hex"}, sig_entries);
@@ -177,7 +179,7 @@ module jd_top_tb;
     chip_count     = entry_count("chip");
     sig_count      = entry_count("sig");
     expected_count = entry_count("expected");
-    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[14] != 32'hF000_0000) begin
+    if (chip_count < 0 || sig_count < 0 || expected_count < 0 || params[PARAMS] != 32'hF000_0000) begin
       $display("BENCH FAIL: case files of run %s in %s are missing or unterminated", run_name, case_path);
       $finish;
     end
@@ -193,9 +195,11 @@ module jd_top_tb;
     figure_first     = params[8];
     figure_slots     = params[9];
     quiet_limit      = params[10];
-    deadline_after   = params[11];
-    deadline_packets = params[12];
-    deadline_cycles  = params[13];
+    for (int index = 0; index < DEADLINES; index++) begin
+      deadline_after[index]   = params[11 + 3 * index];
+      deadline_packets[index] = params[12 + 3 * index];
+      deadline_cycles[index]  = params[13 + 3 * index];
+    end
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     stall_limit = 2 * APRIORI_WAIT + 8000 + decoder_latency;
@@ -233,11 +237,12 @@ module jd_top_tb;
   int          slot_count   = 0;
   logic [7:0]  current_slot = 8'h0;
 
-  // Deadline: the packets after packet deadline_after (0 for the start of the
-  // run) up to packet deadline_packets end within deadline_cycles core cycles
-  logic        deadline_open  = 1'b0;
-  logic        deadline_met   = 1'b0;
-  int unsigned deadline_cycle = 0;
+  // The packets after packet deadline_after (0 for the start of the run) up
+  // to packet deadline_packets end within deadline_cycles core cycles. A
+  // deadline whose deadline_packets is NONE is unused.
+  logic        deadline_open  [DEADLINES] = '{default: 1'b0};
+  logic        deadline_met   [DEADLINES] = '{default: 1'b0};
+  int unsigned deadline_cycle [DEADLINES] = '{default: 0};
 
   always @(posedge core_clk) begin : llr_out_sink
     logic [79:0] expected;
@@ -282,18 +287,20 @@ module jd_top_tb;
           reset_trigger = 1'b1;
         if (packet_count == int'(stall_after))
           stall_remaining = int'(stall_length);
-        if (packet_count == int'(deadline_after) && deadline_packets != NONE) begin
-          deadline_open  = 1'b1;
-          deadline_cycle = core_cycle + deadline_cycles;
-        end
-        if (packet_count == int'(deadline_packets) && deadline_open) begin
-          deadline_met = 1'b1;
-          $display("packet %0d ended at cycle %0d, %0d cycles after packet %0d, deadline %0d cycles",
-                   packet_count, core_cycle, core_cycle + deadline_cycles - deadline_cycle,
-                   deadline_after, deadline_cycles);
-          if (core_cycle > deadline_cycle)
-            fail($sformatf("packet %0d ended at cycle %0d, after the deadline at cycle %0d",
-                           packet_count, core_cycle, deadline_cycle));
+        for (int index = 0; index < DEADLINES; index++) begin
+          if (packet_count == int'(deadline_after[index]) && deadline_packets[index] != NONE) begin
+            deadline_open[index]  = 1'b1;
+            deadline_cycle[index] = core_cycle + deadline_cycles[index];
+          end
+          if (packet_count == int'(deadline_packets[index]) && deadline_open[index]) begin
+            deadline_met[index] = 1'b1;
+            $display("packet %0d ended at cycle %0d, %0d cycles after packet %0d, deadline %0d cycles",
+                     packet_count, core_cycle, core_cycle + deadline_cycles[index] - deadline_cycle[index],
+                     deadline_after[index], deadline_cycles[index]);
+            if (core_cycle > deadline_cycle[index])
+              fail($sformatf("packet %0d ended at cycle %0d, after the deadline at cycle %0d",
+                             packet_count, core_cycle, deadline_cycle[index]));
+          end
         end
       end
     end
@@ -579,6 +586,13 @@ module jd_top_tb;
       end
     end
 
+    // Deadlines left open
+    for (int index = 0; index < DEADLINES; index++) begin
+      if (deadline_packets[index] != NONE && !deadline_met[index])
+        fail($sformatf("deadline %0d never closed: %0d packets, packet %0d to end by it",
+                       index, packet_count, deadline_packets[index]));
+    end
+
     $display("run %s: %0d llr_out_ words in %0d packets, %0d slots, %0d chip beats, %0d core cycles",
              run_name, word_count, packet_count, slot_count, chip_accepted, core_cycle);
     if (failures + llr_out_violations + decoder_errors != 0)
@@ -618,14 +632,16 @@ module jd_top_tb;
     if (decoder_errors != 0 || llr_out_violations >= FAILURE_LIMIT)
       finish_run();
 
-    if (deadline_after == 32'd0 && deadline_packets != NONE && !deadline_open) begin
-      deadline_open  = 1'b1;
-      deadline_cycle = core_cycle + deadline_cycles;
-    end
-    if (deadline_open && !deadline_met && core_cycle > deadline_cycle) begin
-      deadline_met = 1'b1;
-      fail($sformatf("%0d of %0d packets by the deadline at cycle %0d",
-                     packet_count, deadline_packets, deadline_cycle));
+    for (int index = 0; index < DEADLINES; index++) begin
+      if (deadline_after[index] == 32'd0 && deadline_packets[index] != NONE && !deadline_open[index]) begin
+        deadline_open[index]  = 1'b1;
+        deadline_cycle[index] = core_cycle + deadline_cycles[index];
+      end
+      if (deadline_open[index] && !deadline_met[index] && core_cycle > deadline_cycle[index]) begin
+        deadline_met[index] = 1'b1;
+        fail($sformatf("%0d of %0d packets by the deadline at cycle %0d",
+                       packet_count, deadline_packets[index], deadline_cycle[index]));
+      end
     end
 
     if (core_cycle - last_progress_cycle > stall_limit || core_cycle > max_cycles) begin
