@@ -33,12 +33,12 @@ The mapper builds each slot of its words under a generate loop with a
 constant offset. The remaining variable part-selects in the RTL are reads or
 stores inside loops whose index is constant after unrolling.
 
-=============================  ==============  ==============
-Check                          before          after
-=============================  ==============  ==============
-lane sf16 on the Yosys reading BENCH FAIL      BENCH PASS
-lane mutants                   not drawn       24 of 30 caught
-=============================  ==============  ==============
+===============================  ==============  ===============
+Check                            before          after
+===============================  ==============  ===============
+lane sf16 on the Yosys reading   BENCH FAIL      BENCH PASS
+lane mutants                     not drawn       24 of 30 caught
+===============================  ==============  ===============
 
 Not checked: whether the synthesized netlist itself was affected. The gate
 simulation of the sign-off run will show it once the lane is routed.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 r17: wires rewritten by extraction, lane sign-off again, top tree balanced
-=========================================================================
+==========================================================================
 
 Final database written after extraction
 ---------------------------------------

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 r26: both levels rebuilt with the new synthesis script; the lane's ECO
-=====================================================================
+======================================================================
 
 This run rebuilt the lane from synthesis with the script of d9d4355, which
 maps register arrays as written and keeps the RTL's state encoding, and
