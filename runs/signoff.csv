@@ -1,16 +1,16 @@
 name,figure,value
-jd_lane,cell_area_um2,8688.32
+jd_lane,cell_area_um2,8664.86
 jd_lane,core_area_um2,17721.3
 jd_lane,die_area_um2,18068
 jd_lane,excepted_endpoints,1159
 jd_lane,exceptions,6
-jd_lane,hold_slack_ns,0.004544
+jd_lane,hold_slack_ns,0.001048
 jd_lane,period_ns,1.1111
-jd_lane,power_mw,33.6796
-jd_lane,setup_slack_ns,0.013007
+jd_lane,power_mw,33.7057
+jd_lane,setup_slack_ns,0.007652
 jd_lane,synth_cells,51123
 jd_lane,timed_endpoints,31532
-jd_lane,wire_length_um,353536
+jd_lane,wire_length_um,353991
 jd_top,bench_field_cycles,1591
 jd_top,bench_mixed_slot_cycles,50725
 jd_top,cell_area_um2,7149.32
