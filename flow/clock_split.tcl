@@ -12,7 +12,9 @@
 #
 # Each tree driver whose loads see more than the limit, at SS, is mended in
 # this order, measured again after each step:
-#   - a clock gate becomes the next stronger gate, up to ICGx5;
+#   - a clock gate becomes the next stronger gate, up to ICGx5, and past
+#     twice the limit a root cell beside it takes its loads, and that
+#     cell gets a level of two root cells below it in place of a twin;
 #   - a delay buffer becomes the tree's root cell;
 #   - with two loads or more, a twin of the driver, fed from the same net,
 #     takes the loads on the far side of their median along the longer side
@@ -96,20 +98,21 @@ proc estimate_nets {nets} {
 }
 
 # The master of the cell that drives a tree driver's input, or "" for a port
+# or a clock port buffer, whose net must stay short
 proc clock_feeder {inst} {
     lassign [clock_driver_pins $inst] input output
     foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+        if {![$iterm isOutputSignal]} continue
+        if {[string match *_port_buffer* [[$iterm getInst] getName]]} { return "" }
+        return [[[$iterm getInst] getMaster] getName]
     }
     return ""
 }
 
 # A twin of the driver takes the far half of its loads. Returns the twin.
-proc clock_twin {inst name} {
-    global block
-    lassign [clock_driver_pins $inst] input output
-    set net [$output getNet]
-    set loads [clock_net_loads $net]
+# Loads split at their median along the longer side of their bounding box.
+# Returns the axis, the median and both halves, each item {key x y iterm}.
+proc clock_halves {loads} {
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -123,11 +126,16 @@ proc clock_twin {inst name} {
     foreach iterm $loads x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $x $y $iterm] }
     set keyed [lsort -integer -index 0 $keyed]
     set half [expr {[llength $keyed] / 2}]
-    set low  [lrange $keyed 0 [expr {$half - 1}]]
-    set high [lrange $keyed $half end]
+    list $axis [lindex $keyed $half 0] [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]
+}
+
+proc clock_twin {inst name} {
+    global block
+    lassign [clock_driver_pins $inst] input output
+    set net [$output getNet]
+    lassign [clock_halves [clock_net_loads $net]] axis median low high
     # The half that the driver does not stand in goes to the twin
     lassign [$output getAvgXY] found drv_x drv_y
-    set median [lindex $keyed $half 0]
     set far [expr {($axis ? $drv_y : $drv_x) < $median ? $high : $low}]
     set sum_x 0.0
     set sum_y 0.0
@@ -199,6 +207,74 @@ proc clock_repeater {inst name} {
     return $repeater
 }
 
+# Two root cells below a driver, each at the centre of one half of its
+# loads. Returns the number of cells made.
+proc clock_children {inst name} {
+    global block clock_root_buffer
+    lassign [clock_driver_pins $inst] input output
+    set net [$output getNet]
+    lassign [clock_halves [clock_net_loads $net]] axis median low high
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    set nets [list $net]
+    foreach part [list $low $high] index {0 1} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $part {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set child [odb::dbInst_create $block $master ${name}_$index]
+        $child setOrient R0
+        $child setLocation [expr {int($sum_x / [llength $part] - [$master getWidth] / 2.0)}] \
+                           [expr {int($sum_y / [llength $part] - [$master getHeight] / 2.0)}]
+        $child setPlacementStatus PLACED
+        set child_net [odb::dbNet_create $block ${name}_${index}_net]
+        $child_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} { $child_net setNonDefaultRule [$net getNonDefaultRule] }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { [$child findITerm [$mterm getName]] connect $net }
+            if {[$mterm getIoType] eq "OUTPUT"} { [$child findITerm [$mterm getName]] connect $child_net }
+        }
+        foreach item $part {
+            set iterm [lindex $item 3]
+            $iterm disconnect
+            $iterm connect $child_net
+        }
+        lappend nets $child_net
+    }
+    estimate_nets $nets
+    return 2
+}
+
+# A root cell beside a clock gate takes all of the gate's loads
+proc clock_gate_buffer {gate name} {
+    global block clock_root_buffer
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set loads [clock_net_loads $net]
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    set box [$gate getBBox]
+    $buffer setOrient R0
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $buffer_net setNonDefaultRule [$net getNonDefaultRule] }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { [$buffer findITerm [$mterm getName]] connect $net }
+        if {[$mterm getIoType] eq "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $buffer_net }
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $buffer_net
+    }
+    estimate_nets [list $net $buffer_net]
+    return $buffer
+}
+
 # Mends every tree driver over the limit; returns the counts of delay
 # buffers resized, twins and repeaters. New cells are named from the prefix.
 proc split_clock_nets {limit {prefix clock}} {
@@ -231,6 +307,14 @@ proc split_clock_nets {limit {prefix clock}} {
                 incr resized
                 append message [format ", %.1f ps as %s" $slew [[$inst getMaster] getName]]
             }
+            # Twins spread an ICGx5's loads over the die: on the top of
+            # runs/r28, u_packer.g_chip[0].u_chip_gate reached 258 ps. Past
+            # twice the limit, a root cell beside the gate takes its loads.
+            if {$slew > 2 * $limit && [llength [clock_net_loads $net]] >= 2} {
+                set buffer [clock_gate_buffer $inst ${prefix}_gate_buffer_$repeaters]
+                incr repeaters
+                append message [format ", %.1f ps with a buffer" [net_load_slew $net]]
+            }
             puts $message
             continue
         }
@@ -257,6 +341,14 @@ proc split_clock_nets {limit {prefix clock}} {
         }
         if {$loads >= 2 && ![string match BUF* $feeder] && ![string match ICG* $feeder]} {
             append message ", not split behind [expr {$feeder eq "" ? "the port" : $feeder}]"
+        } elseif {$loads >= 2 && [string match *_gate_buffer_* $name]} {
+            # A gate's buffer stands beside the gate, so a level of two
+            # root cells goes below it in place of a twin.
+            incr repeaters [clock_children $inst ${prefix}_child_$repeaters]
+            append message [format ", %.1f ps with two cells below it" [net_load_slew $net]]
+        } elseif {$loads >= 2 && [string match ICG* $feeder] &&
+                  [llength [clock_net_loads [[lindex [clock_driver_pins $inst] 0] getNet]]] >= 3} {
+            append message ", not split behind a clock gate with three loads"
         } elseif {$loads >= 2} {
             set twin [clock_twin $inst ${prefix}_twin_$twins]
             incr twins

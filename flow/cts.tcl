@@ -167,12 +167,18 @@ proc subtree_drivers {net} {
 
 set gate_tolerance 8.0
 
+# A pulled gate joins no net that already has 24 loads while another
+# serves. On the top of runs/r27, 39 gates' delay chains hung on the root
+# net clknet_0_core_clk, whose 42 loads broke the fanout limit of 32 and saw
+# up to 165 ps of slew at SS across the die.
+set pull_fanout 24
+
 # A gate whose registers arrive late goes on an earlier net of its clock's
 # tree: the nearest net whose driver arrives 10 to 150 ps ahead of the
 # gate's own target, the port's net when none does. The early-gate buffers
 # then bring it back to its reference.
 proc pull_gate {gate lag} {
-    global block dbu
+    global block dbu pull_fanout
     set clk_pin [get_pins $gate/CLK]
     set target [expr {[get_property $clk_pin arrival_max_rise] + $lag}]
     set inst [sta::sta_to_db_inst [get_cells $gate]]
@@ -180,8 +186,10 @@ proc pull_gate {gate lag} {
     set iterm [$inst findITerm CLK]
     set root_net [[$block findBTerm [gate_clock $gate]] getNet]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best $root_net
+    set best ""
     set best_distance 1e30
+    set crowded ""
+    set crowded_distance 1e30
     foreach driver [subtree_drivers $root_net] {
         if {[$driver getNet] eq [$iterm getNet]} continue
         # Another gate's delay buffers are no tree nets: in runs/r19 the top
@@ -194,9 +202,25 @@ proc pull_gate {gate lag} {
         if {$ahead < 10 || $ahead > 150} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance < $best_distance} {
+        if {[llength [clock_net_loads [$driver getNet]]] >= $pull_fanout} {
+            if {$distance < $crowded_distance} {
+                set crowded_distance $distance
+                set crowded [$driver getNet]
+            }
+        } elseif {$distance < $best_distance} {
             set best_distance $distance
             set best [$driver getNet]
+        }
+    }
+    # A full net still serves before the port's net, and a port buffer's
+    # output before the port itself: on the top of runs/r28 the fe_clk
+    # FIFO's eight gates went on the port's own net, at 215 ps.
+    if {$best eq ""} { set best [expr {$crowded ne "" ? $crowded : $root_net}] }
+    if {$best eq $root_net} {
+        foreach load [clock_net_loads $root_net] {
+            if {[string match *_port_buffer* [[$load getInst] getName]]} {
+                set best [[lindex [clock_driver_pins [$load getInst]] 1] getNet]
+            }
         }
     }
     $iterm disconnect
@@ -678,6 +702,18 @@ proc shed_gate {gate lag} {
 }
 
 if {$wire_chains && [dict exists $groups ""]} {
+    # The partition pins' chains and the port buffers load tree nets that
+    # the split has already mended: on the top of runs/r27, 13 tree pins
+    # ended over the slew limit, up to 165.1 ps at SS on routed wires
+    # (gate_delay_19131715/A). Tree nets over the limit are split once more
+    # ahead of the balancing below, which then sees the split's delays.
+    for {set pass 0} {$pass < 2} {incr pass} {
+        lassign [split_clock_nets $clock_split_slew clock_late$pass] split_resized twins repeaters
+        estimate_parasitics -placement
+        puts "clock nets split after the partition pins, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
+        if {$split_resized + $twins + $repeaters == 0} break
+    }
+
     set shed 0
     set pulled 0
     set added 0
@@ -721,6 +757,8 @@ if {$wire_chains && [dict exists $groups ""]} {
             }
         }
     }
+    detailed_placement
+    clear_row_ends
     detailed_placement
     estimate_parasitics -placement
     set means [free_means $groups]
