@@ -313,6 +313,15 @@ marks a figure that the run did not measure.
      - lane 0; top 1,012 at global route
      - lane 0 (router, 6 rounds)
      - 51,127 (lane), 28,202 (top) synthesized
+   * - r28
+     - jd_lane, jd_lane_eco, jd_top
+     - lane rebuilt from its tree stage (stronger clock gates, tree cells off row ends at macros) to GDS, whole run SIGNOFF PASS; lane ECO revision to GDS, whole run SIGNOFF FAIL on four base tree pins over 90 ps; r27 top routed clean and repaired on its routed database, whole run on the signed-off lane; top tree stage mended and tried alone
+     - lane +7.7, lane ECO +2.6, top +17.7 (sign-off)
+     - 0.0
+     - lane +1.0, lane ECO +4.9, top +4.9 (sign-off)
+     - lane 0; top 1,012 at global route (r27)
+     - 0 (router) at every route
+     - 51,123 synthesized (lane)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -320,4 +329,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``. Pictures are in ``pictures/``.

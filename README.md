@@ -12,7 +12,7 @@ SS corner, with 24 SRAMs in all.
 
 ![Routed top with its four lanes, run r24 (before its ECO)](runs/pictures/jd_top_routed_r24.png)
 
-![Routed lane, base revision of run r27](runs/pictures/jd_lane_routed_r27.png)
+![Routed lane, base revision of run r28 (signed off)](runs/pictures/jd_lane_routed_r28.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -20,35 +20,27 @@ coverage are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, both
-testbenches, the constraints of both revisions, an own flow from synthesis
+The design is **not signed off** as a whole. The lane's base revision is
+signed off. The RTL, the reference model, both testbenches, the constraints of both revisions, an own flow from synthesis
 through clock tree, repair on global-route parasitics, routing, a repair on
 the routed and extracted database and fill to GDS, the ECO script that makes
 the ECO revision from each routed base revision, and the project's own
 checks are in place.
 
-Run r27 rebuilt both levels from synthesis on a new machine, with the top's
-RTL mended (commit f212cd8: an early iteration-2 a priori packet is held and
-used, and a slot pairs with a configuration of its number in either buffer)
-and the flow split into a base and an ECO revision. Clock-tree nets over the
-clock slew limit are now split in the tree stage, and the routed repair
-changes only signal nets and data cells. The lane's base revision was routed
-clean and repaired on its extracted database with 92 delay cells and no
-resized cell. Its whole run passes 24 checks, rtl, slack (setup +13.0 ps,
-hold +4.5 ps), clocks, drc and lvs among them, and fails on two pins at a
-clock gate's output 0.4 ps over the slew limit and on 0.550% of VDD drop
-against the lane's 0.5%, both from the tree stage, so the lane is not signed
-off. The top was rebuilt
-through its clock tree (setup +18.1 ps, hold +8.3 ps at the tree stage);
-its detailed route was ended by the machine's memory beside the lane's, so
-it is not routed, and every top figure below comes from the r24 top of older
-RTL and flow. The ECO revision is configured (`signoff/jd_lane_eco.toml`,
-`signoff/jd_top_eco.toml`, with the locked ECO limits, `[frozen]` start at
-the base final and a goal of at most 3% of the cells changed) and scripted.
-On the lane it changed 423 of 62,547 instances (0.7%), but its route met a
-pin without an access point and was stopped in the retry, so neither level's
-ECO revision has a layout or a sign-off run. Details are in
-[runs/r27](runs/r27_revisions_pairing.rst), open items in `signoff/pending`.
+Run r28 signed off the lane's base revision. The lane was rebuilt from its
+tree stage, where a clock gate over the slew limit now takes a stronger
+gate and tree cells keep clear of row ends at a macro's edge. Its whole run
+reads SIGNOFF PASS (27 checks, setup +7.7 ps, hold +1.0 ps, IR drop
+0.398%). The lane's ECO revision was built from that database. It changed
+0.92% of the cells, and its frozen, slack and goal checks pass. Its run
+fails electrical on four tree pins of the base, at up to 103.9 ps against
+the revision's 90 ps, so the base tree stage must bring every tree pin
+under 90 ps. The top is the r27 layout, routed clean, with its routed
+repair and final stage of r28. Its whole run on the signed-off lane passes
+slack, ir and routing, and fails electrical and clocks (see the table). The tree stage has been mended since for the top's gates and root
+net, and was tried at the top's tree stage only. The top's ECO revision is
+not built. Details are in [runs/r28](runs/r28_lane_signoff_eco.rst), open
+items in `signoff/pending`.
 
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
@@ -58,26 +50,26 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +13.0 ps (passes); -12.1 ps on global-route parasitics, +5.4 ps extracted after routing | r27 |
-| Hold, lane | >= 0 | base revision, sign-off: +4.5 ps (passes at every corner); -10.9 ps extracted after routing, before the routed repair's 92 delay cells | r27 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +7.7 ps (passes); -13.3 ps on global-route parasitics, +7.7 ps extracted after routing | r28 |
+| Hold, lane | >= 0 | base revision, sign-off: +1.0 ps at FF (passes at every corner); -35.8 ps extracted after routing, before the routed repair's 30 delay cells | r28 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 87.7 ps (SS) and 72.1 ps (FF) apart (own check); core_clk registers 147.0 to 526.6 ps at SS (fails) | own check r24 |
-| Hold buffers | under 10% of cell area | lane 4.6% (3,892 cells, pass, own check r27); top 7.1% (4,856 cells, pass, own check r24 of an older layout) | r27, r24 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -15.4 to 29.7 ps at SS (fails, own check r27); top -33.7 to 38.6 ps (fails, own check r24) | r27, r24 |
-| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | not built at either level: the lane's ECO changed 423 of 62,547 instances (0.7%: 312 slew buffers, 84 hold cells, 23 resized) and was stopped in its route retry after a pin lost its access point; the own check and the sign-off of the ECO revision were not run | r27 |
-| Routing | lane M1 to M6, top to M7 | lane base routed with no router violation (6 rounds; routed repair 4 rounds), sign-off routing, drc and lvs pass (r27); the r27 top is not routed (r22 top: clean in 5 rounds, 126 overflow at global route) | r27, r22 |
+| Hold buffers | under 10% of cell area | lane 4.2% (3,609 cells, pass, own check r28); top 7.1% (4,856 cells, pass, own check r24 of an older layout) | r28, r24 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -4.5 to 30.1 ps at SS (fails, own check r28); top -33.7 to 38.6 ps (fails, own check r24) | r28, r24 |
+| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 0.92% of the cells changed (sign-off goal; own check 469 of 1,856 allowed), frozen and slack pass (setup +2.6 ps, hold +4.9 ps), 4 tree pins of the base over 90 ps (fails); top: not built | r28 |
+| Routing | lane M1 to M6, top to M7 | lane base routed clean in 4 rounds, routed repair and ECO routes clean; top routed clean in 4 rounds (1,012 overflow at global route), routed repair clean in 3; sign-off routing passes at both levels | r28 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
 | Top's own cells | about 16,000 | 28,202 synthesized with the four lanes as blocks | r27 |
-| SLVT share | at most 32% of cells | lane 9.3% (own check r27), top 6.6% (own check r22) | r27, r22 |
-| Lane utilization | 53% | 53.0% at the floorplan, 61.8% of the core with cells when routed | own check r27 |
+| SLVT share | at most 32% of cells | lane 9.4% (own check r28), top 6.6% (own check r22) | r28, r22 |
+| Lane utilization | 53% | 53.0% at the floorplan, 61.6% of the core with cells when routed | own check r28 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r22 |
-| Scan | full scan, chains stitched | lane 2 chains, shift simulation passes through both on the r27 final netlist (7,663 shift cycles); top 12 chains (8 through the lanes), passes on the r24 final netlist | own check r27 (lane), r24 (top) |
-| Reset | no control output unknown after reset | four-state simulation passes on the r27 lane's and the r24 top's final netlists | own check r27 (lane), r24 (top) |
+| Scan | full scan, chains stitched | lane 2 chains, shift simulation passes through both on the r28 final netlist (7,663 shift cycles); top 12 chains (8 through the lanes), passes on the r24 final netlist | own check r28 (lane), r24 (top) |
+| Reset | no control output unknown after reset | four-state simulation passes on the r28 lane's and the r24 top's final netlists | own check r28 (lane), r24 (top) |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
-| Bench, coverage, mutants | pass | pass at both levels | CI run of 1950cbd |
-| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 24 passed (rtl, slack, drc, lvs, routing, equiv, gatesim, mutants among them); failed: electrical (two pins of a clock gate's output, 120.4 ps against 120 ps), ir (VDD 0.550% against the lane's 0.5%) and clocks, whose clock pins all pass but whose pending row was stale; run again with the pending list of this run (`--only clocks,electrical,ir`): clocks passes 10 of 10, electrical and ir open | r27 |
-| Sign-off of the ECO revision, both levels | SIGNOFF PASS | not run: neither level's ECO revision has a layout | r27 |
+| Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 18 of 20 caught, lane 29 of 30 and 20 of 20 | r28 |
+| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r28 |
+| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF FAIL, 28 passed, failed electrical (4 tree pins over 90 ps); top: not run, its ECO revision is not built | r28 |
 | Top sign-off, base revision | SIGNOFF PASS | not run on the r27 top, which is not routed. The r24 top (older RTL and flow, without its ECO) passed setup at every corner and failed hold (-18.4 ps SS, -23.5 ps FF), electrical (50 pins) and clocks (one pin 92.7 ps at TT); its drc and levels had no verdict | r24 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
 
