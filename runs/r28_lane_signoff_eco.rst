@@ -96,9 +96,11 @@ and resized 4 cells (222 cells changed). Its route was clean in 3 rounds
 (21 min, 29.6 GB peak), and it ended at +14.4 ps setup and +5.0 ps hold.
 Its GDS was streamed again with the lane of this run.
 
-Its whole run, on the lane of this run, passes slack at every corner
-(setup +17.7 ps, hold +4.9 ps on the sign-off timing run), ir and bench.
-Electrical and clocks remain open:
+Its whole run, on the signed-off lane of this run, reads
+``SIGNOFF OPEN jd_top: 27 passed; open: clocks, electrical``. Slack passes
+at every corner (setup +17.7 ps at SS, hold +4.9 ps at TT), ir reads 1.60%
+against 2.5% with each lane at its own 33.7 mW, and drc (5,615 s), lvs,
+rtl, levels and mutants pass. Electrical and clocks remain open:
 
 - ``wire37496/A`` reads 508 ps. A slew buffer of the routed repair drives a
   net that the router took around lane ``u_lane2``, 213 um of M2 and 78 um
@@ -129,9 +131,26 @@ no net over the fanout limit. Five tree pins stay over 120 ps on placement
 estimates, the worst at the input of the fe_clk tree's root buffer, which
 the port buffer drives across the die.
 
+The own checks on the top's final database:
+
+.. code-block:: text
+
+   scan shift         12 chains, 7,663 cycles                 pass
+   reset              5 control outputs known after reset     pass
+   hold buffers       7.2% of cell area (4,984 cells)         pass
+   SRAM clock lead    1.7 to 25.2 ps at SS (15 to 45 ps)      fail
+   lane boundary      86.0 ps (SS), 66.4 ps (FF), within 20   fail
+   flat timing        func setup -5.2 ps at SS on sig_valid to
+                      u_config_parser.u_word_gate.u_icg/ENA   fail
+                      hold +5.0 ps in both modes at SS and FF pass
+
+The sign-off run's worst setup at SS is +17.7 ps, on another path into a
+gate enable of ``u_config_parser``, so the two timers differ on this port
+path by at least 22.9 ps. The flat session's miss stays an open own check. Against r24, hold in flat timing improved from -18.4 ps (SS)
+and -23.5 ps (FF) to +5.0 ps.
+
 Not run
 -------
 
-- The top's ECO revision and flat timing.
-- The top's own checks on this layout.
+- The top's ECO revision.
 - The top's tree stage with the latest code, through routing.

@@ -26,16 +26,16 @@ jd_lane_eco,timed_endpoints,31532
 jd_lane_eco,wire_length_um,354177
 jd_top,bench_field_cycles,1591
 jd_top,bench_mixed_slot_cycles,50725
-jd_top,cell_area_um2,7149.32
+jd_top,cell_area_um2,7034.47
 jd_top,core_area_um2,151838
 jd_top,die_area_um2,153600
-jd_top,excepted_endpoints,2109
+jd_top,excepted_endpoints,2038
 jd_top,exceptions,12
-jd_top,hold_slack_ns,0.002737
+jd_top,hold_slack_ns,0.004876
 jd_top,max_delays_ns,1.1111
 jd_top,period_ns,1.1111
-jd_top,power_mw,192.556
-jd_top,setup_slack_ns,-0.010366
-jd_top,synth_cells,26837
-jd_top,timed_endpoints,36880
-jd_top,wire_length_um,669613
+jd_top,power_mw,192.098
+jd_top,setup_slack_ns,0.017708
+jd_top,synth_cells,28190
+jd_top,timed_endpoints,38670
+jd_top,wire_length_um,659868

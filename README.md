@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Routed top with its four lanes, run r24 (before its ECO)](runs/pictures/jd_top_routed_r24.png)
+![Routed top with its four lanes, run r28](runs/pictures/jd_top_routed_r28.png)
 
 ![Routed lane, base revision of run r28 (signed off)](runs/pictures/jd_lane_routed_r28.png)
 
@@ -36,10 +36,11 @@ reads SIGNOFF PASS (27 checks, setup +7.7 ps, hold +1.0 ps, IR drop
 fails electrical on four tree pins of the base, at up to 103.9 ps against
 the revision's 90 ps, so the base tree stage must bring every tree pin
 under 90 ps. The top is the r27 layout, routed clean, with its routed
-repair and final stage of r28. Its whole run on the signed-off lane passes
-slack, ir and routing, and fails electrical and clocks (see the table). The tree stage has been mended since for the top's gates and root
-net, and was tried at the top's tree stage only. The top's ECO revision is
-not built. Details are in [runs/r28](runs/r28_lane_signoff_eco.rst), open
+repair and final stage of r28. Its whole run on the signed-off lane reads
+SIGNOFF OPEN: 27 checks pass (slack, ir, drc, lvs and levels among them),
+and electrical and clocks stay open (see the table). The tree stage has
+been mended since for the top's gates and root net, and was tried at the
+top's tree stage only. The top's ECO revision is not built. Details are in [runs/r28](runs/r28_lane_signoff_eco.rst), open
 items in `signoff/pending`.
 
 The table below gives each target against the
@@ -52,26 +53,26 @@ repeat exactly only at that thread count.
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +7.7 ps (passes); -13.3 ps on global-route parasitics, +7.7 ps extracted after routing | r28 |
 | Hold, lane | >= 0 | base revision, sign-off: +1.0 ps at FF (passes at every corner); -35.8 ps extracted after routing, before the routed repair's 30 delay cells | r28 |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | routed, boundary pairs 87.7 ps (SS) and 72.1 ps (FF) apart (own check); core_clk registers 147.0 to 526.6 ps at SS (fails) | own check r24 |
-| Hold buffers | under 10% of cell area | lane 4.2% (3,609 cells, pass, own check r28); top 7.1% (4,856 cells, pass, own check r24 of an older layout) | r28, r24 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -4.5 to 30.1 ps at SS (fails, own check r28); top -33.7 to 38.6 ps (fails, own check r24) | r28, r24 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 86.0 ps (SS) and 66.4 ps (FF) apart (fails, own check); core_clk registers 183.0 to 523.8 ps at SS | own check r28 |
+| Hold buffers | under 10% of cell area | lane 4.2% (3,609 cells), top 7.2% (4,984 cells), both pass | own check r28 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -4.5 to 30.1 ps at SS, top 1.7 to 25.2 ps at SS (both fail) | own check r28 |
 | ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 0.92% of the cells changed (sign-off goal; own check 469 of 1,856 allowed), frozen and slack pass (setup +2.6 ps, hold +4.9 ps), 4 tree pins of the base over 90 ps (fails); top: not built | r28 |
 | Routing | lane M1 to M6, top to M7 | lane base routed clean in 4 rounds, routed repair and ECO routes clean; top routed clean in 4 rounds (1,012 overflow at global route), routed repair clean in 3; sign-off routing passes at both levels | r28 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
 | Top's own cells | about 16,000 | 28,202 synthesized with the four lanes as blocks | r27 |
-| SLVT share | at most 32% of cells | lane 9.4% (own check r28), top 6.6% (own check r22) | r28, r22 |
+| SLVT share | at most 32% of cells | lane 9.4%, top 5.5% | own check r28 |
 | Lane utilization | 53% | 53.0% at the floorplan, 61.6% of the core with cells when routed | own check r28 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r22 |
-| Scan | full scan, chains stitched | lane 2 chains, shift simulation passes through both on the r28 final netlist (7,663 shift cycles); top 12 chains (8 through the lanes), passes on the r24 final netlist | own check r28 (lane), r24 (top) |
-| Reset | no control output unknown after reset | four-state simulation passes on the r28 lane's and the r24 top's final netlists | own check r28 (lane), r24 (top) |
+| Scan | full scan, chains stitched | shift simulation passes through the lane's 2 chains and the top's 12 chains (8 through the lanes) on the r28 final netlists (7,663 shift cycles) | own check r28 |
+| Reset | no control output unknown after reset | four-state simulation passes on the r28 lane's and top's final netlists | own check r28 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 18 of 20 caught, lane 29 of 30 and 20 of 20 | r28 |
 | Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r28 |
 | Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF FAIL, 28 passed, failed electrical (4 tree pins over 90 ps); top: not run, its ECO revision is not built | r28 |
-| Top sign-off, base revision | SIGNOFF PASS | not run on the r27 top, which is not routed. The r24 top (older RTL and flow, without its ECO) passed setup at every corner and failed hold (-18.4 ps SS, -23.5 ps FF), electrical (50 pins) and clocks (one pin 92.7 ps at TT); its drc and levels had no verdict | r24 |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | r24 top without its ECO: func setup +6.9 ps at SS (r23: -85.7 ps on 391 endpoints), hold -18.4 ps SS and -23.5 ps FF, boundary pairs 98.3 ps apart; shift passes at SS, hold -23.5 ps at FF (fails) | own check r24 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 passed (slack at every corner, setup +17.7 ps, hold +4.9 ps; ir 1.60% against 2.5%; drc, lvs, rtl, levels, mutants); open: electrical (13 pins over 120 ps at SS, worst 508.2 ps on a routed-repair net taken around a lane, and 42 loads on the root clock net against 32) and clocks (one register clock pin 62.0 ps at TT against 60 ps) | r28 |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup -5.2 ps at SS on one endpoint (sig_valid to u_config_parser.u_word_gate.u_icg/ENA), hold passes at SS and FF in both modes (+5.0 ps), lane boundary pairs 84.3 ps (SS) and 66.2 ps (FF) apart (fails) | own check r28 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
