@@ -81,6 +81,10 @@ clean with no pin-access stop. The last hold stage added 2 delay cells.
    electrical                         fail: 4 tree pins over 90 ps at SS, worst
                                       clock_split4_twin_0/A 103.9 ps
 
+The planted-fault run of the own layout checks (``make check-layout-fault``
+on the base database) saw every target fail as planted, ``ECO cells`` and
+``ECO limits`` among them.
+
 The run reads ``SIGNOFF FAIL jd_lane_eco: 28 passed; failed: electrical``.
 The four pins are inputs of split twins in the base's clock tree, which
 the ECO revision must keep. The base tree stage must therefore bring every
