@@ -182,16 +182,18 @@ Bits     Field       Value
 =======  ==========  ==================================================
 
 A packet is taken when every field matches a pass that is still to come.
-While the pass of the same user and field in the iteration before is
-running, or for iteration 2 has not yet begun, the packet waits after its
-header, with ``llr_in_ready`` low, until that pass has finished. For
-iteration 2, that pass and every pass before it belong to iteration 1 and
-need no a priori LLRs, so the wait holds back no pass of its own, although
-packets behind it on ``llr_in_`` wait with it. A
-packet for iteration 3 that arrives before the iteration-2 pass of its user
-and field has begun is dropped, since both iterations share one a priori
-range (plan, section 4.3). Any other packet, or one whose ``last`` does
-not come with word W, is dropped through its ``last``. A dropped packet
+A packet for iteration 2 is taken at once, whether the iteration-1 pass of
+its user and field is still to come, running or finished, since no
+iteration-1 pass reads a priori LLRs (plan, section 3.4). A packet for
+iteration 3 is taken once the iteration-2 pass of its user and field has
+finished. While that pass runs, the packet waits after its header, with
+``llr_in_ready`` low, until the pass has finished; a pass that has begun
+ends without any transfer on ``llr_out_``, so ``llr_in_ready`` never waits
+for ``llr_out_``. A packet for iteration 3 that arrives before the
+iteration-2 pass of its user and field has begun is dropped, since both
+iterations share one a priori range (plan, section 4.3). Any other packet,
+or one whose ``last`` does not come with word W, is dropped through its
+``last``. A dropped packet
 whose header is good for a pass still to come, and which has a word after
 its header, revokes an earlier packet for that pass. Any other dropped
 packet changes nothing. A second good packet for the same pass replaces
@@ -256,16 +258,18 @@ read                            and is overwritten 64 steps later, after its
 soft-symbol SRAM                The chip engine's reads win, then the mapper's
                                 writes, then reads for ``ext_``, then writes
                                 from ``apr_``. Each waits, and none is lost.
-a priori write and a pass       A packet for the next iteration of the user
-                                and field of the running pass waits after its
-                                header, with ``llr_in_ready`` low, until that
-                                pass has finished, so the words that a pass
-                                reads never change during it. A packet for
-                                iteration 2 whose iteration-1 pass has not yet
-                                begun waits likewise until that pass has
-                                finished. A packet for the running pass itself
-                                is dropped at once, and so is one for iteration
-                                3 whose iteration-2 pass has not yet begun.
+a priori write and a pass       A packet for iteration 3 of the user and
+                                field of a running iteration-2 pass waits after
+                                its header, with ``llr_in_ready`` low, until
+                                that pass has finished, so the words that a
+                                pass reads never change during it. A packet for
+                                iteration 2 is written at once, also while the
+                                iteration-1 pass of its user and field runs or
+                                is still to come, since that pass reads no a
+                                priori LLRs. A packet for the running pass
+                                itself is dropped at once, and so is one for
+                                iteration 3 whose iteration-2 pass has not yet
+                                begun.
 extrinsic range                 A lane takes a new pass only when the previous
                                 pass's packet has been sent, so extrinsic LLRs
                                 are never overwritten before they leave.

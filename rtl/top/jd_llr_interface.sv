@@ -254,7 +254,7 @@ module jd_llr_interface (
   logic       not_started;
   logic       previous_finished;
   logic       previous_running;
-  logic       previous_pending;
+  logic       previous_clear;
 
   assign header_user      = word[47:40];
   assign header_field     = word[39:32];
@@ -280,10 +280,11 @@ module jd_llr_interface (
   assign previous_running  = (previous_index < passes_started) & ~previous_finished;
 
   // The pass before an iteration-2 packet's own belongs to iteration 1, which
-  // reads no a priori LLRs, so such a packet waits for it even before it has
-  // begun. Iterations 2 and 3 share the a priori range, so an iteration-3
-  // packet waits only while the iteration-2 pass runs.
-  assign previous_pending  = previous_running | ((header_iteration[1:0] == 2'd2) & ~previous_finished);
+  // reads no a priori LLRs, so such a packet is taken at once, whether that
+  // pass has begun, runs or has finished. Iterations 2 and 3 share the a
+  // priori range, so an iteration-3 packet is taken only once the iteration-2
+  // pass has finished.
+  assign previous_clear    = previous_finished | (header_iteration[1:0] == 2'd2);
 
   // Open packet
   logic [3:0] packet_user;
@@ -309,16 +310,16 @@ module jd_llr_interface (
     apr_load    = 1'b0;
     if (word_valid) begin
       case (state)
-        // A header whose pass of the iteration before has not finished is
-        // held rather than dropped, since the decoder may answer early: an
-        // iteration-2 header until the iteration-1 pass has finished, an
-        // iteration-3 header while the iteration-2 pass runs.
+        // An iteration-3 header whose iteration-2 pass runs is held rather
+        // than dropped, since the decoder may answer early. The hold waits
+        // only for a pass that has begun, which ends without any transfer on
+        // llr_out_, so llr_in_ready never waits for llr_out_.
         APR_HEADER: begin
-          if (header_good & not_started & previous_finished) begin
+          if (header_good & not_started & previous_clear) begin
             word_done   = 1'b1;
             packet_open = ~word_last;
             state_next  = word_last ? APR_HEADER : APR_DATA;
-          end else if (!(header_good & not_started & previous_pending)) begin
+          end else if (!(header_good & not_started & previous_running)) begin
             word_done  = 1'b1;
             state_next = word_last ? APR_HEADER : APR_DROP;
           end
