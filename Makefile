@@ -156,7 +156,7 @@ $$($(1)_DIR)/repair_routed/$(1).odb: $$($(1)_DIR)/repair_routed/inputs.sha256
 	cd $$(@D) && $$(call stage_env,$(1),$(5)) IN_DB=../route_detail/$(1).odb SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/repair_routed) > repair_routed.log 2>&1 || { tail -20 repair_routed.log; false; }
 
-$$($(1)_DIR)/hold_routed/inputs.sha256: $$($(1)_DIR)/repair_routed/$(1).odb flow/hold_routed.tcl flow/extract.tcl \
+$$($(1)_DIR)/hold_routed/inputs.sha256: $$($(1)_DIR)/repair_routed/$(1).odb flow/hold_routed.tcl flow/clock_split.tcl flow/extract.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(5) FORCE
 	$$(stamp)
 $$($(1)_DIR)/hold_routed/$(1).odb: $$($(1)_DIR)/hold_routed/inputs.sha256
@@ -208,7 +208,7 @@ $$($(1)_ECO_DIR)/eco/$(1).odb: $$($(1)_ECO_DIR)/eco/inputs.sha256
 	cd $$(@D) && $$(eco_env_$(1)) IN_DB=$$(abspath $$($(1)_DIR)/final/final.odb) SDC=$$(abspath $$(SDC_$(1))) \
 	    $$(call run_tcl,flow/repair_routed) > eco.log 2>&1 || { tail -20 eco.log; false; }
 
-$$($(1)_ECO_DIR)/eco_hold/inputs.sha256: $$($(1)_ECO_DIR)/eco/$(1).odb flow/hold_routed.tcl flow/extract.tcl \
+$$($(1)_ECO_DIR)/eco_hold/inputs.sha256: $$($(1)_ECO_DIR)/eco/$(1).odb flow/hold_routed.tcl flow/clock_split.tcl flow/extract.tcl \
 	    flow/settings_$(1).tcl $$(SDC_$(1)) $$(COMMON) $(2) FORCE
 	$$(stamp)
 $$($(1)_ECO_DIR)/eco_hold/$(1).odb: $$($(1)_ECO_DIR)/eco_hold/inputs.sha256

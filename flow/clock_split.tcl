@@ -16,10 +16,13 @@
 #     twice the limit a root cell beside it takes its loads, and that
 #     cell gets a level of two root cells below it in place of a twin;
 #   - a delay buffer becomes the tree's root cell;
-#   - with two loads or more, a twin of the driver, fed from the same net,
-#     takes the loads on the far side of their median along the longer side
-#     of their bounding box, and stands at their centre, so that both halves
-#     keep the same depth of the tree;
+#   - with two loads or more behind a tree buffer, a twin of the driver,
+#     fed from the same net, takes the loads on the far side of their
+#     median along the longer side of their bounding box, and stands at
+#     their centre, so that both halves keep the same depth of the tree;
+#   - with two loads or more behind the port, a port buffer or a clock
+#     gate, or as its feeder's only load, two root cells go below the
+#     driver, halfway to each half;
 #   - with one load, a root cell stands halfway along the wire.
 # Each changed net is estimated from placement.
 
@@ -207,9 +210,10 @@ proc clock_repeater {inst name} {
     return $repeater
 }
 
-# Two root cells below a driver, each at the centre of one half of its
-# loads. Returns the number of cells made.
-proc clock_children {inst name} {
+# Two root cells below a driver, each at the given fraction of the way from
+# the driver to the centre of one half of its loads. Returns the number of
+# cells made.
+proc clock_children {inst name {reach 1.0}} {
     global block clock_root_buffer
     lassign [clock_driver_pins $inst] input output
     set net [$output getNet]
@@ -223,10 +227,13 @@ proc clock_children {inst name} {
             set sum_x [expr {$sum_x + [lindex $item 1]}]
             set sum_y [expr {$sum_y + [lindex $item 2]}]
         }
+        lassign [$output getAvgXY] found drv_x drv_y
+        set child_x [expr {$drv_x + $reach * ($sum_x / [llength $part] - $drv_x)}]
+        set child_y [expr {$drv_y + $reach * ($sum_y / [llength $part] - $drv_y)}]
         set child [odb::dbInst_create $block $master ${name}_$index]
         $child setOrient R0
-        $child setLocation [expr {int($sum_x / [llength $part] - [$master getWidth] / 2.0)}] \
-                           [expr {int($sum_y / [llength $part] - [$master getHeight] / 2.0)}]
+        $child setLocation [expr {int($child_x - [$master getWidth] / 2.0)}] \
+                           [expr {int($child_y - [$master getHeight] / 2.0)}]
         $child setPlacementStatus PLACED
         set child_net [odb::dbNet_create $block ${name}_${index}_net]
         $child_net setSigType CLOCK
@@ -326,11 +333,16 @@ proc split_clock_nets {limit {prefix clock}} {
         set message [format "clock driver %s (%s, %d loads) at %.1f ps" \
                          $name [[$inst getMaster] getName] $loads $slew]
         # A twin loads the driver's own input net, so it is made only where a
-        # tree buffer or a clock gate drives that net. Behind the port, the
-        # second load slowed the port's net, and behind an ICGx1 the gate by
-        # some 70 ps (86.7 ps in place of 14 ps); a gate over the limit is
-        # made stronger in the next pass, and the gated branches are balanced
-        # after the split.
+        # tree buffer drives that net. Behind the port, the second load slowed
+        # the port's net, and behind a clock gate the gate: in the lane of
+        # runs/r28 two twins hung on an ICGx5 55 and 62 um away left 103.5 ps
+        # on its routed net at SS, against the ECO revision's 90 ps. There
+        # two root cells go below the driver, halfway to each half of its
+        # loads, and the gated branches are balanced after the split. A
+        # driver that is its feeder's only load gets the same: a twin there
+        # doubled the feeder's loads, and twins climbed a chain of delay
+        # buffers one pass at a time to 97.3 ps on the last (lane, trial of
+        # this stage on the placement of runs/r28).
         set feeder [clock_feeder $inst]
         if {[[$inst getMaster] getName] ne $clock_root_buffer} {
             replace_cell $name $clock_root_buffer
@@ -339,16 +351,16 @@ proc split_clock_nets {limit {prefix clock}} {
             append message [format ", %.1f ps as %s" $slew $clock_root_buffer]
             if {$slew <= $limit} { puts $message; continue }
         }
-        if {$loads >= 2 && ![string match BUF* $feeder] && ![string match ICG* $feeder]} {
-            append message ", not split behind [expr {$feeder eq "" ? "the port" : $feeder}]"
-        } elseif {$loads >= 2 && [string match *_gate_buffer_* $name]} {
+        if {$loads >= 2 && [string match *_gate_buffer_* $name]} {
             # A gate's buffer stands beside the gate, so a level of two
             # root cells goes below it in place of a twin.
             incr repeaters [clock_children $inst ${prefix}_child_$repeaters]
             append message [format ", %.1f ps with two cells below it" [net_load_slew $net]]
-        } elseif {$loads >= 2 && [string match ICG* $feeder] &&
-                  [llength [clock_net_loads [[lindex [clock_driver_pins $inst] 0] getNet]]] >= 3} {
-            append message ", not split behind a clock gate with three loads"
+        } elseif {$loads >= 2 && (![string match BUF* $feeder] ||
+                                  [llength [clock_net_loads [[lindex [clock_driver_pins $inst] 0] getNet]]] == 1)} {
+            incr repeaters [clock_children $inst ${prefix}_child_$repeaters 0.5]
+            append message [format ", %.1f ps with two cells below it behind %s" [net_load_slew $net] \
+                                [expr {$feeder eq "" ? "the port" : $feeder}]]
         } elseif {$loads >= 2} {
             set twin [clock_twin $inst ${prefix}_twin_$twins]
             incr twins

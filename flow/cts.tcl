@@ -114,11 +114,12 @@ estimate_parasitics -placement
 # 7 port registers along the edge) reached 85.3 ps at SS and 77.9 ps at TT
 # against the clock limit of 60 ps. The routed database's clock tree is frozen,
 # and the gated branches are balanced after the split. A driver that keeps a
-# far load after one split is split again, up to five passes
+# far load after one split is split again, and a net that a twin loads is
+# measured again in the next pass, up to eight passes
 # (clkbuf_3_7__f_u_sig_port.data_clock, 82.3 ps, kept 77.3 ps).
 set clock_split_slew 45.0
 estimate_parasitics -placement
-for {set pass 0} {$pass < 5} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
     lassign [split_clock_nets $clock_split_slew clock_split$pass] split_resized twins repeaters
     estimate_parasitics -placement
     puts "clock nets split, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
@@ -234,6 +235,7 @@ if {[dict exists $groups ""]} {
         set means [free_means $groups]
         set moved 0
         set pulled 0
+        set pulled_now 0
         dict for {gate pins} $groups {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
@@ -707,7 +709,7 @@ if {$wire_chains && [dict exists $groups ""]} {
     # ended over the slew limit, up to 165.1 ps at SS on routed wires
     # (gate_delay_19131715/A). Tree nets over the limit are split once more
     # ahead of the balancing below, which then sees the split's delays.
-    for {set pass 0} {$pass < 2} {incr pass} {
+    for {set pass 0} {$pass < 8} {incr pass} {
         lassign [split_clock_nets $clock_split_slew clock_late$pass] split_resized twins repeaters
         estimate_parasitics -placement
         puts "clock nets split after the partition pins, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
@@ -776,6 +778,27 @@ if {$wire_chains && [dict exists $groups ""]} {
     puts [format "gated branches after the partition pins: %d delay buffers shed, %d gates moved up the tree, %d delay buffers added; gates %+.1f to %+.1f ps from their free registers" \
         $shed $pulled $added $worst_early $worst_late]
 }
+
+# ----------------------------------------------------------------------------
+# Last split
+# ----------------------------------------------------------------------------
+# The macro pins' delay buffers, the port buffers and the gates' balancing
+# load tree nets after the split: in a trial of this stage on the lane's
+# placement of runs/r28, the port buffer read 79.3 ps, a leaf buffer that a
+# gate joined 75.4 ps and the SRAM pins' BUFx4 67 ps on estimates. The
+# routed database's tree is frozen for the ECO revision, whose limit is
+# 90 ps, so every tree net is split once more here. On the top's placement
+# of runs/r28 four passes still made five twins in the last.
+for {set pass 0} {$pass < 8} {incr pass} {
+    lassign [split_clock_nets $clock_split_slew clock_last$pass] split_resized twins repeaters
+    estimate_parasitics -placement
+    puts "clock nets split last, pass $pass: $split_resized buffers resized, $twins twins, $repeaters repeaters"
+    if {$split_resized + $twins + $repeaters == 0} break
+}
+detailed_placement
+clear_row_ends
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair with the ECO's headroom

@@ -9,6 +9,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/clock_split.tcl
 source [file dirname [info script]]/settings_$design.tcl
 set out_dir $::env(OUT_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -39,30 +40,82 @@ proc report_state {title} {
 extract_session $out_dir
 report_state "after the routed repair"
 
+# ----------------------------------------------------------------------------
+# Slew on routed wires
+# ----------------------------------------------------------------------------
+# The repair estimates the nets it changes along their straight path, but
+# the router may take one round a block: in the top of runs/r28, wire37496
+# drove 213 um of M2 and 78 um of M3 round u_lane2 for 77 um between its
+# pins, 508 ps at SS. A buffer or inverter that drives a signal pin over the
+# limit on the extracted parasitics takes the strongest size of its kind.
+# Other drivers are only reported, since a delay cell is sized for hold, and
+# the clock tree is left as the tree stage built it.
+proc slew_drivers {limit} {
+    global block
+    set tree [dict create]
+    foreach output [clock_tree_drivers] { dict set tree [[$output getNet] getName] 1 }
+    set drivers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $tree [$net getName]]} continue
+        set worst 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit && $driver ne ""} { dict set drivers [$driver getName] $worst }
+    }
+    return $drivers
+}
+set slew_sizes {BUF BUFx12f INV INVx13}
+set resized_cells {}
+dict for {name slew} [slew_drivers $::signal_slew] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || ![regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master all kind flavour]} {
+        puts [format "hold_routed: %s (%s) drives %.1f ps, not sized" $name $master $slew]
+        continue
+    }
+    set stronger [dict get $slew_sizes $kind]_$flavour
+    if {$stronger eq $master} {
+        puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size" $name $master $slew]
+        continue
+    }
+    replace_cell $name $stronger
+    lappend resized_cells $inst
+    puts [format "hold_routed: %s (%s) drives %.1f ps, now %s" $name $master $slew $stronger]
+}
+
 # The margin over the SDC's hold uncertainty: flat timing read hold inside a
 # block 4 to 6 ps worse than the block alone, so 5 ps are kept here.
 set last_hold_margin 5
 set min_slack [sta::worst_slack -min]
 puts [format "hold_routed: worst hold slack %.1f ps" $min_slack]
 set new_cells {}
-if {$min_slack < $last_hold_margin} {
+if {$min_slack < $last_hold_margin || [llength $resized_cells]} {
     est::set_parasitics_src placement
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental -allow_congestion
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-    repair_timing -hold -hold_margin $last_hold_margin -setup_margin [expr {$setup_margin + 15}] \
-        -max_utilization 85 -max_buffer_percent 2
+    if {$min_slack < $last_hold_margin} {
+        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+        repair_timing -hold -hold_margin $last_hold_margin -setup_margin [expr {$setup_margin + 15}] \
+            -max_utilization 85 -max_buffer_percent 2
+    }
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
     }
     # Unchanged cells stay where they are; new ones keep two free sites on
-    # each side (repair_routed.tcl).
+    # each side and resized ones one (repair_routed.tcl).
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+            $inst ni $resized_cells} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -70,17 +123,20 @@ if {$min_slack < $last_hold_margin} {
     set names {}
     foreach inst $new_cells { lappend names [$inst getName] }
     if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 2 -right 2 }
+    set names {}
+    foreach inst $resized_cells { lappend names [$inst getName] }
+    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 1 -right 1 }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set touched [dict create]
-    foreach inst $new_cells {
+    foreach inst [concat $new_cells $resized_cells] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             dict set touched [$net getName] $net
         }
     }
-    puts "hold_routed: [llength $new_cells] delay cells, [dict size $touched] nets changed"
+    puts "hold_routed: [llength $new_cells] delay cells, [llength $resized_cells] drivers sized, [dict size $touched] nets changed"
     global_connect
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -103,6 +159,7 @@ if {$min_slack < $last_hold_margin} {
 }
 set changes [open $out_dir/changes.txt w]
 puts $changes "added [llength $new_cells]"
+puts $changes "resized [llength $resized_cells]"
 close $changes
 check_placement -verbose
 write_db $out_dir/$design.odb

@@ -630,22 +630,28 @@ if {$mode eq "func"} {
 # ECO revision
 # ----------------------------------------------------------------------------
 # With START_DB, the database is the ECO revision of that base database. The
-# revision's SDC sets its slew limit and hold uncertainty, and every signal
-# pin over the limit or endpoint that fails hold is a miss that the ECO left.
+# revision's SDC sets its slew limit and hold uncertainty, and every pin
+# over the limit, on the clock tree too, or endpoint that fails hold is a
+# miss that the ECO left. The tree is frozen, so a tree pin over the limit
+# is the base revision's to mend.
 if {[info exists ::env(START_DB)]} {
     set slow_pins 0
+    set slow_tree_pins 0
     if {![info exists ::signal_slew]} { error "the SDC sets no signal_slew" }
     set slew_limit $::signal_slew
     foreach pin [get_pins -hierarchical *] {
-        if {[llength [get_property $pin clocks]]} continue
-        if {[get_property $pin slew_max] > $slew_limit} { incr slow_pins }
+        if {[get_property $pin slew_max] > $slew_limit} {
+            incr slow_pins
+            if {[llength [get_property $pin clocks]]} { incr slow_tree_pins }
+        }
     }
     set hold_endpoints [sta::endpoint_violation_count min]
     set setup_endpoints [sta::endpoint_violation_count max]
     report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end \
         > $out_dir/eco_hold_$session.rpt
     target "ECO limits $session" \
-        [format "%d slew pins, %d hold and %d setup ends" $slow_pins $hold_endpoints $setup_endpoints] \
+        [format "%d slew pins (%d clock), %d hold and %d setup ends" $slow_pins $slow_tree_pins \
+             $hold_endpoints $setup_endpoints] \
         [format "at most %d" $limit(eco_misses)] [expr {$slow_pins + $hold_endpoints + $setup_endpoints <= $limit(eco_misses)}]
 }
 
