@@ -48,13 +48,15 @@ class TopRun:
     first: int = 0
     count: int = 0
     quiet: int = QUIET[4]
+    hold_after: int = NONE
     deadlines: list = field(default_factory=list)
 
     def params(self):
         assert len(self.deadlines) <= DEADLINES
         unused = [(0, NONE, NONE)] * (DEADLINES - len(self.deadlines))
         return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
-                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet] + \
+                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet,
+                self.hold_after] + \
                [value for deadline in self.deadlines + unused for value in deadline]
 
 

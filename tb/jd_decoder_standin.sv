@@ -10,6 +10,7 @@ module jd_decoder_standin (
   input  logic        resume,
   input  logic [31:0] latency,
   input  logic [31:0] seed,
+  input  logic [31:0] hold_after,
   input  logic        observe_valid,
   input  logic [63:0] observe_data,
   input  logic        observe_last,
@@ -18,6 +19,7 @@ module jd_decoder_standin (
   output logic [63:0] llr_in_data,
   output logic        llr_in_last,
   output logic        idle,
+  output logic        hold,
   output int          errors
 );
 
@@ -106,6 +108,23 @@ module jd_decoder_standin (
   logic [31:0] random_state = 32'h1;
 
   assign idle = (queue_head == queue_tail) && !receive_in_packet;
+
+  // ==========================================================================
+  // Coupled sink
+  // ==========================================================================
+  // With hold_after set, llr_out_ready is held low while an llr_in_ word has
+  // waited more than hold_after cycles. Any sink may do so, so llr_in_ready
+  // must never wait for a transfer on llr_out_.
+  int unsigned waited = 0;
+
+  assign hold = hold_after != 32'hFFFF_FFFF && llr_in_valid && !llr_in_ready && waited >= hold_after;
+
+  always @(posedge core_clk) begin
+    if (clear || !llr_in_valid || llr_in_ready)
+      waited <= 0;
+    else
+      waited <= waited + 1;
+  end
 
   initial begin
     llr_in_valid = 1'b0;

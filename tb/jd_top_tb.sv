@@ -17,7 +17,7 @@ module jd_top_tb;
   localparam int APRIORI_WAIT      = 16_384;
   localparam int FAILURE_LIMIT     = 8;
   localparam int DEADLINES         = 2;
-  localparam int PARAMS            = 11 + 3 * DEADLINES;
+  localparam int PARAMS            = 12 + 3 * DEADLINES;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
@@ -118,6 +118,7 @@ module jd_top_tb;
   logic [31:0] figure_first     = 32'd0;
   logic [31:0] figure_slots     = 32'd0;
   logic [31:0] quiet_limit      = 32'd4000;
+  logic [31:0] hold_after       = NONE;
   logic [31:0] deadline_after   [DEADLINES];
   logic [31:0] deadline_packets [DEADLINES];
   logic [31:0] deadline_cycles  [DEADLINES];
@@ -195,10 +196,11 @@ module jd_top_tb;
     figure_first     = params[8];
     figure_slots     = params[9];
     quiet_limit      = params[10];
+    hold_after       = params[11];
     for (int index = 0; index < DEADLINES; index++) begin
-      deadline_after[index]   = params[11 + 3 * index];
-      deadline_packets[index] = params[12 + 3 * index];
-      deadline_cycles[index]  = params[13 + 3 * index];
+      deadline_after[index]   = params[12 + 3 * index];
+      deadline_packets[index] = params[13 + 3 * index];
+      deadline_cycles[index]  = params[14 + 3 * index];
     end
     void'($value$plusargs("seed=%d", random_seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -331,6 +333,8 @@ module jd_top_tb;
       stall_remaining = stall_remaining - 1;
       llr_out_ready <= 1'b0;
     end
+    else if (decoder_hold)
+      llr_out_ready <= 1'b0;
     else if (random_seed != 32'h0) begin
       sink_random = next_random(sink_random);
       llr_out_ready <= sink_random[1:0] != 2'd0;
@@ -475,6 +479,7 @@ module jd_top_tb;
   // Decoder stand-in on llr_in_
   // ==========================================================================
   logic decoder_idle;
+  logic decoder_hold;
   int   decoder_errors;
 
   jd_decoder_standin u_decoder (
@@ -483,6 +488,7 @@ module jd_top_tb;
     .resume        (core_reset_cycles == 1),
     .latency       (decoder_latency),
     .seed          (random_seed),
+    .hold_after    (hold_after),
     .observe_valid (core_rst_n && llr_out_valid && llr_out_ready),
     .observe_data  (llr_out_data),
     .observe_last  (llr_out_last),
@@ -491,6 +497,7 @@ module jd_top_tb;
     .llr_in_data   (llr_in_data),
     .llr_in_last   (llr_in_last),
     .idle          (decoder_idle),
+    .hold          (decoder_hold),
     .errors        (decoder_errors)
   );
 
