@@ -313,9 +313,31 @@ def run_early_apriori():
                   deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)])
 
 
+def run_stalled_apriori():
+    """Early iteration-2 packets to a decoder that holds llr_out_ready low.
+
+    Slot 3 holds four SF 16 users in one group, so each lane runs one user,
+    with two iterations. Fault 9 sends each user's packets for iteration 2,
+    field 1 first, as soon as its extrinsic packet of pass (1, 0, 0) has
+    come. The stand-in holds llr_out_ready low while an llr_in_ word has
+    waited more than two cycles, so a packet held until pass (1, 0, 1) has
+    finished stops both streams, because that pass waits for the other
+    lanes' packets of pass (1, 0, 0). Iteration 1 must end within two passes
+    of the budget after the last chip, and pass (2, 0, 1) must then use the
+    early packets, not wait out the limit of 16,384 cycles.
+    """
+    rng = np.random.default_rng(117)
+    segment = Segment()
+    add_slot(rng, segment, 3, [16] * 4, 2)
+    faults = [(9, user, 1, 2) for user in range(4)]
+    return TopRun("stalled_apriori", [segment], faults=faults, quiet=QUIET[16], hold_after=2,
+                  deadlines=[(0, 8, FIRST_SLOT_CYCLES + 2 * PASS_BUDGET),
+                             (8, 16, PASS_TAIL + 2 * PASS_BUDGET)])
+
+
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,
             run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing, run_extremes,
-            run_early_apriori]
+            run_early_apriori, run_stalled_apriori]
 
 
 # ============================================================================
