@@ -851,16 +851,13 @@ def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
 
     chip_entries  (tlast, tuser, tdata) beats, or ("gap", cycles)
     sig_entries   (last, data) words, or ("gap", cycles)
-    faults        (code, user, field, iteration) of the decoder stand-in;
+    faults        (code, user, field, iteration[, slot]) of the decoder
+                  stand-in, a fault with a slot applying to that slot alone;
                   only codes 1 (never a good packet) and 9 (both fields'
                   packets from field 0, before the field 1 pass of the
                   iteration before) change the output
     fe_reset_beat accepted beat index after which fe_rst_n is asserted
     """
-    timeouts = frozenset((user, field_index, iteration)
-                         for code, user, field_index, iteration in faults if code == 1)
-    early = frozenset((user, iteration)
-                      for code, user, field_index, iteration in faults if code == 9)
     slots = parse_slots(chip_entries, fe_reset_beat)
     configurations = parse_configurations(sig_entries)
     pairs, lost_slots, lost_configurations = pair_slots(slots, configurations)
@@ -868,6 +865,11 @@ def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
     passes = []
     detected = []
     for configuration, chips in pairs:
+        own = [fault[:4] for fault in faults if len(fault) < 5 or fault[4] == configuration.slot]
+        timeouts = frozenset((user, field_index, iteration)
+                             for code, user, field_index, iteration in own if code == 1)
+        early = frozenset((user, iteration)
+                          for code, user, field_index, iteration in own if code == 9)
         slot_words, records = detect_slot(configuration, chips, timeouts, early)
         words += slot_words
         passes += records

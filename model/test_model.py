@@ -331,6 +331,26 @@ def test_timeout_sets_apriori_missing():
     assert sum((header >> 8) & 1 for header in headers) == 1
 
 
+def test_fault_of_one_slot():
+    rng = np.random.default_rng(8)
+    beats = []
+    sig = []
+    for number in (5, 6):
+        users, _, chips = random_slot(rng, [16] * 2)
+        beats += slot_beats(number, chips)
+        sig += config_packet(number, users, 2)
+    result = top_segment(beats, sig, faults=[(1, 1, 0, 2, 6), (9, 0, 1, 2, 5)])
+    missing = {(record.slot, lane.user, record.iteration, record.field)
+               for record in result.passes for lane in record.lanes if lane.missing}
+    assert missing == {(6, 1, 2, 0)}
+    apriori = {(record.slot, lane.user, record.iteration, record.field): lane.apriori
+               for record in result.passes for lane in record.lanes}
+    extrinsic = {(record.slot, lane.user, record.iteration, record.field): lane.result.extrinsic
+                 for record in result.passes for lane in record.lanes}
+    assert np.array_equal(apriori[(5, 0, 2, 1)], extrinsic[(5, 0, 1, 0)] >> 1)
+    assert np.array_equal(apriori[(6, 0, 2, 1)], extrinsic[(6, 0, 1, 1)] >> 1)
+
+
 def test_fe_reset_discards_slot():
     rng = np.random.default_rng(9)
     beats = []

@@ -69,11 +69,13 @@ module jd_decoder_standin (
     end
   end
 
-  // Faults apply to every slot that matches user, field and iteration
-  function automatic int fault_code(input int user, input int field, input int iteration);
+  // A fault applies to every slot, or with bit 72 set to the slot in 71:64
+  function automatic int fault_code(input int user, input int field, input int iteration,
+                                    input logic [7:0] slot);
     fault_code = 0;
     for (int index = 0; index < fault_count; index++) begin
       if (fault_code == 0
+          && (!fault_entries[index][72] || fault_entries[index][71:64] == slot)
           && fault_entries[index][23:16] == user[7:0]
           && fault_entries[index][15:8]  == field[7:0]
           && fault_entries[index][7:0]   == iteration[7:0])
@@ -220,14 +222,14 @@ module jd_decoder_standin (
     release_cycle = cycle + latency;
 
     // Code 9 sent both fields' packets when field 0's extrinsic packet came
-    if (fault_code(user, 1, int'(iteration)) == 9)
+    if (fault_code(user, 1, int'(iteration), slot) == 9)
       return;
 
     for (int field = 0; field < 2; field++) begin
       header     = {KIND_APRIORI, slot, user[7:0], field[7:0], iteration, stored_words[user][field], 16'h0};
       wrong_kind = {KIND_WRONG, header[55:0]};
       wrong_slot = {header[63:56], slot + 8'd1, header[47:0]};
-      code       = fault_code(user, field, int'(iteration));
+      code       = fault_code(user, field, int'(iteration), slot);
       case (code)
         1: push_packet(header, user, field, -1, release_cycle);
         2: begin
@@ -267,7 +269,7 @@ module jd_decoder_standin (
 
     // Code 10: field 1's packet for the next iteration follows at once, with
     // the LLRs of this one complemented, before this iteration's field 1 pass
-    if (iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 10)
+    if (iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1, slot) == 10)
       push_from({KIND_APRIORI, slot, user[7:0], 8'd1, iteration + 8'd1, stored_words[user][1], 16'h0},
                 user, 1, 1'b1, release_cycle);
   endtask
@@ -301,7 +303,7 @@ module jd_decoder_standin (
     for (int index = 0; index < PACKET_WORDS; index++)
       stored_data[user][field][index] = receive_data[index];
 
-    if (field == 0 && iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 9)
+    if (field == 0 && iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1, slot) == 9)
       send_early_pair(user, slot, iteration + 8'd1);
 
     if (stored_valid[user][1-field]
