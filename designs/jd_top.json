@@ -10,7 +10,7 @@
             "data": ["tests/cases/top"], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=mixed", "+test=sf4_sf8", "+test=user_counts", "+test=llr_flow",
                          "+test=fe_reset", "+test=core_reset", "+test=packets", "+test=backpressure", "+test=pairing",
-                         "+test=extremes", "+test=early_apriori", "+test=stalled_apriori"]},
+                         "+test=extremes", "+test=early_apriori"]},
   "spec": "doc/plan.rst",
   "model": "model/jd_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "jd_lane"],

@@ -304,40 +304,34 @@ def run_early_apriori():
     2 packets, before pass (2, 0, 1) begins: it must be dropped, so pass
     (2, 0, 1) reads the LLRs of iteration 2 and pass (3, 0, 1) waits out
     the limit and runs user 1 with apriori_missing.
+
+    Slot 32 holds four SF 16 users in one group, so each lane runs one
+    user, with two iterations, and fault 9 applies to all four. The
+    stand-in holds llr_out_ready low while an llr_in_ word has waited more
+    than two cycles. An early header held until pass (1, 0, 1) has finished
+    then stops both streams, because that pass waits for the other lanes'
+    packets of pass (1, 0, 0). A dropped one makes pass (2, 0, 1) wait out
+    the limit. The slot's 16 packets must end within the rest of slot 31's
+    last pass and four passes of the budget.
     """
     rng = np.random.default_rng(116)
     segment = Segment()
     add_slot(rng, segment, 30, [16], 2)
     add_slot(rng, segment, 31, [16, 16], 3)
-    return TopRun("early_apriori", [segment], faults=[(9, 0, 1, 2), (10, 1, 1, 3)], quiet=QUIET[16],
-                  deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)])
 
+    # Slot 32 draws from its own seed, so slots 30 and 31 keep their users
+    add_slot(np.random.default_rng(117), segment, 32, [16] * 4, 2)
 
-def run_stalled_apriori():
-    """Early iteration-2 packets to a decoder that holds llr_out_ready low.
-
-    Slot 3 holds four SF 16 users in one group, so each lane runs one user,
-    with two iterations. Fault 9 sends each user's packets for iteration 2,
-    field 1 first, as soon as its extrinsic packet of pass (1, 0, 0) has
-    come. The stand-in holds llr_out_ready low while an llr_in_ word has
-    waited more than two cycles, so a packet held until pass (1, 0, 1) has
-    finished stops both streams, because that pass waits for the other
-    lanes' packets of pass (1, 0, 0). Iteration 1 must end within two passes
-    of the budget after the last chip, and pass (2, 0, 1) must then use the
-    early packets, not wait out the limit of 16,384 cycles.
-    """
-    rng = np.random.default_rng(117)
-    segment = Segment()
-    add_slot(rng, segment, 3, [16] * 4, 2)
-    faults = [(9, user, 1, 2) for user in range(4)]
-    return TopRun("stalled_apriori", [segment], faults=faults, quiet=QUIET[16], hold_after=2,
-                  deadlines=[(0, 8, FIRST_SLOT_CYCLES + 2 * PASS_BUDGET),
-                             (8, 16, PASS_TAIL + 2 * PASS_BUDGET)])
+    # User 0 has fault 9 in every slot
+    faults = [(9, 0, 1, 2), (10, 1, 1, 3, 31)] + [(9, user, 1, 2, 32) for user in range(1, 4)]
+    return TopRun("early_apriori", [segment], faults=faults, quiet=QUIET[16], hold_after=2,
+                  deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET),
+                             (16, 32, PASS_TAIL + 4 * PASS_BUDGET)])
 
 
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,
             run_fe_reset, run_core_reset, run_packets, run_backpressure, run_pairing, run_extremes,
-            run_early_apriori, run_stalled_apriori]
+            run_early_apriori]
 
 
 # ============================================================================

@@ -30,7 +30,7 @@ case $bench in
     design=jd_top
     rtl="rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv"
     testbench="tb/jd_top_tb.sv tb/jd_decoder_standin.sv tb/jd_stream_check.sv"
-    default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing test=extremes test=early_apriori test=stalled_apriori"
+    default_runs="test=workload test=mixed test=sf4_sf8 test=user_counts test=llr_flow test=fe_reset test=core_reset test=packets test=backpressure test=pairing test=extremes test=early_apriori"
     ;;
   lane)
     top=jd_lane_tb
