@@ -65,10 +65,12 @@ def word_lines(streams):
 def fault_lines(faults):
     """A fault of one slot sets bit 72 and gives the slot in 71:64."""
     lines = []
-    for code, user, field, iteration, *slot in faults:
+    for code, user, field, iteration, *more in faults:
         value = (code << 32) | (user << 16) | (field << 8) | iteration
-        if slot:
-            value |= (0x100 | slot[0]) << 64
+        if more:
+            value |= (0x100 | more[0]) << 64
+        if len(more) > 1:
+            value |= more[1] << 40
         lines.append(entry(WORD, value, 20))
     return lines + [entry(END, 0, 20)]
 
@@ -77,8 +79,8 @@ def write_top(run, directory):
     os.makedirs(directory, exist_ok=True)
     results = []
     # The model knows a missing packet by code 1 alone
-    faults = [(1 if code in MISSING_FAULTS else code, user, field, iteration, *slot)
-              for code, user, field, iteration, *slot in run.faults]
+    faults = [(1 if code in MISSING_FAULTS else code, user, field, iteration, *more)
+              for code, user, field, iteration, *more in run.faults]
     for index, segment in enumerate(run.segments):
         fe_reset = run.fe_reset if index == 0 and run.fe_reset != 0xFFFFFFFF else None
         results.append(top_segment(segment.chip, segment.sig, faults, fe_reset))

@@ -851,8 +851,9 @@ def top_segment(chip_entries, sig_entries, faults=(), fe_reset_beat=None):
 
     chip_entries  (tlast, tuser, tdata) beats, or ("gap", cycles)
     sig_entries   (last, data) words, or ("gap", cycles)
-    faults        (code, user, field, iteration[, slot]) of the decoder
-                  stand-in, a fault with a slot applying to that slot alone;
+    faults        (code, user, field, iteration[, slot[, cycles]]) of the
+                  decoder stand-in, a fault with a slot applying to that
+                  slot alone;
                   only codes 1 (never a good packet) and 9 (both fields'
                   packets from field 0, before the field 1 pass of the
                   iteration before) change the output

@@ -199,15 +199,37 @@ def run_fe_reset():
                   deadlines=[(24, 25, slot_change), (26, 27, slot_change)])
 
 
+# After the core reset the first slot starts 1,386 cycles after the reset
+# ends, on the current RTL. A stale packet released then has its header read
+# in that very cycle, the only one in which a header check that ignores
+# whether a slot is in detection would take it. Retune it when that start
+# moves.
+STALE_CYCLES = 1386
+
+
 def run_core_reset():
+    """Core reset after three packets of slot 255, then slots 0 and 1.
+
+    Slot 0 of the first segment holds a configuration of the number of the
+    first slot after the reset, which must not survive it. After the reset
+    the stand-in sends user 1's packet for field 1 of iteration 2 of slot
+    255, which the reset has ended, and its header is read in the cycle in
+    which the new slot 0 starts. It must be dropped. Up to that cycle the
+    header check still holds slot 255's number, four users and two
+    iterations, and no pass has started. In slot 0 fault 10 keeps back user
+    1's own packet for field 1 of iteration 2, so pass (2, 0, 1) waits out
+    the limit and runs user 1 with apriori_missing, where the stale packet
+    would let it start at once with the wrong LLRs.
+    """
     rng = np.random.default_rng(107)
     first = Segment()
+    add_slot(rng, first, 255, [16] * 4, 2)
     add_slot(rng, first, 0, [16] * 4, 2)
-    add_slot(rng, first, 1, [16] * 4, 2)
     second = Segment()
     add_slot(rng, second, 0, [8, 16, 16], 2)
     add_slot(rng, second, 1, [16] * 5, 1)
-    return TopRun("core_reset", [first, second], core_reset=3, quiet=QUIET[16])
+    faults = [(10, 1, 1, 2, 0), (11, 1, 1, 2, 255, STALE_CYCLES)]
+    return TopRun("core_reset", [first, second], faults=faults, core_reset=3, quiet=QUIET[16])
 
 
 def run_packets():

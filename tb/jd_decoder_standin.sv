@@ -74,7 +74,7 @@ module jd_decoder_standin (
                                     input logic [7:0] slot);
     fault_code = 0;
     for (int index = 0; index < fault_count; index++) begin
-      if (fault_code == 0
+      if (fault_code == 0 && fault_entries[index][39:32] != 8'd11
           && (!fault_entries[index][72] || fault_entries[index][71:64] == slot)
           && fault_entries[index][23:16] == user[7:0]
           && fault_entries[index][15:8]  == field[7:0]
@@ -133,8 +133,10 @@ module jd_decoder_standin (
     llr_in_data  = 64'h0;
     llr_in_last  = 1'b0;
     for (int user = 0; user < USERS; user++) begin
-      for (int field = 0; field < 2; field++)
+      for (int field = 0; field < 2; field++) begin
         stored_valid[user][field] = 1'b0;
+        stored_words[user][field] = 8'd0;
+      end
     end
   end
 
@@ -283,6 +285,24 @@ module jd_decoder_standin (
                 user, 0, 1'b0, cycle);
   endtask
 
+  // Code 11: after a core reset, a packet for the slot named by the fault,
+  // which the reset has ended, released the cycles in 63:40 after the reset.
+  // Nothing is sent before the user's field 0 packet has come.
+  task automatic send_stale();
+    int          user;
+    logic [63:0] header;
+    for (int index = 0; index < fault_count; index++) begin
+      if (fault_entries[index][39:32] == 8'd11) begin
+        user = int'(fault_entries[index][23:16]);
+        if (stored_words[user][0] != 8'd0) begin
+          header = {KIND_APRIORI, fault_entries[index][71:64], fault_entries[index][23:16],
+                    fault_entries[index][15:8], fault_entries[index][7:0], stored_words[user][0], 16'h0};
+          push_from(header, user, 0, 1'b0, cycle + fault_entries[index][63:40]);
+        end
+      end
+    end
+  endtask
+
   task automatic store_packet();
     int          user;
     int          field;
@@ -337,6 +357,7 @@ module jd_decoder_standin (
       // A one-word packet of no kind meets the parser as the reset ends
       if (resume) begin
         push_word(STRAY_WORD, 1'b1, 0);
+        send_stale();
         llr_in_valid <= 1'b1;
         llr_in_data  <= STRAY_WORD;
         llr_in_last  <= 1'b1;
