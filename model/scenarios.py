@@ -48,13 +48,15 @@ class TopRun:
     first: int = 0
     count: int = 0
     quiet: int = QUIET[4]
+    hold_after: int = NONE
     deadlines: list = field(default_factory=list)
 
     def params(self):
         assert len(self.deadlines) <= DEADLINES
         unused = [(0, NONE, NONE)] * (DEADLINES - len(self.deadlines))
         return [self.latency, self.fe_reset, self.core_reset, self.seed, self.stall_after,
-                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet] + \
+                self.stall_length, self.figure, self.passes, self.first, self.count, self.quiet,
+                self.hold_after] + \
                [value for deadline in self.deadlines + unused for value in deadline]
 
 
@@ -197,15 +199,37 @@ def run_fe_reset():
                   deadlines=[(24, 25, slot_change), (26, 27, slot_change)])
 
 
+# After the core reset the first slot starts 1,386 cycles after the reset
+# ends, on the current RTL. A stale packet released then has its header read
+# in that very cycle, the only one in which a header check that ignores
+# whether a slot is in detection would take it. Retune it when that start
+# moves.
+STALE_CYCLES = 1386
+
+
 def run_core_reset():
+    """Core reset after three packets of slot 255, then slots 0 and 1.
+
+    Slot 0 of the first segment holds a configuration of the number of the
+    first slot after the reset, which must not survive it. After the reset
+    the stand-in sends user 1's packet for field 1 of iteration 2 of slot
+    255, which the reset has ended, and its header is read in the cycle in
+    which the new slot 0 starts. It must be dropped. Up to that cycle the
+    header check still holds slot 255's number, four users and two
+    iterations, and no pass has started. In slot 0 fault 10 keeps back user
+    1's own packet for field 1 of iteration 2, so pass (2, 0, 1) waits out
+    the limit and runs user 1 with apriori_missing, where the stale packet
+    would let it start at once with the wrong LLRs.
+    """
     rng = np.random.default_rng(107)
     first = Segment()
+    add_slot(rng, first, 255, [16] * 4, 2)
     add_slot(rng, first, 0, [16] * 4, 2)
-    add_slot(rng, first, 1, [16] * 4, 2)
     second = Segment()
     add_slot(rng, second, 0, [8, 16, 16], 2)
     add_slot(rng, second, 1, [16] * 5, 1)
-    return TopRun("core_reset", [first, second], core_reset=3, quiet=QUIET[16])
+    faults = [(10, 1, 1, 2, 0), (11, 1, 1, 2, 255, STALE_CYCLES)]
+    return TopRun("core_reset", [first, second], faults=faults, core_reset=3, quiet=QUIET[16])
 
 
 def run_packets():
@@ -302,13 +326,29 @@ def run_early_apriori():
     2 packets, before pass (2, 0, 1) begins: it must be dropped, so pass
     (2, 0, 1) reads the LLRs of iteration 2 and pass (3, 0, 1) waits out
     the limit and runs user 1 with apriori_missing.
+
+    Slot 32 holds four SF 16 users in one group, so each lane runs one
+    user, with two iterations, and fault 9 applies to all four. The
+    stand-in holds llr_out_ready low while an llr_in_ word has waited more
+    than two cycles. An early header held until pass (1, 0, 1) has finished
+    then stops both streams, because that pass waits for the other lanes'
+    packets of pass (1, 0, 0). A dropped one makes pass (2, 0, 1) wait out
+    the limit. The slot's 16 packets must end within the rest of slot 31's
+    last pass and four passes of the budget.
     """
     rng = np.random.default_rng(116)
     segment = Segment()
     add_slot(rng, segment, 30, [16], 2)
     add_slot(rng, segment, 31, [16, 16], 3)
-    return TopRun("early_apriori", [segment], faults=[(9, 0, 1, 2), (10, 1, 1, 3)], quiet=QUIET[16],
-                  deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET)])
+
+    # Slot 32 draws from its own seed, so slots 30 and 31 keep their users
+    add_slot(np.random.default_rng(117), segment, 32, [16] * 4, 2)
+
+    # User 0 has fault 9 in every slot
+    faults = [(9, 0, 1, 2), (10, 1, 1, 3, 31)] + [(9, user, 1, 2, 32) for user in range(1, 4)]
+    return TopRun("early_apriori", [segment], faults=faults, quiet=QUIET[16], hold_after=2,
+                  deadlines=[(0, 4, FIRST_SLOT_CYCLES + 4 * PASS_BUDGET),
+                             (16, 32, PASS_TAIL + 4 * PASS_BUDGET)])
 
 
 TOP_RUNS = [run_workload, run_mixed, run_sf4_sf8, run_user_counts, run_llr_flow,

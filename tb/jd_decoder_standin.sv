@@ -10,6 +10,7 @@ module jd_decoder_standin (
   input  logic        resume,
   input  logic [31:0] latency,
   input  logic [31:0] seed,
+  input  logic [31:0] hold_after,
   input  logic        observe_valid,
   input  logic [63:0] observe_data,
   input  logic        observe_last,
@@ -18,6 +19,7 @@ module jd_decoder_standin (
   output logic [63:0] llr_in_data,
   output logic        llr_in_last,
   output logic        idle,
+  output logic        hold,
   output int          errors
 );
 
@@ -67,11 +69,13 @@ module jd_decoder_standin (
     end
   end
 
-  // Faults apply to every slot that matches user, field and iteration
-  function automatic int fault_code(input int user, input int field, input int iteration);
+  // A fault applies to every slot, or with bit 72 set to the slot in 71:64
+  function automatic int fault_code(input int user, input int field, input int iteration,
+                                    input logic [7:0] slot);
     fault_code = 0;
     for (int index = 0; index < fault_count; index++) begin
-      if (fault_code == 0
+      if (fault_code == 0 && fault_entries[index][39:32] != 8'd11
+          && (!fault_entries[index][72] || fault_entries[index][71:64] == slot)
           && fault_entries[index][23:16] == user[7:0]
           && fault_entries[index][15:8]  == field[7:0]
           && fault_entries[index][7:0]   == iteration[7:0])
@@ -107,13 +111,32 @@ module jd_decoder_standin (
 
   assign idle = (queue_head == queue_tail) && !receive_in_packet;
 
+  // ==========================================================================
+  // Coupled sink
+  // ==========================================================================
+  // With hold_after set, llr_out_ready is held low while an llr_in_ word has
+  // waited more than hold_after cycles. Any sink may do so, so llr_in_ready
+  // must never wait for a transfer on llr_out_.
+  int unsigned waited = 0;
+
+  assign hold = hold_after != 32'hFFFF_FFFF && llr_in_valid && !llr_in_ready && waited >= hold_after;
+
+  always @(posedge core_clk) begin
+    if (clear || !llr_in_valid || llr_in_ready)
+      waited <= 0;
+    else
+      waited <= waited + 1;
+  end
+
   initial begin
     llr_in_valid = 1'b0;
     llr_in_data  = 64'h0;
     llr_in_last  = 1'b0;
     for (int user = 0; user < USERS; user++) begin
-      for (int field = 0; field < 2; field++)
+      for (int field = 0; field < 2; field++) begin
         stored_valid[user][field] = 1'b0;
+        stored_words[user][field] = 8'd0;
+      end
     end
   end
 
@@ -201,14 +224,14 @@ module jd_decoder_standin (
     release_cycle = cycle + latency;
 
     // Code 9 sent both fields' packets when field 0's extrinsic packet came
-    if (fault_code(user, 1, int'(iteration)) == 9)
+    if (fault_code(user, 1, int'(iteration), slot) == 9)
       return;
 
     for (int field = 0; field < 2; field++) begin
       header     = {KIND_APRIORI, slot, user[7:0], field[7:0], iteration, stored_words[user][field], 16'h0};
       wrong_kind = {KIND_WRONG, header[55:0]};
       wrong_slot = {header[63:56], slot + 8'd1, header[47:0]};
-      code       = fault_code(user, field, int'(iteration));
+      code       = fault_code(user, field, int'(iteration), slot);
       case (code)
         1: push_packet(header, user, field, -1, release_cycle);
         2: begin
@@ -248,7 +271,7 @@ module jd_decoder_standin (
 
     // Code 10: field 1's packet for the next iteration follows at once, with
     // the LLRs of this one complemented, before this iteration's field 1 pass
-    if (iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 10)
+    if (iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1, slot) == 10)
       push_from({KIND_APRIORI, slot, user[7:0], 8'd1, iteration + 8'd1, stored_words[user][1], 16'h0},
                 user, 1, 1'b1, release_cycle);
   endtask
@@ -260,6 +283,24 @@ module jd_decoder_standin (
     for (int field = 1; field >= 0; field--)
       push_from({KIND_APRIORI, slot, user[7:0], field[7:0], iteration, stored_words[user][0], 16'h0},
                 user, 0, 1'b0, cycle);
+  endtask
+
+  // Code 11: after a core reset, a packet for the slot named by the fault,
+  // which the reset has ended, released the cycles in 63:40 after the reset.
+  // Nothing is sent before the user's field 0 packet has come.
+  task automatic send_stale();
+    int          user;
+    logic [63:0] header;
+    for (int index = 0; index < fault_count; index++) begin
+      if (fault_entries[index][39:32] == 8'd11) begin
+        user = int'(fault_entries[index][23:16]);
+        if (stored_words[user][0] != 8'd0) begin
+          header = {KIND_APRIORI, fault_entries[index][71:64], fault_entries[index][23:16],
+                    fault_entries[index][15:8], fault_entries[index][7:0], stored_words[user][0], 16'h0};
+          push_from(header, user, 0, 1'b0, cycle + fault_entries[index][63:40]);
+        end
+      end
+    end
   endtask
 
   task automatic store_packet();
@@ -282,7 +323,7 @@ module jd_decoder_standin (
     for (int index = 0; index < PACKET_WORDS; index++)
       stored_data[user][field][index] = receive_data[index];
 
-    if (field == 0 && iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1) == 9)
+    if (field == 0 && iteration < 8'd3 && fault_code(user, 1, int'(iteration) + 1, slot) == 9)
       send_early_pair(user, slot, iteration + 8'd1);
 
     if (stored_valid[user][1-field]
@@ -316,6 +357,7 @@ module jd_decoder_standin (
       // A one-word packet of no kind meets the parser as the reset ends
       if (resume) begin
         push_word(STRAY_WORD, 1'b1, 0);
+        send_stale();
         llr_in_valid <= 1'b1;
         llr_in_data  <= STRAY_WORD;
         llr_in_last  <= 1'b1;
