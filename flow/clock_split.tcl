@@ -19,10 +19,12 @@
 #   - with two loads or more behind a tree buffer, a twin of the driver,
 #     fed from the same net, takes the loads on the far side of their
 #     median along the longer side of their bounding box, and stands at
-#     their centre, so that both halves keep the same depth of the tree;
+#     their centre, so that both halves keep the same depth of the tree,
+#     unless the twin takes the feeder's net over the limit;
 #   - with two loads or more behind the port, a port buffer or a clock
-#     gate, or as its feeder's only load, two root cells go below the
-#     driver, halfway to each half;
+#     gate, as its feeder's only load, or where a twin would take the
+#     feeder over the limit, two root cells go below the driver, halfway
+#     to each half;
 #   - with one load, a root cell stands halfway along the wire.
 # Each changed net is estimated from placement.
 
@@ -178,6 +180,25 @@ proc clock_twin {inst name} {
     }
     estimate_nets [list [$input getNet] $net $twin_net]
     return $twin
+}
+
+# A twin taken back: its loads return to the driver, which returns to where
+# it stood
+proc clock_twin_undo {inst twin location} {
+    lassign [clock_driver_pins $inst] input output
+    lassign [clock_driver_pins $twin] twin_input twin_output
+    set net [$output getNet]
+    set twin_net [$twin_output getNet]
+    foreach iterm [clock_net_loads $twin_net] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $twin_input disconnect
+    $twin_output disconnect
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $twin_net
+    $inst setLocation {*}$location
+    estimate_nets [list [$input getNet] $net]
 }
 
 # A root cell halfway along the wire of a driver with one load. It is made
@@ -362,10 +383,24 @@ proc split_clock_nets {limit {prefix clock}} {
             append message [format ", %.1f ps with two cells below it behind %s" [net_load_slew $net] \
                                 [expr {$feeder eq "" ? "the port" : $feeder}]]
         } elseif {$loads >= 2} {
+            # A twin that takes its feeder's net over the limit is taken back,
+            # and two root cells go below the driver instead. On the top's
+            # placement of runs/r28, twins of such cells hung far loads on
+            # their parent's net (113 ps), which was split below again, pass
+            # after pass.
+            set location [$inst getLocation]
             set twin [clock_twin $inst ${prefix}_twin_$twins]
-            incr twins
-            append message [format ", %.1f and %.1f ps with its twin" \
-                                [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $twin] 1] getNet]]]
+            set feeder_slew [net_load_slew [[lindex [clock_driver_pins $inst] 0] getNet]]
+            if {$feeder_slew > $limit} {
+                clock_twin_undo $inst $twin $location
+                incr repeaters [clock_children $inst ${prefix}_child_$repeaters 0.5]
+                append message [format ", feeder at %.1f ps with a twin, %.1f ps with two cells below it" \
+                                    $feeder_slew [net_load_slew $net]]
+            } else {
+                incr twins
+                append message [format ", %.1f and %.1f ps with its twin" \
+                                    [net_load_slew $net] [net_load_slew [[lindex [clock_driver_pins $twin] 1] getNet]]]
+            }
         } elseif {$loads == 1} {
             set repeater [clock_repeater $inst ${prefix}_repeater_$repeaters]
             incr repeaters
