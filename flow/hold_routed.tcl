@@ -106,6 +106,31 @@ if {$min_slack < $last_hold_margin || [llength $resized_cells]} {
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
         repair_timing -hold -hold_margin $last_hold_margin -setup_margin [expr {$setup_margin + 15}] \
             -max_utilization 85 -max_buffer_percent 2
+
+        # The repair can leave endpoints as they were (RSZ-0064): in the lane
+        # of runs/r29 it put in two cells and left u_sig_port.out_data[25]/D
+        # at -4.2 ps at FF, with 217.8 ps of setup slack. Each endpoint still
+        # under the margin gets a delay cell ahead of its pin, where setup
+        # keeps 60 ps.
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $last_hold_margin \
+                              -group_path_count 500 -endpoint_path_count 1] {
+            lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+        }
+        set pin_cells 0
+        foreach item $ends {
+            lassign $item name slack
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || $slack >= $last_hold_margin} continue
+            if {[get_property $pin slack_max] < 60.0} {
+                puts [format "hold_routed: %s at %.1f ps of hold keeps too little setup" $name $slack]
+                continue
+            }
+            insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
+                -buffer_name hold_pin_$pin_cells -net_name hold_pin_net_$pin_cells
+            incr pin_cells
+        }
+        puts "hold_routed: $pin_cells delay cells ahead of endpoints that the repair left"
     }
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }

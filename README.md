@@ -84,7 +84,7 @@ listed in `signoff/pending`.
 
 The RTL is frozen at commit 4aa1b24, after the four-state reset check found
 `ext_last` and `llr_out_last` unknown after reset. Later RTL changes need a
-reason from a report, a review or a failing test. Two such changes have been
+reason from a report, a review or a failing test. Three such changes have been
 made since. Commit 1a824c5 puts two-entry register slices with a registered
 `ready` between the residual controller and the fork, and between the LLR
 interface and the `llr_out_` ports, since the lanes' `res_ready` (-68.3 ps)
@@ -94,7 +94,12 @@ Commit f212cd8 mends two defects of the top that the bench runs
 came before the iteration-1 pass of its user and field was taken word by
 word and lost, and a slot was discarded when the oldest stored
 configuration was newer even with its own configuration in the other
-buffer (interface, section 3.2, and plan, section 6.4, state the rules). The
+buffer (interface, section 3.2, and plan, section 6.4, state the rules).
+Commit 14e4af1 takes such an iteration-2 packet at once rather than holding
+it until the iteration-1 pass has finished, since the hold made
+`llr_in_ready` wait for `llr_out_`, and a decoder that holds
+`llr_out_ready` low while its own a priori word waits stopped both streams
+(slot 32 of bench run `early_apriori`). The
 lane's utilization of 53% gives a lane of 249.70 by 72.36 um, and the top's
 outline is 480 by 320 um (plan, section 7.2).
 
