@@ -319,15 +319,25 @@ proc port_loads {net} {
 # ----------------------------------------------------------------------------
 # A block whose insertion exceeds the tree's own leaves its pin no net early
 # enough. Buffers then go in at the root of the register tree until every
-# such pin can hang on the clock port's net with room for its own branch.
+# such pin can hang on the clock port's net with room for its own branch and
+# for the chain from the port to the pin. On the top of runs/r29 the chains
+# to the lanes took 0.40 to 0.57 ps a micrometre (126.0 ps over 288.2 um to
+# u_lane0), and with room for the branch alone u_lane0 arrived 58 ps after
+# its target and u_lane3 46 ps before it.
+set chain_rate 0.5
 proc shortfall {clock port_net allowance} {
-    global early_pins
+    global early_pins block dbu chain_rate
+    set box [[$block findBTerm $clock] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set worst -1e30
     foreach entry $early_pins {
         lassign $entry iterm root_name clock_name lead
         if {$clock_name ne $clock || $root_name ne [$port_net getName]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}]
         set target [expr {[pin_reference $iterm $clock] - $lead}]
-        set worst [expr {max($worst, $allowance - $target)}]
+        set worst [expr {max($worst, $allowance + $chain_rate * $distance - $target)}]
     }
     return $worst
 }
