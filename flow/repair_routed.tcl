@@ -100,12 +100,14 @@ if {[sta::max_slew_violation_count] > 0} { repair_slew }
 # Setup is repaired with 15 ps over the level's margin: in runs/r19 the
 # lane's repair ended at +1.8 ps on its estimates, and the changed nets,
 # rerouted and extracted, left -16.3 ps on the same endpoints. The ECO
-# revision keeps 5 ps, so that it spends its 3% of cells on slew and hold.
+# revision keeps the same 15 ps: with 5 ps, the lane's ECO revision of
+# runs/r29 left its hold cells on res_data inputs at -7.4 ps of setup once
+# routed (res_data[30] to u_res_port.out_data[30]/D, 8 endpoints).
 # Setup is repaired by sizing, pin swaps and Vt swaps alone: the moves that
 # add, remove or clone cells read the incremental global routes, which reach
 # only some pins of a net on the routed database (RSZ-0074 on the lane's
 # _01342_ and net15218 in runs/r27).
-set routed_setup_margin [expr {$setup_margin + ($revision eq "eco" ? 5 : 15)}]
+set routed_setup_margin [expr {$setup_margin + 15}]
 # Each repair runs only where the extracted database misses, since every
 # changed cell is routed again.
 if {[sta::worst_slack -max] < 0} {
