@@ -322,6 +322,15 @@ marks a figure that the run did not measure.
      - lane 0; top 1,012 at global route (r27)
      - 0 (router) at every route
      - 51,123 synthesized (lane)
+   * - r29
+     - jd_lane, jd_lane_eco, jd_top
+     - top RTL mended for early a priori packets; tree split kept under 90 ps; lane rebuilt from its tree stage to GDS, whole run SIGNOFF PASS; lane ECO revision to GDS, whole run SIGNOFF FAIL on setup (-4.7 ps) with every tree pin under 90 ps; top synthesized again and laid out to GDS, whole run SIGNOFF FAIL on setup (-6.4 ps) with one slew and one clock slew pin open; a second top with root delay for the lanes' pins to global route
+     - lane +1.7, lane ECO -4.7, top -6.4 (sign-off)
+     - -14.4 (top)
+     - lane +5.1, lane ECO +5.0, top +5.1 (sign-off)
+     - lane 0; top 504 at global route
+     - 0 (router) at every route
+     - 51,123 synthesized (lane)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -329,4 +338,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``, ``r29_tree_split_apriori.rst``. Pictures are in ``pictures/``.

@@ -10,9 +10,9 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Routed top with its four lanes, run r28](runs/pictures/jd_top_routed_r28.png)
+![Routed top with its four lanes, run r29](runs/pictures/jd_top_routed_r29.png)
 
-![Routed lane, base revision of run r28 (signed off)](runs/pictures/jd_lane_routed_r28.png)
+![Routed lane, base revision of run r29 (signed off)](runs/pictures/jd_lane_routed_r29.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -27,21 +27,22 @@ the routed and extracted database and fill to GDS, the ECO script that makes
 the ECO revision from each routed base revision, and the project's own
 checks are in place.
 
-Run r28 signed off the lane's base revision. The lane was rebuilt from its
-tree stage, where a clock gate over the slew limit now takes a stronger
-gate and tree cells keep clear of row ends at a macro's edge. Its whole run
-reads SIGNOFF PASS (27 checks, setup +7.7 ps, hold +1.0 ps, IR drop
-0.398%). The lane's ECO revision was built from that database. It changed
-0.92% of the cells, and its frozen, slack and goal checks pass. Its run
-fails electrical on four tree pins of the base, at up to 103.9 ps against
-the revision's 90 ps, so the base tree stage must bring every tree pin
-under 90 ps. The top is the r27 layout, routed clean, with its routed
-repair and final stage of r28. Its whole run on the signed-off lane reads
-SIGNOFF OPEN: 27 checks pass (slack, ir, drc, lvs and levels among them),
-and electrical and clocks stay open (see the table). The tree stage has
-been mended since for the top's gates and root net, and was tried at the
-top's tree stage only. The top's ECO revision is not built. Details are in [runs/r28](runs/r28_lane_signoff_eco.rst), open
-items in `signoff/pending`.
+Run r29 mended the top's LLR interface (commit 14e4af1) and laid both
+levels out again. The tree stage now keeps every tree net under the ECO
+revision's 90 ps: no twin hangs on a clock gate's or a delay chain's net,
+and the split runs again after every late load. The lane was rebuilt from
+its tree stage, and its whole run reads SIGNOFF PASS (27 checks, setup
++1.7 ps, hold +5.1 ps, IR drop 0.371%). Its own checks all pass, the SRAM
+clock lead among them. The lane's ECO revision changed 1.08% of the cells by the sign-off's goal, and its frozen, electrical and goal checks pass, with every tree pin under 90 ps. Its whole run fails slack by 4.7 ps on five `res_data` input paths, where the delay cells that 10 ps of hold uncertainty needs cost setup. The top was synthesized again and laid out
+with the new tree stage. Its whole run reads SIGNOFF FAIL: 26 checks pass (hold +5.1 ps, ir, drc, lvs and levels among them), slack fails by 6.4 ps on three `sig_data` input paths, and electrical and clocks each miss on one pin. Its tree added no
+root delay, so the lanes' clock pins ended 46 ps before to 58 ps after their
+targets, and flat timing reads -67.1 ps of setup and -9.3 ps of hold
+across the lane boundary. The tree stage now leaves room for the chain from
+the clock port to each lane (commit 9b2a8ca). A second layout with it
+reached global route only. The tree stages of r29 ran on earlier commits of the flow (4f90fe9 for the lane, 2d01337 for the top), so a make from a clean checkout builds both trees again with 9b2a8ca. The top's ECO revision is not built, since its
+tree is frozen and the base's tree misses the clock slew limit. Details are
+in [runs/r29](runs/r29_tree_split_apriori.rst), open items in
+`signoff/pending`.
 
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
@@ -51,28 +52,28 @@ repeat exactly only at that thread count.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
-| Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +7.7 ps (passes); -13.3 ps on global-route parasitics, +7.7 ps extracted after routing | r28 |
-| Hold, lane | >= 0 | base revision, sign-off: +1.0 ps at FF (passes at every corner); -35.8 ps extracted after routing, before the routed repair's 30 delay cells | r28 |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 86.0 ps (SS) and 66.4 ps (FF) apart (fails, own check); core_clk registers 183.0 to 523.8 ps at SS | own check r28 |
-| Hold buffers | under 10% of cell area | lane 4.2% (3,609 cells), top 7.2% (4,984 cells), both pass | own check r28 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane -4.5 to 30.1 ps at SS, top 1.7 to 25.2 ps at SS (both fail) | own check r28 |
-| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 0.92% of the cells changed (sign-off goal; own check 469 of 1,856 allowed), frozen and slack pass (setup +2.6 ps, hold +4.9 ps), 4 tree pins of the base over 90 ps (fails); top: not built | r28 |
-| Routing | lane M1 to M6, top to M7 | lane base routed clean in 4 rounds, routed repair and ECO routes clean; top routed clean in 4 rounds (1,012 overflow at global route), routed repair clean in 3; sign-off routing passes at both levels | r28 |
-| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 (1,590 before the register slices) | bench of 1a824c5, r24 |
+| Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +1.7 ps (passes); -10.7 ps on global-route parasitics, +1.6 ps extracted after routing | r29 |
+| Hold, lane | >= 0 | base revision, sign-off: +5.1 ps at FF (passes at every corner); -20.3 ps extracted after routing, before the routed repair's 72 cells and the last hold stage's 10 | r29 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 156.2 ps (SS) and 98.9 ps (FF) apart (fails, own check); the lanes' clock pins 46.0 ps before to 58.0 ps after their targets, since the tree added no root delay | own check r29 |
+| Hold buffers | under 10% of cell area | lane 4.2% (3,572 cells), top 6.2% (4,440 cells), both pass | own check r29 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 32.9 to 44.1 ps at SS (passes), top 0.3 to 48.0 ps at SS (fails) | own check r29 |
+| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 1.08% of the cells changed (sign-off goal; own check 551 of 1,854 allowed), frozen and electrical pass (no tree pin over 90 ps), setup -4.7 ps at SS on 5 res_data input paths (fails); top: not built | r29 |
+| Routing | lane M1 to M6, top to M7 | lane base routed clean in 7 rounds, its routed repair and last hold routes and its ECO routes clean; top routed clean in 5 rounds (504 overflow at global route), routed repair clean in 4; sign-off routing passes at both levels | r29 |
+| Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 | bench of ab45988 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
 | Top's own cells | about 16,000 | 28,202 synthesized with the four lanes as blocks | r27 |
-| SLVT share | at most 32% of cells | lane 9.4%, top 5.5% | own check r28 |
-| Lane utilization | 53% | 53.0% at the floorplan, 61.6% of the core with cells when routed | own check r28 |
+| SLVT share | at most 32% of cells | lane 9.4%, top 6.4% | own check r29 |
+| Lane utilization | 53% | 53.0% at the floorplan, 61.6% of the core with cells when routed | own check r29 |
 | Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r22 |
-| Scan | full scan, chains stitched | shift simulation passes through the lane's 2 chains and the top's 12 chains (8 through the lanes) on the r28 final netlists (7,663 shift cycles) | own check r28 |
-| Reset | no control output unknown after reset | four-state simulation passes on the r28 lane's and top's final netlists | own check r28 |
+| Scan | full scan, chains stitched | shift simulation passes through the lane's 2 chains and the top's 12 chains (8 through the lanes) on the r29 final netlists | own check r29 |
+| Reset | no control output unknown after reset | four-state simulation passes on the r29 lane's and top's final netlists | own check r29 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
-| Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 18 of 20 caught, lane 29 of 30 and 20 of 20 | r28 |
-| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r28 |
-| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF FAIL, 28 passed, failed electrical (4 tree pins over 90 ps); top: not run, its ECO revision is not built | r28 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 passed (slack at every corner, setup +17.7 ps, hold +4.9 ps; ir 1.60% against 2.5%; drc, lvs, rtl, levels, mutants); open: electrical (13 pins over 120 ps at SS, worst 508.2 ps on a routed-repair net taken around a lane, and 42 loads on the root clock net against 32) and clocks (one register clock pin 62.0 ps at TT against 60 ps) | r28 |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup -5.2 ps at SS on one endpoint (sig_valid to u_config_parser.u_word_gate.u_icg/ENA), hold passes at SS and FF in both modes (+5.0 ps), lane boundary pairs 84.3 ps (SS) and 66.2 ps (FF) apart (fails) | own check r28 |
+| Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 19 of 20 caught (survivors 14, 16, 95), lane 29 of 30 and 20 of 20 | r29 |
+| Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r29 |
+| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF FAIL, failed slack (setup -4.7 ps at SS, res_data[30] to u_res_port.out_data[30]); top: not run, its ECO revision is not built | r29 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 passed (hold +5.1 ps at every corner; ir 1.60% against 2.5%; drc, lvs, rtl, levels, mutants); failed: slack (setup -6.4 ps at SS on sig_data[57] to u_config_parser.word[57], 3 endpoints); open: electrical (wire39137/A 164.5 ps against 120 ps) and clocks (one register clock pin 69.4 ps at TT against 60 ps) | r29 |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup -67.1 ps at SS (46 endpoints) and func hold -9.3 ps at FF (14 endpoints) across the lane boundary (fail); shift passes; lane boundary pairs 159.6 ps (SS) and 102.2 ps (FF) apart, worst at u_lane0/res_ready | own check r29 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
