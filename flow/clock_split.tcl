@@ -305,6 +305,31 @@ proc clock_gate_buffer {gate name} {
 
 # Mends every tree driver over the limit; returns the counts of delay
 # buffers resized, twins and repeaters. New cells are named from the prefix.
+# The distance from a tree buffer to the farthest register clock pin that it
+# drives, when that exceeds the level's clock_split_distance, else 0. On the
+# top of runs/r29, clknet_4_9_0_u_broadcast.g_join[0].held_clock reached
+# u_broadcast.g_join[0].correction[102] 73.4 um from its leaf buffer, where
+# the tree stage's estimate read 54.1 ps at SS and the routed clock pin
+# 69.4 ps at TT, against the clock limit of 60 ps; its seven other
+# registers stood within 22 um. Such a net is split as one over the limit.
+# Pins of blocks and SRAMs and other tree cells are not counted: the
+# partition pins' chains space their buffers up to 100 um apart.
+proc far_register {inst net} {
+    global block
+    if {![info exists ::clock_split_distance]} { return 0.0 }
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set farthest 0.0
+    foreach iterm [clock_net_loads $net] {
+        if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set farthest [expr {max($farthest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+    }
+    return [expr {$farthest > $::clock_split_distance ? $farthest : 0.0}]
+}
+
 proc split_clock_nets {limit {prefix clock}} {
     global clock_root_buffer
     set resized 0
@@ -349,10 +374,12 @@ proc split_clock_nets {limit {prefix clock}} {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set net [$driver getNet]
         set slew [net_load_slew $net]
-        if {$slew <= $limit} continue
+        set far [far_register $inst $net]
+        if {$slew <= $limit && $far == 0.0} continue
         set loads [llength [clock_net_loads $net]]
         set message [format "clock driver %s (%s, %d loads) at %.1f ps" \
                          $name [[$inst getMaster] getName] $loads $slew]
+        if {$far > 0.0} { append message [format ", a register %.1f um away" $far] }
         # A twin loads the driver's own input net, so it is made only where a
         # tree buffer drives that net. Behind the port, the second load slowed
         # the port's net, and behind a clock gate the gate: in the lane of
@@ -370,7 +397,7 @@ proc split_clock_nets {limit {prefix clock}} {
             incr resized
             set slew [net_load_slew $net]
             append message [format ", %.1f ps as %s" $slew $clock_root_buffer]
-            if {$slew <= $limit} { puts $message; continue }
+            if {$slew <= $limit && $far == 0.0} { puts $message; continue }
         }
         if {$loads >= 2 && [string match *_gate_buffer_* $name]} {
             # A gate's buffer stands beside the gate, so a level of two

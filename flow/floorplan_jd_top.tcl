@@ -160,15 +160,128 @@ foreach inst $residuals {
 # channels, and the nets between neighbouring channels then crossed the
 # lanes' blocked area (runs/r13).
 lassign $face_band face_width face_density
-set column_band [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [[[lindex $lanes 0] getBBox] xMax] [expr {round($core_y1 * $dbu)}]]
-$column_band setMaxDensity $column_density
+# The band leaves out the signature input's fence (below).
+set column_x1 [[[lindex $lanes 0] getBBox] xMax]
+set fence_x0 [expr {round($core_x0 * $dbu)}]
+set fence_x1 [expr {round(($core_x0 + $port_fence_width) * $dbu)}]
+set fence_y0 [[[lindex $lanes 2] getBBox] yMax]
+set fence_y1 [[[lindex $lanes 1] getBBox] yMin]
+foreach box [list \
+        [list $fence_x0 [expr {round($core_y0 * $dbu)}] $column_x1 $fence_y0] \
+        [list $fence_x0 $fence_y1 $column_x1 [expr {round($core_y1 * $dbu)}]] \
+        [list $fence_x1 $fence_y0 $column_x1 $fence_y1]] {
+    set column_band [odb::dbBlockage_create $block {*}$box]
+    $column_band setMaxDensity $column_density
+}
 foreach inst $lanes {
     set box [$inst getBBox]
     set band [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
         [expr {[$box xMax] + int($face_width * $dbu)}] [$box yMax]]
     $band setMaxDensity $face_density
 }
+
+# ----------------------------------------------------------------------------
+# Signature input at the mouth of the middle channel
+# ----------------------------------------------------------------------------
+# The registers that capture the fenced input ports, the clock gates that
+# those ports enable and the logic between them stand at the west end of the
+# middle channel, next to the pins, as the plan's floorplan places the
+# signature input. Placed freely, u_config_parser's word registers went to
+# the channel's east end, some 290 um from their pins, and the input paths
+# crossed the lane column through a chain of wire buffers inside the 611 ps
+# that the 500 ps budget leaves: sig_data[57] to u_config_parser.word[57]
+# missed setup by 6.4 ps at SS (runs/r29). From the fence the word goes east
+# in a cycle of its own.
+set fence_inputs {}
+foreach pattern $port_fence_ports {
+    lappend fence_inputs {*}[get_ports -quiet -filter "direction == input" $pattern]
+}
+# A register joins only if no other register reaches its data pins. One
+# whose next state also comes from the hub stays there, so that no path
+# crosses the channel twice: with u_config_parser's word_valid and
+# sig_ready_q in the fence too, the word went east to the parser's next
+# state and back to sig_ready_q, with 0.0 ps of setup left at placement
+# with ideal clocks (trial of this stage on the placement of runs/r30).
+set fence_cells {}
+set fence_objects {}
+if {[llength $fence_inputs]} {
+    foreach pin [get_fanout -from $fence_inputs -endpoints_only -flat] {
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} {
+            lappend fence_cells [[sta::sta_to_db_inst $cell] getName]
+            lappend fence_objects $cell
+            continue
+        }
+        if {![regexp {^(DFF|SDF)} $ref]} continue
+        set captured 1
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {![$start is_top_level_port]} { set captured 0; break }
+        }
+        if {$captured} {
+            lappend fence_cells [[sta::sta_to_db_inst $cell] getName]
+            lappend fence_objects $cell
+        }
+    }
+}
+# The logic on the paths from the input ports to the fenced cells joins
+# them: sig_valid meets the word gate's enable through an AND with
+# sig_ready_q, which placed in the hub would take the enable there and back.
+set fenced_pins {}
+foreach cell $fence_objects {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} { lappend fenced_pins $pin }
+    }
+}
+if {[llength $fenced_pins]} {
+    set from_inputs [dict create]
+    foreach pin [get_fanout -from $fence_inputs -flat] {
+        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} { dict set from_inputs [get_full_name $cell] 1 }
+    }
+    foreach pin [get_fanin -to $fenced_pins -flat] {
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+        if {![dict exists $from_inputs [get_full_name $cell]]} continue
+        if {[regexp {^(DFF|SDF|ICG)} [get_property $cell ref_name]]} continue
+        if {[catch {sta::sta_to_db_inst $cell} inst] || $inst in {NULL {}}} continue
+        lappend fence_cells [$inst getName]
+    }
+}
+set fence_cells [lsort -unique $fence_cells]
+if {![llength $fence_cells] || [llength $fence_cells] > $port_fence_limit} {
+    error "[llength $fence_cells] cells meet the fenced ports, expected 1 to $port_fence_limit"
+}
+# The cells go on the channel's rows from its west end, in columns 6 um
+# apart, and stay FIRM through global placement, which then draws their
+# logic to them; the placement stage releases them. A fence region served
+# no better: the global placer diverged in it (GPL-0304).
+set fence_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $fence_y0 && [$box yMax] <= $fence_y1 && [$box xMin] < $fence_x1} { lappend fence_rows $row }
+}
+set fence_rows [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} $fence_rows]
+if {![llength $fence_rows]} { error "no rows in the port fence" }
+set slots {}
+for {set column 0} {[llength $slots] < [llength $fence_cells]} {incr column} {
+    set x [expr {$fence_x0 + round((2.0 + 6.0 * $column) * $dbu)}]
+    if {$x >= $fence_x1} { error "the port fence holds too few slots for [llength $fence_cells] cells" }
+    foreach row $fence_rows { lappend slots [list $row $x] }
+}
+foreach name $fence_cells slot [lrange $slots 0 [expr {[llength $fence_cells] - 1}]] {
+    lassign $slot row x
+    set inst [$block findInst $name]
+    lassign [$row getOrigin] origin_x origin_y
+    set site_x [expr {$origin_x + (($x - $origin_x) / [$row getSpacing]) * [$row getSpacing]}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $site_x $origin_y
+    $inst setPlacementStatus FIRM
+    puts "port fence: $name"
+}
+puts [format "port fence %.2f to %.2f um by %.2f to %.2f um: %d cells" [expr {$fence_x0 / double($dbu)}] \
+    [expr {$fence_x1 / double($dbu)}] [expr {$fence_y0 / double($dbu)}] [expr {$fence_y1 / double($dbu)}] \
+    [llength $fence_cells]]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_macros

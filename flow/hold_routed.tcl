@@ -20,6 +20,7 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Parasitics come from a session of its own (extract.tcl, runs/r17)
 proc extract_session {out_dir} {
@@ -70,8 +71,26 @@ proc slew_drivers {limit} {
     }
     return $drivers
 }
+#
+# A driver already at its strongest size gets a repeater of that size half
+# way to the loads over the limit, which then drive from it, unless that
+# point lies over a block: in the top of runs/r29, wire39137/A read
+# 164.5 ps at SS behind wire33761, a BUFx12f, across u_lane1.
 set slew_sizes {BUF BUFx12f INV INVx13}
 set resized_cells {}
+set repeater_cells {}
+proc over_limit_loads {driver limit} {
+    set loads {}
+    foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin slew_max] > $limit} { lappend loads $iterm }
+        }
+    }
+    return $loads
+}
 dict for {name slew} [slew_drivers $::signal_slew] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
@@ -81,7 +100,43 @@ dict for {name slew} [slew_drivers $::signal_slew] {
     }
     set stronger [dict get $slew_sizes $kind]_$flavour
     if {$stronger eq $master} {
-        puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size" $name $master $slew]
+        set loads [over_limit_loads $inst $::signal_slew]
+        if {![llength $loads]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set box [$inst getBBox]
+        set mid_x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+        set mid_y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+        # A repeater has no site over a block: the midpoint of r29's
+        # wire33761 to wire39137 lay over u_lane1, which the net crosses on M7.
+        set over_block ""
+        foreach other [$block getInsts] {
+            if {![$other isBlock]} continue
+            set other_box [$other getBBox]
+            if {$mid_x * $dbu > [$other_box xMin] && $mid_x * $dbu < [$other_box xMax] &&
+                $mid_y * $dbu > [$other_box yMin] && $mid_y * $dbu < [$other_box yMax]} { set over_block [$other getName] }
+        }
+        if {$over_block ne ""} {
+            puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; its midpoint lies over %s, no repeater" \
+                $name $master $slew $over_block]
+            continue
+        }
+        set pins {}
+        foreach iterm $loads { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+        # An inverter's repeater is a buffer, so that the loads keep their sense
+        set cell [expr {$kind eq "INV" ? "BUFx12f_$flavour" : $stronger}]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $mid_x $mid_y] \
+            -buffer_name slew_repeater_[llength $repeater_cells] -net_name slew_repeater_net_[llength $repeater_cells]
+        set driver_net [get_nets -of_objects [lindex $pins 0]]
+        set repeater [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
+        lappend repeater_cells [sta::sta_to_db_inst $repeater]
+        puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; %d loads now behind a repeater at (%.1f, %.1f) um" \
+            $name $master $slew [llength $loads] $mid_x $mid_y]
         continue
     }
     replace_cell $name $stronger
@@ -95,15 +150,23 @@ set last_hold_margin 5
 set min_slack [sta::worst_slack -min]
 puts [format "hold_routed: worst hold slack %.1f ps" $min_slack]
 set new_cells {}
-if {$min_slack < $last_hold_margin || [llength $resized_cells]} {
+if {$min_slack < $last_hold_margin || [llength $resized_cells] || [llength $repeater_cells]} {
     est::set_parasitics_src placement
     set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {$inst ni $repeater_cells} { dict set before [$inst getName] 1 }
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental -allow_congestion
     if {$min_slack < $last_hold_margin} {
-        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+        # The ECO revision frees only the two smallest delay cells, as in the
+        # routed repair (repair_routed.tcl).
+        if {$::sdc_revision eq "eco"} {
+            unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+        } else {
+            unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+        }
         repair_timing -hold -hold_margin $last_hold_margin -setup_margin [expr {$setup_margin + 15}] \
             -max_utilization 85 -max_buffer_percent 2
 

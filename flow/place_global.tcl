@@ -64,6 +64,17 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 
 global_placement -density $place_density -timing_driven {*}$place_options
 
+# Cells that the floorplan put in a port fence as FIRM are released to the
+# legalizer and the later repairs.
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "cells released from their floorplan places: $released"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

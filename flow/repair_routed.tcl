@@ -124,7 +124,18 @@ if {[sta::worst_slack -max] < 0} {
 # fanout of the input cor_ready, which left -30.6 ps of setup there. The ECO
 # revision may change at most 3% of the instances, so its hold buffers are
 # held to 2%.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+#
+# The ECO revision frees only HB1xp67 and HB2xp67. Its hold steps are small,
+# since the base revision meets 5 ps of uncertainty and the ECO adds 5 ps,
+# but in the lane's ECO revision of runs/r29 the repair put an HB4xp67 ahead
+# of the HB4xp67 already on res_data[30]: 41 ps more at FF, where sign-off
+# read 13 ps of hold slack before it, and 117 ps more at SS, with the older
+# cell now 12 ps slower behind it, which left setup at -4.7 ps.
+if {$revision eq "eco"} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+} else {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
 set routed_hold_margin 5
 set hold_buffer_percent [expr {$revision eq "eco" ? 2 : 10}]
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin -max_utilization 85 \

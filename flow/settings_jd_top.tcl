@@ -18,6 +18,11 @@ set face_band       {16.0 10}
 # Placement density in the lanes' channels and west corridor (%)
 set column_density  2
 set macro_orient    {fakeram_256x128 R0 jd_lane R0}
+# Fence for the registers at these ports: width from the core's west edge
+# along the middle channel (um), and the most cells it may take
+set port_fence_ports {sig_*}
+set port_fence_width 40.0
+set port_fence_limit 200
 
 # Pins
 set pin_regions {
@@ -61,6 +66,9 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 # Allowance for a pin's own branch from the clock port's net (ps)
 set root_branch       40
+# A tree net that reaches a register farther than this from its buffer is
+# split as one over the slew limit (um, clock_split.tcl)
+set clock_split_distance 50.0
 set early_clock_pins  {fakeram_256x128 clk 30 jd_lane core_clk insertion}
 
 # Repair after the tree, with the ECO's headroom (ps)
