@@ -575,6 +575,9 @@ converge east onto the SRAMs. The keep-out of 30 by 24 um for the thermal
 sensor and process monitor is centred one third of the width in from the
 east edge, at (320, 160) um, and holds no cells and no M1 to M4. Chip and signature pins lie
 on the west edge, in the middle channel, and LLR pins on the east edge.
+The registers that capture the signature stream's word, their clock gate
+and its enable logic stand at the west end of the middle channel beside
+those pins, so that the word crosses the lane column in a cycle of its own.
 The top routes signals to M7. M8 and M9 carry power only. The top adds M7
 straps, an M8 and M9 mesh and feed points modelled as bump pads on M9, and
 its own area gets M1 and M2 rails and M5 and M6 straps.

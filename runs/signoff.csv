@@ -11,19 +11,19 @@ jd_lane,setup_slack_ns,0.001685
 jd_lane,synth_cells,51123
 jd_lane,timed_endpoints,31532
 jd_lane,wire_length_um,353831
-jd_lane_eco,cell_area_um2,8708.72
+jd_lane_eco,cell_area_um2,8703.78
 jd_lane_eco,core_area_um2,17721.3
 jd_lane_eco,die_area_um2,18068
-jd_lane_eco,eco_changed_share,0.0107779
+jd_lane_eco,eco_changed_share,0.0107975
 jd_lane_eco,excepted_endpoints,1159
 jd_lane_eco,exceptions,6
-jd_lane_eco,hold_slack_ns,0.005022
+jd_lane_eco,hold_slack_ns,0.005024
 jd_lane_eco,period_ns,1.1111
-jd_lane_eco,power_mw,33.8114
-jd_lane_eco,setup_slack_ns,-0.00471
+jd_lane_eco,power_mw,33.8188
+jd_lane_eco,setup_slack_ns,0.001802
 jd_lane_eco,synth_cells,51123
 jd_lane_eco,timed_endpoints,31532
-jd_lane_eco,wire_length_um,354266
+jd_lane_eco,wire_length_um,354294
 jd_top,bench_field_cycles,1591
 jd_top,bench_mixed_slot_cycles,50725
 jd_top,cell_area_um2,7225.72
