@@ -162,13 +162,16 @@ foreach inst $residuals {
 lassign $face_band face_width face_density
 # The band leaves out the signature input's fence (below).
 set column_x1 [[[lindex $lanes 0] getBBox] xMax]
-set fence_x0 [expr {round($core_x0 * $dbu)}]
-set fence_x1 [expr {round(($core_x0 + $port_fence_width) * $dbu)}]
+set fence_centre [expr {$core_x0 + $port_fence_position * ($column_x1 / double($dbu) - $core_x0)}]
+set fence_x0 [expr {round(($fence_centre - $port_fence_width / 2.0) * $dbu)}]
+set fence_x1 [expr {round(($fence_centre + $port_fence_width / 2.0) * $dbu)}]
 set fence_y0 [[[lindex $lanes 2] getBBox] yMax]
 set fence_y1 [[[lindex $lanes 1] getBBox] yMin]
+set column_x0 [expr {round($core_x0 * $dbu)}]
 foreach box [list \
-        [list $fence_x0 [expr {round($core_y0 * $dbu)}] $column_x1 $fence_y0] \
-        [list $fence_x0 $fence_y1 $column_x1 [expr {round($core_y1 * $dbu)}]] \
+        [list $column_x0 [expr {round($core_y0 * $dbu)}] $column_x1 $fence_y0] \
+        [list $column_x0 $fence_y1 $column_x1 [expr {round($core_y1 * $dbu)}]] \
+        [list $column_x0 $fence_y0 $fence_x0 $fence_y1] \
         [list $fence_x1 $fence_y0 $column_x1 $fence_y1]] {
     set column_band [odb::dbBlockage_create $block {*}$box]
     $column_band setMaxDensity $column_density
@@ -181,17 +184,18 @@ foreach inst $lanes {
 }
 
 # ----------------------------------------------------------------------------
-# Signature input at the mouth of the middle channel
+# Signature input half way along the middle channel
 # ----------------------------------------------------------------------------
 # The registers that capture the fenced input ports, the clock gates that
-# those ports enable and the logic between them stand at the west end of the
-# middle channel, next to the pins, as the plan's floorplan places the
-# signature input. Placed freely, u_config_parser's word registers went to
+# those ports enable and the logic between them stand half way between the
+# pins and the hub. Placed freely, u_config_parser's word registers went to
 # the channel's east end, some 290 um from their pins, and the input paths
 # crossed the lane column through a chain of wire buffers inside the 611 ps
 # that the 500 ps budget leaves: sig_data[57] to u_config_parser.word[57]
-# missed setup by 6.4 ps at SS (runs/r29). From the fence the word goes east
-# in a cycle of its own.
+# missed setup by 6.4 ps at SS (runs/r29). At the channel's west end the
+# word's own paths crossed it instead, ahead of the parser's decode:
+# word[0] to user_group[0][8] read -126.4 ps on global-route parasitics
+# (runs/r30). Half way, each path crosses half the column.
 set fence_inputs {}
 foreach pattern $port_fence_ports {
     lappend fence_inputs {*}[get_ports -quiet -filter "direction == input" $pattern]
@@ -250,8 +254,8 @@ set fence_cells [lsort -unique $fence_cells]
 if {![llength $fence_cells] || [llength $fence_cells] > $port_fence_limit} {
     error "[llength $fence_cells] cells meet the fenced ports, expected 1 to $port_fence_limit"
 }
-# The cells go on the channel's rows from its west end, in columns 6 um
-# apart, and stay FIRM through global placement, which then draws their
+# The cells go on the channel's rows from the fence's west end, in columns
+# 6 um apart, and stay FIRM through global placement, which then draws their
 # logic to them; the placement stage releases them. A fence region served
 # no better: the global placer diverged in it (GPL-0304).
 set fence_rows {}

@@ -18,11 +18,13 @@ set face_band       {16.0 10}
 # Placement density in the lanes' channels and west corridor (%)
 set column_density  2
 set macro_orient    {fakeram_256x128 R0 jd_lane R0}
-# Fence for the registers at these ports: width from the core's west edge
-# along the middle channel (um), and the most cells it may take
-set port_fence_ports {sig_*}
-set port_fence_width 40.0
-set port_fence_limit 200
+# Fence for the registers at these ports in the middle channel: its centre
+# as a fraction of the way from the core's west edge to the lanes' east
+# faces, its width (um), and the most cells it may take
+set port_fence_ports    {sig_*}
+set port_fence_position 0.5
+set port_fence_width    40.0
+set port_fence_limit    200
 
 # Pins
 set pin_regions {
