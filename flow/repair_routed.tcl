@@ -229,6 +229,25 @@ global_connect
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# Nets that the input database's own route left with violations, listed in
+# the route report beside it, are routed again with them (see
+# reroute_violating_nets below).
+set input_report [file join [file dirname $::env(IN_DB)] route_drc.rpt]
+if {[file exists $input_report]} {
+    set file [open $input_report]
+    set text [read $file]
+    close $file
+    foreach item [lsort -unique [regexp -all -inline -- {net:\S+} $text]] {
+        set net [$block findNet [string range $item 4 end]]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        puts "repair: wires of [$net getName] taken off, since the input's route left violations on it"
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        set routed_input_violations 1
+    }
+}
 global_route -end_incremental -allow_congestion
 
 # The detailed router can stop on a pin that has lost its access point next
@@ -271,7 +290,7 @@ proc route_with_retries {out_dir} {
     error "detailed route still failed after $round rounds"
 }
 file delete -force $out_dir/route_drc.rpt
-set routed_now [expr {$changed || [dict size $touched]}]
+set routed_now [expr {$changed || [dict size $touched] || [info exists routed_input_violations]}]
 if {$routed_now} { route_with_retries $out_dir }
 if {![design_is_routed]} { error "unrouted nets remain" }
 # A route that ends with violations fails the stage: the router stops at its
@@ -283,8 +302,40 @@ proc route_violations {report} {
     close $file
     return $count
 }
+# Nets that a route leaves with violations have their wires taken off inside
+# an incremental global route and are routed again, up to twice: in the top
+# of runs/r30 the detailed route stage left four violations on net37942, a
+# repair wire across u_lane2 that the router took 67 um east to the lane's
+# edge and down onto its M6 obstruction, and the routed repair's route kept
+# them for 60 rounds.
+proc reroute_violating_nets {out_dir} {
+    global block
+    set file [open $out_dir/route_drc.rpt]
+    set text [read $file]
+    close $file
+    set names [lsort -unique [regexp -all -inline -- {net:\S+} $text]]
+    global_route -start_incremental -allow_congestion
+    set freed 0
+    foreach item $names {
+        set net [$block findNet [string range $item 4 end]]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        puts "repair: wires of [$net getName] taken off after the route left violations on it"
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr freed
+    }
+    global_route -end_incremental -allow_congestion
+    return $freed
+}
 if {$routed_now} {
     set drc_count [route_violations $out_dir/route_drc.rpt]
+    for {set again 0} {$drc_count && $again < 2} {incr again} {
+        if {![reroute_violating_nets $out_dir]} break
+        route_with_retries $out_dir
+        set drc_count [route_violations $out_dir/route_drc.rpt]
+    }
     if {$drc_count} { error "detailed route left $drc_count violations" }
 }
 check_placement -verbose
