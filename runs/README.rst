@@ -332,10 +332,20 @@ marks a figure that the run did not measure.
      - 0 (router) at every route
      - 51,123 synthesized (lane)
 
+   * - r30
+     - jd_lane_eco, jd_top
+     - lane ECO revision rebuilt with a hold repair of the two smallest delay cells, whole run SIGNOFF PASS; top laid out twice from its floorplan with the signature input's capture registers in the middle channel (west end: stopped once routed at -110.3 ps; half way: routed at -41.2 ps, its routed repair's route and first retry left 4 violations on one net)
+     - lane ECO +1.8 (sign-off); top -41.2 routed, before repair
+     - -
+     - lane ECO +5.0 (sign-off)
+     - top 1,140 at global route
+     - lane ECO 0 (router); top 4 after detailed route
+     - -
+
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
 ``r06_lane_sram_access.rst``, ``r07_lane_clock_tree.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``, ``r29_tree_split_apriori.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``, ``r29_tree_split_apriori.rst``, ``r30_signature_input_eco_hold.rst``. Pictures are in ``pictures/``.

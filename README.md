@@ -14,34 +14,38 @@ SS corner, with 24 SRAMs in all.
 
 ![Routed lane, base revision of run r29 (signed off)](runs/pictures/jd_lane_routed_r29.png)
 
+![Routed lane, ECO revision of run r30 (signed off)](runs/pictures/jd_lane_eco_routed_r30.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
 coverage are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off** as a whole. The lane's base revision is
-signed off. The RTL, the reference model, both testbenches, the constraints of both revisions, an own flow from synthesis
-through clock tree, repair on global-route parasitics, routing, a repair on
-the routed and extracted database and fill to GDS, the ECO script that makes
-the ECO revision from each routed base revision, and the project's own
-checks are in place.
+The design is **not signed off** as a whole. The lane's base revision and
+its ECO revision are signed off; the top is not. The RTL, the reference
+model, both testbenches, the constraints of both revisions, an own flow from
+synthesis through clock tree, repair on global-route parasitics, routing, a
+repair on the routed and extracted database and fill to GDS, the ECO script
+that makes the ECO revision from each routed base revision, and the
+project's own checks are in place.
 
-Run r29 mended the top's LLR interface (commit 14e4af1) and laid both
-levels out again. The tree stage now keeps every tree net under the ECO
-revision's 90 ps: no twin hangs on a clock gate's or a delay chain's net,
-and the split runs again after every late load. The lane was rebuilt from
-its tree stage, and its whole run reads SIGNOFF PASS (27 checks, setup
-+1.7 ps, hold +5.1 ps, IR drop 0.371%). Its own checks all pass, the SRAM
-clock lead among them. The lane's ECO revision changed 1.08% of the cells by the sign-off's goal, and its frozen, electrical and goal checks pass, with every tree pin under 90 ps. Its whole run fails slack by 4.7 ps on five `res_data` input paths, where the delay cells that 10 ps of hold uncertainty needs cost setup. The top was synthesized again and laid out
-with the new tree stage. Its whole run reads SIGNOFF FAIL: 26 checks pass (hold +5.1 ps, ir, drc, lvs and levels among them), slack fails by 6.4 ps on three `sig_data` input paths, and electrical and clocks each miss on one pin. Its tree added no
-root delay, so the lanes' clock pins ended 46 ps before to 58 ps after their
-targets, and flat timing reads -67.1 ps of setup and -9.3 ps of hold
-across the lane boundary. The tree stage now leaves room for the chain from
-the clock port to each lane (commit 9b2a8ca). A second layout with it
-reached global route only. The tree stages of r29 ran on earlier commits of the flow (4f90fe9 for the lane, 2d01337 for the top), so a make from a clean checkout builds both trees again with 9b2a8ca. The top's ECO revision is not built, since its
-tree is frozen and the base's tree misses the clock slew limit. Details are
-in [runs/r29](runs/r29_tree_split_apriori.rst), open items in
+Run r30 rebuilt the lane's ECO revision with a hold repair that uses only
+the two smallest delay cells (commit 602182c). Its whole run reads SIGNOFF
+PASS (29 checks, setup +1.8 ps, hold +5.0 ps, 1.08% of the cells changed).
+Its own check of the SRAM clock lead fails by 0.1 ps (45.1 ps against at
+most 45 ps), on the tree that the ECO may not change. The top was laid out
+twice from its floorplan with the signature input's capture registers
+placed in the middle channel, at its west end and then half way along it
+(commit 4793d8b), and with a tree split for registers far from their leaf
+buffer. Neither layout reached sign-off: the first read -110.3 ps of setup
+once routed, since the word's paths to the parser's decode then crossed the
+whole lane column, and the second read -41.2 ps once routed, and its routed
+repair's route did not clear four violations (M6 shorts and V6 cut
+spacings) on one repair wire across `u_lane2`. The top's last whole run is r29's (SIGNOFF FAIL), and its ECO
+revision is not built. Details are in
+[runs/r30](runs/r30_signature_input_eco_hold.rst) and
+[runs/r29](runs/r29_tree_split_apriori.rst), open items in
 `signoff/pending`.
 
 The table below gives each target against the
@@ -56,9 +60,9 @@ repeat exactly only at that thread count.
 | Hold, lane | >= 0 | base revision, sign-off: +5.1 ps at FF (passes at every corner); -20.3 ps extracted after routing, before the routed repair's 72 cells and the last hold stage's 10 | r29 |
 | Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 156.2 ps (SS) and 98.9 ps (FF) apart (fails, own check); the lanes' clock pins 46.0 ps before to 58.0 ps after their targets, since the tree added no root delay | own check r29 |
 | Hold buffers | under 10% of cell area | lane 4.2% (3,572 cells), top 6.2% (4,440 cells), both pass | own check r29 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane 32.9 to 44.1 ps at SS (passes), top 0.3 to 48.0 ps at SS (fails) | own check r29 |
-| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 1.08% of the cells changed (sign-off goal; own check 551 of 1,854 allowed), frozen and electrical pass (no tree pin over 90 ps), setup -4.7 ps at SS on 5 res_data input paths (fails); top: not built | r29 |
-| Routing | lane M1 to M6, top to M7 | lane base routed clean in 7 rounds, its routed repair and last hold routes and its ECO routes clean; top routed clean in 5 rounds (504 overflow at global route), routed repair clean in 4; sign-off routing passes at both levels | r29 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane base revision 32.9 to 44.1 ps at SS (passes, r29), lane ECO revision 33.2 to 45.1 ps (fails by 0.1 ps, r30), top 0.3 to 48.0 ps at SS (fails, r29) | own check r29, r30 |
+| ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 1.08% of the cells changed (sign-off goal; own check 552 of 1,854 allowed), no slew, hold or setup miss of the revision's limits (own check, all four sessions), setup +1.8 ps and hold +5.0 ps at sign-off (pass); top: not built | r30 |
+| Routing | lane M1 to M6, top to M7 | lane base routed clean in 7 rounds, its routed repair and last hold routes and its ECO routes clean; top routed clean in 5 rounds (504 overflow at global route), routed repair clean in 4; sign-off routing passes at both levels; the top's second layout of r30 left 4 violations (M6 shorts on one repair wire across u_lane2) after its detailed route, and its routed repair's route and first retry ended with the same 4 | r29, r30 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 | bench of ab45988 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
@@ -71,7 +75,7 @@ repeat exactly only at that thread count.
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
 | Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 19 of 20 caught (survivors 14, 16, 95), lane 29 of 30 and 20 of 20 | r29 |
 | Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r29 |
-| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF FAIL, failed slack (setup -4.7 ps at SS, res_data[30] to u_res_port.out_data[30]); top: not run, its ECO revision is not built | r29 |
+| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 29 passed; top: not run, its ECO revision is not built | r30 |
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 passed (hold +5.1 ps at every corner; ir 1.60% against 2.5%; drc, lvs, rtl, levels, mutants); failed: slack (setup -6.4 ps at SS on sig_data[57] to u_config_parser.word[57], 3 endpoints); open: electrical (wire39137/A 164.5 ps against 120 ps) and clocks (one register clock pin 69.4 ps at TT against 60 ps) | r29 |
 | Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup -67.1 ps at SS (46 endpoints) and func hold -9.3 ps at FF (14 endpoints) across the lane boundary (fail); shift passes; lane boundary pairs 159.6 ps (SS) and 102.2 ps (FF) apart, worst at u_lane0/res_ready | own check r29 |
 
