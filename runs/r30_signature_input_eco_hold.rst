@@ -127,7 +127,8 @@ that the input's route left with violations again with the changed nets,
 and retries its own violating nets twice. In its run the net was taken off
 before the route, and its route of 64 rounds ended with the same four
 violations at the same places; the first retry ended the same way, and the
-second was still running when the session ended. The router keeps the net
+second was stopped at the end of the session, with 8 violations in its
+first round. The router keeps the net
 on the same guides: a net that crosses a lane may only use M7 there, and
 M6, the only horizontal layer under M8, is blocked over the lane, so a jog
 between M7 tracks has to be made in a channel. The layout did not reach its
