@@ -173,6 +173,8 @@ foreach box [list \
         [list $column_x0 $fence_y1 $column_x1 [expr {round($core_y1 * $dbu)}]] \
         [list $column_x0 $fence_y0 $fence_x0 $fence_y1] \
         [list $fence_x1 $fence_y0 $column_x1 $fence_y1]] {
+    # A fence that reaches the lanes' faces leaves no band east of it.
+    if {[lindex $box 0] >= [lindex $box 2]} continue
     set column_band [odb::dbBlockage_create $block {*}$box]
     $column_band setMaxDensity $column_density
 }
@@ -184,18 +186,22 @@ foreach inst $lanes {
 }
 
 # ----------------------------------------------------------------------------
-# Signature input half way along the middle channel
+# Signature input near the east end of the middle channel
 # ----------------------------------------------------------------------------
 # The registers that capture the fenced input ports, the clock gates that
-# those ports enable and the logic between them stand half way between the
-# pins and the hub. Placed freely, u_config_parser's word registers went to
-# the channel's east end, some 290 um from their pins, and the input paths
-# crossed the lane column through a chain of wire buffers inside the 611 ps
-# that the 500 ps budget leaves: sig_data[57] to u_config_parser.word[57]
-# missed setup by 6.4 ps at SS (runs/r29). At the channel's west end the
-# word's own paths crossed it instead, ahead of the parser's decode:
-# word[0] to user_group[0][8] read -126.4 ps on global-route parasitics
-# (runs/r30). Half way, each path crosses half the column.
+# those ports enable and the logic between them stand in the middle channel,
+# at the fraction of the column that port_fence_position gives. Placed
+# freely, u_config_parser's word registers went into the hub, some 290 um
+# from their pins, and the input paths crossed the lane column through a
+# chain of wire buffers inside the 611 ps that the 500 ps budget leaves:
+# sig_data[57] to u_config_parser.word[57] missed setup by 6.4 ps at SS
+# (runs/r29). At the channel's west end the word's own paths crossed it
+# instead, ahead of the parser's decode: word[0] to user_group[0][8] read
+# -126.4 ps on global-route parasitics (runs/r30). Half way, the word's
+# paths to the entry gates' enables read -61.2 ps there while sig_data's
+# paths to the word kept +186.9 ps (runs/r30): the word's paths also start from
+# a gated branch late on the tree and end on clock gates early on it, so
+# they take the shorter crossing.
 set fence_inputs {}
 foreach pattern $port_fence_ports {
     lappend fence_inputs {*}[get_ports -quiet -filter "direction == input" $pattern]

@@ -22,7 +22,7 @@ set macro_orient    {fakeram_256x128 R0 jd_lane R0}
 # as a fraction of the way from the core's west edge to the lanes' east
 # faces, its width (um), and the most cells it may take
 set port_fence_ports    {sig_*}
-set port_fence_position 0.5
+set port_fence_position 0.9
 set port_fence_width    40.0
 set port_fence_limit    200
 
