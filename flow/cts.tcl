@@ -168,6 +168,17 @@ proc subtree_drivers {net} {
 
 set gate_tolerance 8.0
 
+# A gate's target is the mean of its clock's free registers, moved by the
+# level's gate_skew (ps, negative is earlier) where that names the gate.
+proc gate_lag {gate pins means} {
+    global gate_skew
+    set target [dict get $means [gate_clock $gate]]
+    if {[info exists gate_skew] && [dict exists $gate_skew $gate]} {
+        set target [expr {$target + [dict get $gate_skew $gate]}]
+    }
+    return [expr {$target - [mean_arrival $pins]}]
+}
+
 # A pulled gate joins no net that already has 24 loads while another
 # serves. On the top of runs/r27, 39 gates' delay chains hung on the root
 # net clknet_0_core_clk, whose 42 loads broke the fanout limit of 32 and saw
@@ -240,7 +251,7 @@ if {[dict exists $groups ""]} {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
             if {![dict exists $means $clock]} continue
-            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            set lag [gate_lag $gate $pins $means]
             # A gate behind another gate stays where it is.
             if {$lag < -$gate_tolerance && [clock_gate_of [get_pins $gate/CLK]] eq ""} {
                 pull_gate $gate $lag
@@ -258,13 +269,13 @@ if {[dict exists $groups ""]} {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
             if {![dict exists $means $clock]} continue
-            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            set lag [gate_lag $gate $pins $means]
             if {$lag < $gate_tolerance} continue
             if {$step == 0.0} {
                 delay_gate $gate 1
                 estimate_parasitics -placement
-                set step [expr {max(5.0, $lag - ([dict get $means $clock] - [mean_arrival $pins]))}]
-                set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+                set step [expr {max(5.0, $lag - [gate_lag $gate $pins $means])}]
+                set lag [gate_lag $gate $pins $means]
             }
             set count [expr {int(round($lag / $step))}]
             if {$count > 0} {
@@ -283,7 +294,7 @@ if {[dict exists $groups ""]} {
         set clock [gate_clock $gate]
         if {![dict exists $means $clock]} continue
         puts [format "gate %-60s %4d registers, %+.1f ps from the free registers of %s" $gate \
-            [llength $pins] [expr {[mean_arrival $pins] - [dict get $means $clock]}] $clock]
+            [llength $pins] [expr {-[gate_lag $gate $pins $means]}] $clock]
     }
 }
 
@@ -735,7 +746,7 @@ if {$wire_chains && [dict exists $groups ""]} {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
             if {![dict exists $means $clock]} continue
-            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            set lag [gate_lag $gate $pins $means]
             if {$lag < -$gate_tolerance} { incr shed [shed_gate $gate [expr {-$lag}]] }
         }
         # A gate still late with no delay buffer left to shed moves up the tree.
@@ -745,7 +756,7 @@ if {$wire_chains && [dict exists $groups ""]} {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
             if {![dict exists $means $clock]} continue
-            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            set lag [gate_lag $gate $pins $means]
             if {$lag < -$gate_tolerance && [clock_gate_of [get_pins $gate/CLK]] eq ""} {
                 pull_gate $gate $lag
                 incr pulled
@@ -762,7 +773,7 @@ if {$wire_chains && [dict exists $groups ""]} {
             if {$gate eq ""} continue
             set clock [gate_clock $gate]
             if {![dict exists $means $clock]} continue
-            set lag [expr {[dict get $means $clock] - [mean_arrival $pins]}]
+            set lag [gate_lag $gate $pins $means]
             if {$lag > $gate_tolerance && $step > 0} {
                 set count [expr {int(round($lag / $step))}]
                 if {$count > 0} { delay_gate $gate $count; incr added $count }
@@ -780,7 +791,7 @@ if {$wire_chains && [dict exists $groups ""]} {
         if {$gate eq ""} continue
         set clock [gate_clock $gate]
         if {![dict exists $means $clock]} continue
-        set offset [expr {[mean_arrival $pins] - [dict get $means $clock]}]
+        set offset [expr {-[gate_lag $gate $pins $means]}]
         if {abs($offset) > 2 * $gate_tolerance} { puts [format "gate %s %+.1f ps from the free registers of %s" $gate $offset $clock] }
         set worst_early [expr {min($worst_early, $offset)}]
         set worst_late [expr {max($worst_late, $offset)}]

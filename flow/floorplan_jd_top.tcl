@@ -186,7 +186,7 @@ foreach inst $lanes {
 }
 
 # ----------------------------------------------------------------------------
-# Signature input near the east end of the middle channel
+# Signature input half way along the middle channel
 # ----------------------------------------------------------------------------
 # The registers that capture the fenced input ports, the clock gates that
 # those ports enable and the logic between them stand in the middle channel,
@@ -197,11 +197,11 @@ foreach inst $lanes {
 # sig_data[57] to u_config_parser.word[57] missed setup by 6.4 ps at SS
 # (runs/r29). At the channel's west end the word's own paths crossed it
 # instead, ahead of the parser's decode: word[0] to user_group[0][8] read
-# -126.4 ps on global-route parasitics (runs/r30). Half way, the word's
-# paths to the entry gates' enables read -61.2 ps there while sig_data's
-# paths to the word kept +186.9 ps (runs/r30): the word's paths also start from
-# a gated branch late on the tree and end on clock gates early on it, so
-# they take the shorter crossing.
+# -126.4 ps on global-route parasitics (runs/r30). Half way they read
+# -66.5 ps there (runs/r30), and at 0.9 of the column -73.0 ps, with the
+# word gate's enable then 52.4 ps from missing its own input path (runs/r31):
+# the word's paths gain nothing east of half way, and the tree stage gives
+# them time instead (gate_skew).
 set fence_inputs {}
 foreach pattern $port_fence_ports {
     lappend fence_inputs {*}[get_ports -quiet -filter "direction == input" $pattern]

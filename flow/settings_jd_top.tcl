@@ -22,7 +22,7 @@ set macro_orient    {fakeram_256x128 R0 jd_lane R0}
 # as a fraction of the way from the core's west edge to the lanes' east
 # faces, its width (um), and the most cells it may take
 set port_fence_ports    {sig_*}
-set port_fence_position 0.9
+set port_fence_position 0.5
 set port_fence_width    40.0
 set port_fence_limit    200
 
@@ -72,6 +72,14 @@ set root_branch       40
 # split as one over the slew limit (um, clock_split.tcl)
 set clock_split_distance 50.0
 set early_clock_pins  {fakeram_256x128 clk 30 jd_lane core_clk insertion}
+# Gated branches aimed off the mean of their clock's free registers (ps,
+# negative is earlier). The signature word's registers launch the parser's
+# decode across the hub to its entry gates and user registers, and capture
+# only ports with the 611 ps that the 500 ps budget leaves: on global-route
+# parasitics of runs/r31 the word's paths read -73.0 ps while sig_data's kept
+# +175.9 ps and sig_valid's path to the word gate's enable +52.4 ps (fence at
+# 0.9 of the column; half way, -66.5 ps and +186.9 ps in runs/r30).
+set gate_skew {u_config_parser.u_word_gate.u_icg -100.0}
 
 # Repair after the tree, with the ECO's headroom (ps)
 set slew_margin     25
