@@ -577,10 +577,10 @@ east edge, at (320, 160) um, and holds no cells and no M1 to M4. Chip and signat
 on the west edge, in the middle channel, and LLR pins on the east edge.
 The registers that capture the signature stream's word, their clock gate
 and its enable logic stand half way along the middle channel, and the
-tree clocks the word's registers 100 ps ahead of the free registers: the
-input paths keep the 611 ps that the 500 ps budget leaves for their half of
-the crossing, and the word's paths, which cross the other half and then the
-parser's decode to its clock gates and user registers, gain the 100 ps.
+tree stage aims the word's registers 100 ps ahead of the free registers:
+the input paths have the 611 ps that the 500 ps budget leaves for their
+half of the crossing, and the word's paths cross the other half and then
+the parser's decode to its clock gates and user registers in one period.
 The top routes signals to M7. M8 and M9 carry power only. The top adds M7
 straps, an M8 and M9 mesh and feed points modelled as bump pads on M9, and
 its own area gets M1 and M2 rails and M5 and M6 straps.
