@@ -72,13 +72,30 @@ proc slew_drivers {limit} {
     return $drivers
 }
 #
-# A driver already at its strongest size gets a repeater of that size half
-# way to the loads over the limit, which then drive from it, unless that
-# point lies over a block: in the top of runs/r29, wire39137/A read
-# 164.5 ps at SS behind wire33761, a BUFx12f, across u_lane1.
+# A driver already at its strongest size, or above it, gets a repeater of
+# that size half way to the loads over the limit, which then drive from it;
+# where that point lies over a block, beside the block's edge (below): in
+# the top of runs/r29, wire39137/A read 164.5 ps at SS behind wire33761, a
+# BUFx12f, across u_lane1.
 set slew_sizes {BUF BUFx12f INV INVx13}
 set resized_cells {}
 set repeater_cells {}
+# The block whose outline holds a point (um), or none
+proc block_at {x y} {
+    global block dbu
+    foreach other [$block getInsts] {
+        if {![$other isBlock]} continue
+        set box [$other getBBox]
+        if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] &&
+            $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} { return [$other getName] }
+    }
+    return ""
+}
+set core_area [$block getCoreArea]
+set core_x0 [expr {[$core_area xMin] / double($dbu)}]
+set core_x1 [expr {[$core_area xMax] / double($dbu)}]
+set core_y0 [expr {[$core_area yMin] / double($dbu)}]
+set core_y1 [expr {[$core_area yMax] / double($dbu)}]
 proc over_limit_loads {driver limit} {
     set loads {}
     foreach output [$driver getITerms] {
@@ -91,57 +108,103 @@ proc over_limit_loads {driver limit} {
     }
     return $loads
 }
-dict for {name slew} [slew_drivers $::signal_slew] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[$inst isBlock] || ![regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master all kind flavour]} {
-        puts [format "hold_routed: %s (%s) drives %.1f ps, not sized" $name $master $slew]
-        continue
-    }
-    set stronger [dict get $slew_sizes $kind]_$flavour
-    if {$stronger eq $master} {
-        set loads [over_limit_loads $inst $::signal_slew]
-        if {![llength $loads]} continue
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $loads {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set box [$inst getBBox]
-        set mid_x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-        set mid_y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-        # A repeater has no site over a block: the midpoint of r29's
-        # wire33761 to wire39137 lay over u_lane1, which the net crosses on M7.
-        set over_block ""
-        foreach other [$block getInsts] {
-            if {![$other isBlock]} continue
-            set other_box [$other getBBox]
-            if {$mid_x * $dbu > [$other_box xMin] && $mid_x * $dbu < [$other_box xMax] &&
-                $mid_y * $dbu > [$other_box yMin] && $mid_y * $dbu < [$other_box yMax]} { set over_block [$other getName] }
-        }
-        if {$over_block ne ""} {
-            puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; its midpoint lies over %s, no repeater" \
-                $name $master $slew $over_block]
+# Two passes: a driver sized up in the first that still drives loads over
+# the limit gets a repeater in the second. In runs/r31 three drivers sized
+# up to BUFx12f left their loads at 126.6 to 133.0 ps at sign-off.
+# A driver that got a repeater, and the repeater, are not measured again:
+# the driver's net keeps its extracted wire until the route.
+set repeated_drivers {}
+for {set slew_pass 0} {$slew_pass < 2} {incr slew_pass} {
+    dict for {name slew} [slew_drivers $::signal_slew] {
+        if {$name in $repeated_drivers || [string match slew_repeater_* $name]} continue
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[$inst isBlock] || ![regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master all kind flavour]} {
+            puts [format "hold_routed: %s (%s) drives %.1f ps, not sized" $name $master $slew]
             continue
         }
-        set pins {}
-        foreach iterm $loads { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-        # An inverter's repeater is a buffer, so that the loads keep their sense
-        set cell [expr {$kind eq "INV" ? "BUFx12f_$flavour" : $stronger}]
-        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $mid_x $mid_y] \
-            -buffer_name slew_repeater_[llength $repeater_cells] -net_name slew_repeater_net_[llength $repeater_cells]
-        set driver_net [get_nets -of_objects [lindex $pins 0]]
-        set repeater [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
-        lappend repeater_cells [sta::sta_to_db_inst $repeater]
-        puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; %d loads now behind a repeater at (%.1f, %.1f) um" \
-            $name $master $slew [llength $loads] $mid_x $mid_y]
-        continue
+        set stronger [dict get $slew_sizes $kind]_$flavour
+        # A driver at that size or above gets a repeater: in runs/r31 the stage
+        # swapped wire38497, a BUFx16f whose loads saw 253.6 ps, for the weaker
+        # BUFx12f.
+        regexp {x([0-9]+)} $master all size
+        regexp {x([0-9]+)} $stronger all stronger_size
+        if {$size >= $stronger_size} {
+            set loads [over_limit_loads $inst $::signal_slew]
+            if {![llength $loads]} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set box [$inst getBBox]
+            set mid_x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+            set mid_y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+            # A repeater has no site over a block: the midpoint of r29's
+            # wire33761 to wire39137 lay over u_lane1, and so did those of r31's
+            # wire38497 to wire38496 and wire38765 to wire38360. Global route
+            # puts no net over a lane (no M7 guide inside one on the route
+            # stage's database of r31): those nets ran round u_lane1 through the
+            # west corridor on M2 and M3, some 200 um for a 77 um crossing. The
+            # repeater goes 2 um outside the block's edge that such a detour
+            # passes, beside the midpoint: its west or east edge for a net that
+            # crosses it from south to north, its south or north edge for one
+            # that crosses it from west to east, the nearer one that lies in the
+            # core and over no block.
+            set over_block [block_at $mid_x $mid_y]
+            if {$over_block ne ""} {
+                set other_box [[$block findInst $over_block] getBBox]
+                set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set load_y [expr {$sum_y / [llength $loads] / $dbu}]
+                set block_y0 [expr {[$other_box yMin] / double($dbu)}]
+                set block_y1 [expr {[$other_box yMax] / double($dbu)}]
+                if {min($driver_y, $load_y) <= $block_y0 && max($driver_y, $load_y) >= $block_y1} {
+                    set points [list [list [expr {[$other_box xMin] / double($dbu) - 2.0}] $mid_y] \
+                                     [list [expr {[$other_box xMax] / double($dbu) + 2.0}] $mid_y]]
+                } else {
+                    set points [list [list $mid_x [expr {$block_y0 - 2.0}]] [list $mid_x [expr {$block_y1 + 2.0}]]]
+                }
+                set best ""
+                set best_move 1e30
+                foreach point $points {
+                    lassign $point x y
+                    if {$x < $core_x0 || $x > $core_x1 || $y < $core_y0 || $y > $core_y1} continue
+                    if {[block_at $x $y] ne ""} continue
+                    set move [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+                    if {$move < $best_move} {
+                        set best_move $move
+                        set best $point
+                    }
+                }
+                if {$best eq ""} {
+                    puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; its midpoint lies over %s and no point beside it is free, no repeater" \
+                        $name $master $slew $over_block]
+                    continue
+                }
+                puts [format "hold_routed: %s's midpoint (%.1f, %.1f) um lies over %s, its repeater goes to (%.1f, %.1f) um" \
+                    $name $mid_x $mid_y $over_block {*}$best]
+                lassign $best mid_x mid_y
+            }
+            set pins {}
+            foreach iterm $loads { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+            # An inverter's repeater is a buffer, so that the loads keep their sense
+            set cell [expr {$kind eq "INV" ? "BUFx12f_$flavour" : $stronger}]
+            insert_buffer -buffer_cell $cell -load_pins $pins -location [list $mid_x $mid_y] \
+                -buffer_name slew_repeater_[llength $repeater_cells] -net_name slew_repeater_net_[llength $repeater_cells]
+            set driver_net [get_nets -of_objects [lindex $pins 0]]
+            set repeater [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
+            lappend repeater_cells [sta::sta_to_db_inst $repeater]
+            lappend repeated_drivers $name
+            puts [format "hold_routed: %s (%s) drives %.1f ps at its strongest size; %d loads now behind a repeater at (%.1f, %.1f) um" \
+                $name $master $slew [llength $loads] $mid_x $mid_y]
+            continue
+        }
+        replace_cell $name $stronger
+        lappend resized_cells $inst
+        puts [format "hold_routed: %s (%s) drives %.1f ps, now %s" $name $master $slew $stronger]
     }
-    replace_cell $name $stronger
-    lappend resized_cells $inst
-    puts [format "hold_routed: %s (%s) drives %.1f ps, now %s" $name $master $slew $stronger]
 }
 
 # The margin over the SDC's hold uncertainty: flat timing read hold inside a
