@@ -341,6 +341,15 @@ marks a figure that the run did not measure.
      - top 1,140 at global route
      - lane ECO 0 (router); top 4 after detailed route
      - -
+   * - r31
+     - jd_top
+     - top laid out twice from its floorplan on the lane of r29: signature input at 0.9 of the middle channel (stopped at detailed route, -73.0 at global route); half way with the word gate's branch aimed 100 ps early, to GDS, whole run SIGNOFF OPEN (electrical: five loads on repair wires that global route took round the lanes)
+     - top +12.1 (sign-off); -85.6 at global route
+     - 0.0
+     - top +5.1 (sign-off)
+     - top 1,140 at global route
+     - 0 (router, 52 rounds; routed repair 4, last hold 49)
+     - 47,194 cells (top, routed)
 
 Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r03_yosys_view.rst``, ``r04_mutants.rst``, ``r05_top_placement.rst``,
@@ -348,4 +357,4 @@ Records: ``r01_lane_synthesis.rst``, ``r02_lane_placement.rst``,
 ``r08_top_placement.rst``, ``r09_lane_routing.rst``, ``r10_lane_route.rst``,
 ``r11_top_clock_tree.rst``, ``r12_lane_delay_cells.rst``,
 ``r13_top_congestion.rst``, ``r14_lane_route_top_tree.rst``,
-``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``, ``r29_tree_split_apriori.rst``, ``r30_signature_input_eco_hold.rst``. Pictures are in ``pictures/``.
+``r15_lane_signoff.rst``, ``r16_top_repair_route.rst``, ``r17_final_extraction_top_tree.rst``, ``r18_clean_rebuild.rst``, ``r19_lane_gds_top_route.rst``, ``r20_tree_fixes_top_eco.rst``, ``r21_eco_parasitics_clock.rst``, ``r22_scan_order.rst``, ``r23_views_parasitics.rst``, ``r24_register_slices.rst``, ``r25_eco_route_rtl_names.rst``, ``r26_rebuild_new_synthesis.rst``, ``r27_revisions_pairing.rst``, ``r28_lane_signoff_eco.rst``, ``r29_tree_split_apriori.rst``, ``r30_signature_input_eco_hold.rst``, ``r31_signature_skew_top_route.rst``. Pictures are in ``pictures/``.

@@ -26,16 +26,16 @@ jd_lane_eco,timed_endpoints,31532
 jd_lane_eco,wire_length_um,354294
 jd_top,bench_field_cycles,1591
 jd_top,bench_mixed_slot_cycles,50725
-jd_top,cell_area_um2,7225.72
+jd_top,cell_area_um2,7105.53
 jd_top,core_area_um2,151838
 jd_top,die_area_um2,153600
 jd_top,excepted_endpoints,2038
 jd_top,exceptions,12
-jd_top,hold_slack_ns,0.005081
+jd_top,hold_slack_ns,0.005053
 jd_top,max_delays_ns,1.1111
 jd_top,period_ns,1.1111
-jd_top,power_mw,192.71
-jd_top,setup_slack_ns,-0.006408
+jd_top,power_mw,193.177
+jd_top,setup_slack_ns,0.012127
 jd_top,synth_cells,28270
 jd_top,timed_endpoints,38668
-jd_top,wire_length_um,691461
+jd_top,wire_length_um,656957

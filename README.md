@@ -10,7 +10,7 @@ mapper) sit under a top (`jd_top`) that holds the eight residual SRAMs, the
 stream interfaces and the scheduler. The target is ASAP7 at 900 MHz at the
 SS corner, with 24 SRAMs in all.
 
-![Routed top with its four lanes, run r29](runs/pictures/jd_top_routed_r29.png)
+![Routed top with its four lanes, run r31 (SIGNOFF OPEN on slew)](runs/pictures/jd_top_routed_r31.png)
 
 ![Routed lane, base revision of run r29 (signed off)](runs/pictures/jd_lane_routed_r29.png)
 
@@ -30,27 +30,26 @@ repair on the routed and extracted database and fill to GDS, the ECO script
 that makes the ECO revision from each routed base revision, and the
 project's own checks are in place.
 
-Run r30 rebuilt the lane's ECO revision with a hold repair that uses only
-the two smallest delay cells (commit 602182c). Its whole run reads SIGNOFF
-PASS (29 checks, setup +1.8 ps, hold +5.0 ps, 1.08% of the cells changed).
-Its own check of the SRAM clock lead fails by 0.1 ps (45.1 ps against at
-most 45 ps), on the tree that the ECO may not change. The top was laid out
-twice from its floorplan with the signature input's capture registers
-placed in the middle channel, at its west end and then half way along it
-(commit 4793d8b), and with a tree split for registers far from their leaf
-buffer. Neither layout reached sign-off: the first read -110.3 ps of setup
-once routed, since the word's paths to the parser's decode then crossed the
-whole lane column, and the second read -41.2 ps once routed, and its routed
-repair's route did not clear four violations (M6 shorts and V6 cut
-spacings) on one repair wire across `u_lane2`. The top's last whole run is r29's (SIGNOFF FAIL), and its ECO
-revision is not built. Details are in
-[runs/r30](runs/r30_signature_input_eco_hold.rst) and
-[runs/r29](runs/r29_tree_split_apriori.rst), open items in
+Run r31 laid the top out again from its floorplan on the lane of r29, with
+the signature input's capture registers half way along the middle channel
+and the tree stage aiming their clock gate's branch 100 ps early (commit
+2c5f672; at sign-off they arrive 5.1 ps ahead of the mean of the core_clk registers). The detailed route ended
+clean after 52 rounds, and the routed repair met setup by sizing. Its whole
+run reads SIGNOFF OPEN, not signed off: 28 checks pass, setup +12.1 ps
+and hold +5.1 ps among them, and five loads stay over the 120 ps slew limit (listed in
+`signoff/pending`). Those loads end repair wires of nets that cross a lane
+between two channels: global route gives no net an M7 guide over a lane and
+sends them round it. The layout's own checks fail the lane boundary pairs
+(108.0 ps against 20 ps), the SRAM clock lead and flat-timing hold (-4.5 ps
+at FF across the lane boundary). The top's ECO revision is not built. Commit
+0486884, after the run, gives such nets a repeater beside the lane in the
+last hold stage; it has not been run through its route. Details
+are in [runs/r31](runs/r31_signature_skew_top_route.rst), open items in
 `signoff/pending`.
 
 The table below gives each target against the
 measured result, with the run that measured it (runs are recorded in
-[runs/](runs/README.rst)). Figures from runs with 3, 4, 5, 6, 8, 10 or 12 threads
+[runs/](runs/README.rst)). Figures from runs with 2, 3, 4, 5, 6, 7, 8, 10 or 12 threads
 repeat exactly only at that thread count.
 
 | Target | Specification | Measured | Run |
@@ -58,26 +57,26 @@ repeat exactly only at that thread count.
 | Placement at SS, ideal clocks | 900 MHz, WNS >= 0 | lane +6.8 ps; top -6.3 ps on the spread placement (+32.1 ps on the packed one of r08) | r06, r13 |
 | Core clock at SS, lane | 900 MHz, WNS >= 0 | base revision, sign-off: +1.7 ps (passes); -10.7 ps on global-route parasitics, +1.6 ps extracted after routing | r29 |
 | Hold, lane | >= 0 | base revision, sign-off: +5.1 ps at FF (passes at every corner); -20.3 ps extracted after routing, before the routed repair's 72 cells and the last hold stage's 10 | r29 |
-| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 156.2 ps (SS) and 98.9 ps (FF) apart (fails, own check); the lanes' clock pins 46.0 ps before to 58.0 ps after their targets, since the tree added no root delay | own check r29 |
-| Hold buffers | under 10% of cell area | lane 4.2% (3,572 cells), top 6.2% (4,440 cells), both pass | own check r29 |
-| SRAM clock pins | 15 to 45 ps ahead of the registers | lane base revision 32.9 to 44.1 ps at SS (passes, r29), lane ECO revision 33.2 to 45.1 ps (fails by 0.1 ps, r30), top 0.3 to 48.0 ps at SS (fails, r29) | own check r29, r30 |
+| Top clock tree | balanced to the routed lanes, boundary pairs within 20 ps | boundary pairs 108.0 ps (SS) and 69.4 ps (FF) apart (fails, own check), worst at u_chip_slice.in_ready and u_lane0/res_ready; core_clk registers 188.0 to 637.3 ps at SS | own check r31 |
+| Hold buffers | under 10% of cell area | lane 4.2% (3,572 cells, r29), top 7.5% (5,348 cells, r31), both pass | own check r29, r31 |
+| SRAM clock pins | 15 to 45 ps ahead of the registers | lane base revision 32.9 to 44.1 ps at SS (passes, r29), lane ECO revision 33.2 to 45.1 ps (fails by 0.1 ps, r30), top -8.9 to 67.1 ps at SS (fails, r31) | own check r29, r30, r31 |
 | ECO revision (10 ps hold uncertainty, 90 ps signal slew) | at most 3% of instances changed, no miss of the revision's limits left | lane: 1.08% of the cells changed (sign-off goal; own check 552 of 1,854 allowed), no slew, hold or setup miss of the revision's limits (own check, all four sessions), setup +1.8 ps and hold +5.0 ps at sign-off (pass); top: not built | r30 |
-| Routing | lane M1 to M6, top to M7 | lane base routed clean in 7 rounds, its routed repair and last hold routes and its ECO routes clean; top routed clean in 5 rounds (504 overflow at global route), routed repair clean in 4; sign-off routing passes at both levels; the top's second layout of r30 left 4 violations (M6 shorts on one repair wire across u_lane2) after its detailed route, and its routed repair's route and first retry ended with the same 4 | r29, r30 |
+| Routing | lane M1 to M6, top to M7 | lane base routed clean in 7 rounds, its routed repair and last hold routes and its ECO routes clean (r29, r30); top routed clean in 52 rounds (1,140 overflow at global route; 20 to 34 violations on three nets over u_lane2 from round 5 to 44), routed repair clean in 4, last hold route clean in 49; sign-off routing passes at both levels | r29, r30, r31 |
 | Throughput, 16 users at SF 16 | at most 1,736 cycles a pass | `bench_field_cycles` 1,591 | bench of ab45988 |
 | Mixed slot, 1 SF 4 and 12 SF 16 users | stated | `bench_mixed_slot_cycles` 50,725 (two such slots back to back, from the first packet of one to that of the next), so 4,500,000 / (3 x 50,725) = 29.6 carrier-sectors | bench of 26335e8 |
 | Lane cells | about 26,000 | 51,127 synthesized at `MULTIPLIERS` = 8 | r27 |
 | Top's own cells | about 16,000 | 28,202 synthesized with the four lanes as blocks | r27 |
-| SLVT share | at most 32% of cells | lane 9.4%, top 6.4% | own check r29 |
+| SLVT share | at most 32% of cells | lane 9.4% (r29), top 5.8% (r31) | own check r29, r31 |
 | Lane utilization | 53% | 53.0% at the floorplan, 61.6% of the core with cells when routed | own check r29 |
-| Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r22 |
-| Scan | full scan, chains stitched | shift simulation passes through the lane's 2 chains and the top's 12 chains (8 through the lanes) on the r29 final netlists | own check r29 |
-| Reset | no control output unknown after reset | four-state simulation passes on the r29 lane's and top's final netlists | own check r29 |
+| Top outline, channels, keep-out | roughly 3:2, at most 12 um, empty | 480 x 320 um (1.500), widest channel 10.78 um, keep-out with no cell, net, supply net or pin (pass) | own check r31 |
+| Scan | full scan, chains stitched | shift simulation passes through the lane's 2 chains (r29) and the top's 12 chains (8 through the lanes, r31) on the final netlists | own check r29, r31 |
+| Reset | no control output unknown after reset | four-state simulation passes on the r29 lane's and the r31 top's final netlists | own check r29, r31 |
 | Port budgets, uncertainty, derates, slew and fanout limits in the SDC | as specified | `signoff --early` sdc, constrained and exceptions pass at both levels | CI run of 1950cbd |
-| Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 19 of 20 caught (survivors 14, 16, 95), lane 29 of 30 and 20 of 20 | r29 |
+| Bench, coverage, mutants | pass | pass at both levels; top mutants 28 of 30 and 19 of 20 caught (survivors 14, 16, 95), lane 29 of 30 and 20 of 20 | r29, top r31 |
 | Lane sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 27 passed | r29 |
-| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 29 passed; top: not run, its ECO revision is not built | r30 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 passed (hold +5.1 ps at every corner; ir 1.60% against 2.5%; drc, lvs, rtl, levels, mutants); failed: slack (setup -6.4 ps at SS on sig_data[57] to u_config_parser.word[57], 3 endpoints); open: electrical (wire39137/A 164.5 ps against 120 ps) and clocks (one register clock pin 69.4 ps at TT against 60 ps) | r29 |
-| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup -67.1 ps at SS (46 endpoints) and func hold -9.3 ps at FF (14 endpoints) across the lane boundary (fail); shift passes; lane boundary pairs 159.6 ps (SS) and 102.2 ps (FF) apart, worst at u_lane0/res_ready | own check r29 |
+| Sign-off of the ECO revision, both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 29 passed (r30); top: not run, its ECO revision is not built | r30 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 28 passed (setup +12.1 ps, hold +5.1 ps; clocks; ir 1.60% against 2.5%; drc, lvs, routing, rtl, gatesim, mutants, levels); open: electrical (five loads over 120 ps, worst wire38496/A 257.7 ps at SS, on repair wires that global route took round the lanes) | r31 |
+| Flat timing | both levels' netlists and parasitics, both modes, SS and FF | func setup +1.7 ps at SS (pass); func hold -4.5 ps at FF on 11 endpoints across the lane boundary (fail); shift passes; lane boundary pairs 106.6 ps (SS) and 69.3 ps (FF) apart, worst at u_lane0/res_ready | own check r31 |
 
 The lane is about twice and the top about 1.7 times its planned cell count.
 The plan's figures were estimates, and the RTL implements the specified
