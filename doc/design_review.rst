@@ -90,7 +90,9 @@ still missing says so.
      - serious
      - A header follows reset and each ``last``, bad packets are dropped
        through ``last``, and the LLR ports reset with ``core_rst_n``.
-     - bench runs ``core_reset`` and ``packets``
+     - bench runs ``core_reset`` and ``packets``, the latter with four
+       bad packets that have no users or length 0 (the good packet with
+       no users is in ``user_counts``)
    * - R11
      - Lane flops clocked 85 ps after the top's miss hold on 1,200
        boundary bits.

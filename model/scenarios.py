@@ -80,8 +80,21 @@ def packet(words):
     return [(index == len(words) - 1, word) for index, word in enumerate(words)]
 
 
+# Packets that break the rule for a packet with no users (length 0 and
+# last on its header), or that have length 0 and last on the header but
+# are not a good packet with no users. None draws from the generator.
+EMPTY_PACKETS = {
+    "users_empty": lambda number: packet([config_header(number, 2, 1, 0)]),
+    "empty_length": lambda number: packet([config_header(number, 0, 1, 1)]),
+    "empty_open": lambda number: packet([config_header(number, 0, 1, 0), 0]),
+    "kind_empty": lambda number: packet([config_header(number, 0, 1, 0) ^ (0x01 << 56)]),
+}
+
+
 def bad_packet(rng, name, number):
     """A configuration packet for the slot that the parser must drop."""
+    if name in EMPTY_PACKETS:
+        return EMPTY_PACKETS[name](number)
     users, _, _ = random_slot(rng, [16, 16], NOISE)
     good = config_packet(number, users, 1)
     header = good[0][1]
@@ -235,7 +248,8 @@ def run_core_reset():
 def run_packets():
     rng = np.random.default_rng(108)
     segment = Segment()
-    order = [["short", "long"], ["kind", "spreading"], ["reserved", "descriptor", "no_lane"]]
+    order = [["short", "long", "users_empty"], ["kind", "spreading", "empty_length"],
+             ["reserved", "descriptor", "no_lane", "kind_empty", "empty_open"]]
     for number, names in enumerate(order):
         for name in names:
             segment.sig += bad_packet(rng, name, number)

@@ -265,8 +265,14 @@ def test_llr_words_round_trip():
 
 def test_bad_configurations_dropped():
     rng = np.random.default_rng(7)
-    for name in ("short", "long", "kind", "reserved", "spreading", "descriptor", "no_lane"):
+    for name in ("short", "long", "kind", "reserved", "spreading", "descriptor", "no_lane",
+                 "users_empty", "empty_length", "empty_open", "kind_empty"):
         assert parse_configurations(bad_packet(rng, name, 3)) == [], name
+
+
+def test_configuration_without_users():
+    parsed = parse_configurations(config_packet(9, [], 2))
+    assert len(parsed) == 1 and parsed[0].slot == 9 and parsed[0].users == [], parsed
 
 
 def test_pairing_discards_older():
